@@ -1,0 +1,35 @@
+# ==============================================================================
+# rake_cluster.limits.toml
+# Finger-cluster partition limits of the specification
+# ==============================================================================
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk_bb"]
+modes          = ["func"]
+period_ns      = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = ["*"]
+uncertainty_ns = [0.05, 0.25]
