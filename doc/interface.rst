@@ -147,8 +147,8 @@ largest coarse delay over all enabled fingers of the link, or 0 when there is
 none. When FINGERS_PER_CLUSTER is 3, entries 3, 7, 11 and 15 are not loaded,
 never flagged and never enabled.
 
-For example, an entry of coarse 10 and fine 23 is flagged by rule 1, since
-that delay is entered as coarse 11 and fine 11. Entries of coarse 11 and fine
+For example, an entry of coarse 10 and fine 13 is flagged by rule 1, since
+that delay is entered as coarse 11 and fine 1. Entries of coarse 11 and fine
 11 (D = 143) and coarse 12 and fine 0 (D = 144) in one cluster give B = 11 and
 offsets 11 and 12, so both are used. Entries of coarse 11 and fine 11 and
 coarse 13 and fine 0 (D = 156) give offsets 11 and 24, so the second is
@@ -378,16 +378,16 @@ Resets
 Each domain has its own active-low reset pin. A reset pin is sampled by its
 domain's clock, so the clock must run while the pin is low. The domain first
 blocks its requests to the other domain, its memory enables and its clock
-gate enables at the second rising edge at which its pin is sampled low, and
-resets its registers at the fourth. Its reset ends at the fourth rising edge
-at which its pin is sampled high, and from the next cycle the domain accepts
+gate enables at the third rising edge at which its pin is sampled low, and
+resets its registers at the fifth. Its reset ends at the fifth rising edge at
+which its pin is sampled high, and from the next cycle the domain accepts
 transfers. The minimum reset is 4 cycles of the
 domain's clock: 33.3 ns for rst_bb_n and 66.7 ns for rst_cfg_n.
 
 A clk_bb reset alone aborts a packet in progress with no further decision,
 closes every region, disarms and stops the capture, and sets the clk_bb
 registers (STATUS, AGC_GAIN, FINGER_FLAGS, CAPTURE) and adc_gain to their
-reset values. fec_valid is 0 from the fourth rising edge at which rst_bb_n is
+reset values. fec_valid is 0 from the fifth rising edge at which rst_bb_n is
 sampled low. The tables and the capture buffer keep their contents, and the clk_cfg
 registers keep theirs. An AXI access to a clk_bb resource (a table, the
 capture buffer or a clk_bb register) that is issued while the clk_bb domain

@@ -1,0 +1,298 @@
+.. ============================================================================
+.. plan.rst
+.. Specification, floorplan and clocking of Faial-RAKE
+.. ============================================================================
+
+==========================
+Faial-RAKE specification
+==========================
+
+.. sectnum::
+
+Design
+======
+
+Faial-RAKE is the baseband receiver of a short-range DS-UWB chip with a
+1.44 Gchip/s link. Each clk_bb cycle it takes one 96-bit word of 12 complex
+chip samples, despreads it in up to 16 rake fingers, combines the fingers and
+equalizes the result in an eight-tap decision-feedback equalizer. In the
+6-chip mode it delivers two BPSK decisions per cycle with 6-bit soft values,
+and in the 12-chip mode one. The process is IHP SG13G2 and the flow is
+OpenROAD-flow-scripts with the project's own Tcl hooks.
+
+The design has two levels. The top level ``faial_rake`` holds the sample
+input, the AGC, the preamble capture buffer, the link profile tables, the
+packet controller, the cluster combiner, the DFE and the AXI4-Lite register
+port. The partition ``rake_cluster`` is hardened once and placed four times
+as ``u_cluster0`` to ``u_cluster3``. Each partition holds a coarse delay line
+of three two-port macros, a fine chip-offset select and
+``FINGERS_PER_CLUSTER`` fingers.
+
+What is seen at the ports and registers, with every number that verification
+needs, is given in the Faial-RAKE interface specification. This document
+gives the structure behind it.
+
+Clocks and modes
+================
+
+The block has three clocks, all entering on the north edge.
+
+=========  =========  ============================  ============================
+Clock      Period     Source                        Use
+=========  =========  ============================  ============================
+clk_bb     8.333 ns   chip clock unit, 1.44 GHz/12  all datapath
+clk_cfg    16.666 ns  same unit, 1.44 GHz/24        register port
+scan_clk   40 ns      test controller               scan shift only
+=========  =========  ============================  ============================
+
+clk_cfg rises with every second rising edge of clk_bb. Paths between the two
+are timed as synchronous paths of one clk_bb period, and no clock groups are
+set. Every transfer between them uses levels held until acknowledged, so that
+a clk_bb signal read by clk_cfg logic is stable for at least two clk_bb
+cycles.
+
+In the mode ``func`` test_mode and scan_en are 0. In the mode ``shift`` both
+are 1, a ``rake_clock_mux`` at the root of each tree selects scan_clk, every
+clock gate is opened by its test enable, and each reset synchronizer is
+bypassed by its pin. Each level has one constraint file per mode.
+
+Resets
+======
+
+Each domain has an active-low reset pin, rst_bb_n for clk_bb and rst_cfg_n
+for clk_cfg, handled by one ``rake_reset_sync`` on the domain's root clock.
+The pin is sampled by two synchronizer stages and delayed by three more. At
+the third edge with the pin low, a registered quiesce output blocks the
+domain's requests to the other domain, its memory enables and its gate
+enables. At the fifth edge the delayed copy resets the domain's registers
+through their asynchronous reset. Release follows the same path, and quiesce
+and reset end together at the fifth edge with the pin high. Because both
+assertion and release leave flops at a clock edge, recovery and removal are
+timed paths, and no request, address and data can be caught half reset by
+the other domain.
+
+The synchronized clk_bb reset goes to each partition's rst_n port directly,
+with no register at the boundary, since a register behind a closed regional
+gate would never pass it. scan_en and test_mode also pass unregistered.
+
+The minimum reset is 4 cycles of the domain's own clock, so that the reset
+holds the registers for 4 cycles. The datapath registers without a reset are
+flushed by the valid pipeline, which is reset. A clk_bb reset alone aborts a
+packet, closes every region and answers AXI accesses to clk_bb resources with
+SLVERR until it ends. A clk_cfg reset alone returns the register port to idle
+and its registers to their reset values, while a packet in progress continues
+with the settings that it read at its start. The interface specification
+gives both in full.
+
+Units
+=====
+
+The units are listed below. Every unit is at full size.
+
+================  =========  ====================================================
+Unit              Level      Function
+================  =========  ====================================================
+rake_sample_in    top        96-bit input register bank at the west pins
+rake_agc          top        saturated and low counts over 256 cycles, gain code
+rake_capture      top        256-word preamble capture in three 256x32 macros
+rake_profile      top        512x32 profile and 256x32 tap tables, packet load
+rake_packet_ctrl  top        MAC port, packet state, valid timing, region enables
+rake_combiner     top        masked sum of the four clusters, scaling
+rake_dfe          top        eight-tap DFE, two decisions a cycle, look-ahead
+rake_axi          top        AXI4-Lite slave, register file, clk_bb handshake
+rake_clock        top        scan muxes, seven regional gates and enable flops
+cluster_delay     partition  write and read pointers over three 256x32 two-port
+                             macros, lag-0 register
+cluster_window    partition  36-chip span and per-finger fine select
+rake_finger       partition  ternary despread and weight product
+cluster_sum       partition  sum over fingers per slot, registered at the pins
+cluster_cfg       partition  finger registers written from the load bus
+================  =========  ====================================================
+
+Pipeline and latency
+====================
+
+The decision latency is counted from the cycle in which a word is at
+adc_sample to the cycle in which its decision is at the fec outputs, less the
+longest programmed coarse delay Lmax. Word W(n) of reference n passes the
+registers below, each at the edge that ends the cycle given.
+
+=====  ==========  =========  ===============================================
+Cycle  Edge        Level      Register
+=====  ==========  =========  ===============================================
+n      n + 1       top        input register bank at the west pins
+n + 1  n + 2       partition  sample register at the north pins
+n + 2  n + 3       partition  history write (port A), lag-0 register
+n + 3  n + 4       partition  history read (port B), captured at the macro pins
+n + 4  n + 5       partition  fine select, 12 chips per finger
+n + 5  n + 6       partition  despread half sums, I and Q
+n + 6  n + 7       partition  weight products
+n + 7  n + 8       partition  finger real part per half
+n + 8  n + 9       partition  cluster sum at the north pins
+n + 9  n + 10      top        combiner sum over the active clusters
+n + 10 n + 11      top        shift and saturation to 16 bits
+n + 11 n + 12      top        DFE partial sum of taps decided two or more
+                              cycles earlier
+n + 12 n + 13      top        DFE candidates with the previous cycle's taps
+n + 13 n + 14      top        DFE decisions (selection and sign only)
+n + 14 n + 15      top        output register at the east pins
+=====  ==========  =========  ===============================================
+
+The history read for reference n takes the word written Lmax cycles
+earlier, so the decision of W(n) is at the fec outputs in cycle n + 15 and the
+latency is 15 cycles against the limit of 17.
+
+In the 6-chip mode the pair of symbols 2m and 2m+1 leaves the decision
+register only one cycle before the next pair needs it. The partial-sum stage
+adds taps 5 to 8 of symbol 2m and 6 to 8 of symbol 2m+1, whose decisions are
+two or more cycles old. The candidate stage adds taps 3 and 4 of 2m and 4
+and 5 of 2m+1 from the decisions of the previous cycle, and forms four
+candidates for 2m and eight for 2m+1. The decision stage selects with the
+newest decisions and with the first decision of the cycle, so no adder is in
+the one-cycle loop. The 12-chip mode uses the same stages for one symbol.
+
+Memories
+========
+
+The design holds 17 kit macros, each behind a wrapper that ties A_DLY and
+B_DLY to 1, turns BIST off and exposes only the pins used.
+
+=================  ==============================  =====  ==================  ==========
+Use                Macro                           Count  Size (um)           Read, slow
+=================  ==============================  =====  ==================  ==========
+sample history     RM_IHPSG13_2P_256x32_c2_bm_bist 12     702.83 x 136.97     5.4 ns
+preamble capture   RM_IHPSG13_1P_256x32_c2_bm_bist 3      416.64 x 118.78     5.2 ns
+link profiles      RM_IHPSG13_1P_512x32_c2_bm_bist 1      416.64 x 191.34     6.4 ns
+DFE taps           RM_IHPSG13_1P_256x32_c2_bm_bist 1      416.64 x 118.78     5.2 ns
+=================  ==============================  =====  ==================  ==========
+
+Every read port is captured by a register at the macro's pins with no logic
+between. The history ring has 256 rows and serves lags 1 to 255, and lag 0
+comes from a register beside the write port, so the two ports never address
+one row in a cycle. On the single-port tables the packet-start load wins over
+an AXI access, which waits. A capture in progress answers an AXI read of the
+capture buffer with SLVERR.
+
+Clock structure
+===============
+
+Trunk and regional gates
+------------------------
+
+clk_bb runs as a planned trunk from its pin at the middle of the north edge,
+through its scan mux, to seven regional gates: one above each partition's
+clock pin and one each for the capture region, the combiner and DFE region
+(detect) and the tables region. The trunk is an H-tree along the south
+boundary of the top strip, so that the four partition gates see the same wire
+length. The sample input, the AGC, the packet controller and the gate enable
+flops stay on the ungated branch.
+
+Each regional gate is a ``rake_clock_gate`` (sg13g2_slgcp_1 with SCE from
+test_mode, and a strong buffer). Its enable is launched by a flop beside the
+gate, with no logic between them, clocked at the top's mean arrival like every
+other top register. The packet controller computes the enable one cycle
+ahead. The gate's clock arrives about 2.3 ns before the flop's, which leaves
+about 5.5 ns for one flop and a short wire.
+
+Regions open at an accepted mac_start and close when the controller is idle
+again. A cluster without an enabled finger closes once the load has ended.
+A pending AXI access opens the tables or capture region until its handshake is
+back at idle, and the capture region stays open until the last row is
+written.
+
+Leaf gates
+----------
+
+Leaf gates are explicit ``rake_clock_gate`` instances on register groups that
+hold their value for a packet: the finger configuration in each partition and
+the DFE taps. There is no Yosys clockgate pass, because sg13g2_lgcp_1 has no
+test enable and its registers would stop in shift mode.
+
+Insertion delay budget
+----------------------
+
+The insertion delay budget at the slow corner follows. The top regions'
+gates are padded to the partitions' insertion, so that skew across the
+hierarchy stays within 0.8 ns. clk_cfg has its own small tree, built to the
+insertion of the clk_bb top regions within 0.3 ns.
+
+=====================================  ========
+Segment                                Budget
+=====================================  ========
+pin and scan mux                       0.3 ns
+trunk to a regional gate               2.0 ns
+gate and its buffer                    0.5 ns
+partition tree, pin to register        1.8 ns
+total, against a limit of 5.1 ns       4.6 ns
+=====================================  ========
+
+Floorplan
+=========
+
+Partition
+---------
+
+All partition pins are on the north edge: sample_in over the west half, the
+sums and the load bus over the east half, and the clock pin at the middle.
+The three history macros are stacked flush with the south and west core
+edges. Bank 0 (MX) and bank 1 (R0) face each other across a shared channel of
+about 70 um that holds their interface registers, and bank 2 (MX) sits above
+bank 1 and faces the logic. The fingers fill the north part, nearest the
+pins, and the channel east of the macros carries the wires to banks 0 and 1.
+
+Top
+---
+
+The top is a rectangle about twice as wide as tall. The four partitions sit
+in a row along the south edge in orientation R0, 30 um apart against a limit
+of 40 um, with their pins facing north into a strip of about 420 um. The strip
+follows the data flow from west to east: the ADC pins, the input register bank
+and the AGC, with the three capture macros on the north edge facing south;
+the clock, reset, test and AXI pins at the middle of the north edge with the
+scan muxes, the trunk root, the AXI block and the packet controller below
+them; the profile and tap macros on the north edge facing south; and the
+combiner and DFE beside the MAC and FEC pins on the east edge. The trunk with
+the four partition gates and the 96-bit sample bus run along the strip's
+south boundary.
+
+Power
+=====
+
+The supplies are VDD and VSS at 1.2 V. In a partition the grid is Metal5
+horizontal and TopMetal1 vertical straps, with Metal5 straps crossing the
+macros' Metal4 supply pins, and the partition's supply pins are on TopMetal1.
+At the top, TopMetal1 straps cover the strip and TopMetal2 straps cross the
+whole die, joined to the partitions' TopMetal1 pins by vias alone. TopMetal2
+lines wider than 5 um keep 5 um to a parallel neighbour (rule TM2.bR), rings
+included. The static IR drop limit of 3% is shared as 1.5% at each level, since
+the drops add.
+
+Port budgets
+============
+
+Top
+---
+
+The top's budgets are referred to the mean clock arrival at its registers.
+Every input is driven by sg13g2_buf_2 and every output is loaded with 15 fF.
+
+==================  =========  ======  ================================
+Interface           Edge       Clock   Budget
+==================  =========  ======  ================================
+ADC                 west       clk_bb  5.4 ns input and output delay
+MAC                 east       clk_bb  4.2 ns input delay
+FEC                 east       clk_bb  3.3 ns output delay
+register port       north      clk_cfg 7.5 ns input and output delay
+scan, shift mode    north      scan    16 ns input and output delay
+==================  =========  ======  ================================
+
+The resets are asynchronous inputs into synchronizers and are bounded by a
+maximum delay.
+
+Partition
+---------
+
+The sample bus, the load bus and the cluster sums are registered on both
+sides of the boundary, so each crossing has a full cycle from a top register
+to a partition register or back. The partition's budgets split that cycle, as
+derived in its constraint files.
