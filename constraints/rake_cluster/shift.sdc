@@ -1,0 +1,51 @@
+# ==============================================================================
+# shift.sdc
+# Scan-shift constraints of the finger-cluster partition
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock scan_clk
+# ------------------------------------------------------------------------------
+
+# The top's clock-root muxes hand scan_clk to the partition's clk_bb port
+create_clock -name scan_clk -period 40.0 [get_ports clk_bb]
+
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode opens the clock gates and selects the scan inputs of every flop
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets on scan_clk
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set_input_delay  {*}$outside -max 16.0 $inputs
+set_input_delay  {*}$outside -min 0.0  $inputs
+set_output_delay {*}$outside -max 16.0 $outputs
+set_output_delay {*}$outside -min 0.0  $outputs

@@ -1,0 +1,113 @@
+# ==============================================================================
+# config.mk
+# ORFS settings of the Faial-RAKE top level
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HOOKS        := $(PROJECT_ROOT)/flow/faial_rake
+COMMON_HOOKS := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME     = faial_rake
+export DESIGN_NICKNAME = faial_rake
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+DESIGN_JSON := $(PROJECT_ROOT)/designs/faial_rake.json
+RTL_FILES   := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+
+# The partition is a black box that its Liberty view describes. The file that
+# defines it is left out, since the frontend would otherwise hand its genvars
+# to the black box as parameters that the view lacks.
+export PARTITION_MASTER = rake_cluster
+PARTITION_FILE          := $(shell cd $(PROJECT_ROOT) && grep -l -E '^module[[:space:]]+$(PARTITION_MASTER)\b' $(RTL_FILES))
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(PARTITION_FILE),$(RTL_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+
+export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/faial_rake/func.sdc
+export SDC_FILE     = $(HOOKS)/flow_constraints.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Views of the placed partition, one corner a file
+PARTITION_VIEW := $(PROJECT_ROOT)/build/rake_cluster_abstract
+
+SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_VIEW  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lef/$(name).lef) \
+                              $(PARTITION_VIEW)/$(PARTITION_MASTER).lef
+export ADDITIONAL_GDS       = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib) \
+                              $(PARTITION_VIEW)/$(PARTITION_MASTER)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_fast_1p32V_m55C.lib) \
+                              $(PARTITION_VIEW)/$(PARTITION_MASTER)_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_typ_1p20V_25C.lib) \
+                              $(PARTITION_VIEW)/$(PARTITION_MASTER)_typ.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis maps against the slow corner, and every later stage loads both.
+# The partition's own memories are known to synthesis alone, so that the
+# frontend passes over the partition's units, which it reads but never uses.
+PARTITION_MEMORIES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(PROJECT_ROOT)/designs/rake_cluster.json)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES) $(foreach name,$(PARTITION_MEMORIES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib)
+
+# These add to the platform's list. ABC would otherwise take input pads for
+# buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The partitions set the die's width and the bottom of its height. The strip
+# above them is sized from the measured area of the top's cells and memories.
+export FLOORPLAN_PARTITION_CHANNEL = 30
+export FLOORPLAN_STRIP_UTILIZATION = 30
+export FLOORPLAN_MIDDLE_ZONE       = 400
+export CORE_MARGIN                 = 10
+
+# Memory groups by instance name, each filled from west to east in name order
+export FLOORPLAN_WEST_MEMORIES = u_capture/*
+export FLOORPLAN_EAST_MEMORIES = u_profile/*
+
+export PRE_FLOORPLAN_TCL   = $(HOOKS)/floorplan.tcl
+export MAKE_TRACKS         = $(COMMON_HOOKS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_HOOKS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(HOOKS)/tapcell.tcl
+export PDN_TCL             = $(HOOKS)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
+
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT   = 100

@@ -1,0 +1,107 @@
+# ==============================================================================
+# config.mk
+# ORFS settings of the finger-cluster partition
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HOOKS        := $(PROJECT_ROOT)/flow/rake_cluster
+COMMON_HOOKS := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME     = rake_cluster
+export DESIGN_NICKNAME = rake_cluster
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+DESIGN_JSON := $(PROJECT_ROOT)/designs/rake_cluster.json
+RTL_FILES   := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+export CLUSTER_FUNC_SDC = $(PROJECT_ROOT)/constraints/rake_cluster/func.sdc
+export SDC_FILE         = $(HOOKS)/flow_constraints.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_VIEW)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_VIEW)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEW)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEW)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEW)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Every stage after synthesis loads both corners. Synthesis maps against the
+# slow one, where the period binds.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The platform appends its own list. ABC would otherwise take input pads for
+# buffers wherever the pad library is loaded.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The core is sized from the measured area of cells and macros. Its width is
+# the banks' width plus the east channel.
+export FLOORPLAN_UTILIZATION  = 52
+export FLOORPLAN_EAST_CHANNEL = 190
+export FLOORPLAN_BANK_CHANNEL = 70
+export CORE_MARGIN            = 10
+export MACRO_PLACE_HALO       = 10 10
+
+export PRE_FLOORPLAN_TCL   = $(HOOKS)/floorplan.tcl
+export MAKE_TRACKS         = $(COMMON_HOOKS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_HOOKS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export TAPCELL_TCL         = $(HOOKS)/tapcell.tcl
+export PDN_TCL             = $(HOOKS)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_HOOKS)/detail_place.tcl
+
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT   = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair waits for the port budgets that the built tree gives
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)

@@ -1,0 +1,36 @@
+# ==============================================================================
+# break_floorplan.tcl
+# Deliberately damaged placement for the floorplan check
+# ==============================================================================
+
+# The copy in CHECK_RESULTS turns bank 2 to R0, so that it faces away from
+# the fingers, and moves sum_slot0[0] to the south edge. The floorplan check
+# must fail on both.
+read_db $::env(CHECK_SOURCE)/3_place.odb
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set bank2 [lindex [lsort -dictionary -index 0 $banks] 2 1]
+$bank2 setPlacementStatus PLACED
+$bank2 setOrient R0
+$bank2 setPlacementStatus FIRM
+
+set bpin [lindex [[$block findBTerm {sum_slot0[0]}] getBPins] 0]
+set box  [lindex [$bpin getBoxes] 0]
+set layer  [$box getTechLayer]
+set width  [$box getDX]
+set height [$box getDY]
+set x      [$box xMin]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $width}] [expr {[$die yMin] + $height}]
+
+file mkdir $::env(CHECK_RESULTS)
+write_db $::env(CHECK_RESULTS)/3_place.odb
+file copy -force $::env(CHECK_SOURCE)/2_floorplan.odb $::env(CHECK_RESULTS)/2_floorplan.odb
