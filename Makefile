@@ -9,10 +9,14 @@ LEVELS := rake_cluster faial_rake
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/top.mk
+
+# The top's partition views come from the partition's placed database
+$(ABSTRACT_STAMPS)/abstract.inputs: $(CLUSTER_STAMPS)/detail_place.done
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check signoff clean
 
-all: cluster-place
+all: cluster-all top-all
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -43,9 +47,9 @@ mutants:
 # Test: what CI runs on every landing
 # ------------------------------------------------------------------------------
 
-early: cluster-early
+early: cluster-early top-early
 
-floorplan-check: cluster-check-floorplan cluster-check-floorplan-test
+floorplan-check: cluster-check-floorplan cluster-check-floorplan-test top-check-floorplan top-check-floorplan-test
 
 test ci: model-check mutants cluster-global-check early floorplan-check
 

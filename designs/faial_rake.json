@@ -27,25 +27,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_bb", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_cfg", "period_ns": 16.666, "target_ns": 16.666},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_bb",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_bb_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_bb_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "faial_rake_tb",
-    "files": ["tb/faial_rake_tb.sv"],
+    "files": [
+      "tb/faial_rake_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=rate12",
+      "+test=delays",
+      "+test=review",
+      "+test=requests",
+      "+test=reset_bb",
+      "+test=reset_cfg",
+      "+test=reset_both +seed=1",
+      "+test=registers",
+      "+test=capture",
+      "+test=agc",
+      "+test=profiles"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rake_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "rake_cluster"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/faial_rake/config.mk", "sdc": ["constraints/faial_rake/func.sdc", "constraints/faial_rake/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/faial_rake/config.mk",
+    "sdc": [
+      "constraints/faial_rake/func.sdc",
+      "constraints/faial_rake/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -13,22 +13,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_bb", "period_ns": 8.333, "target_ns": 8.333}
+    {
+      "port": "clk_bb",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rake_cluster_tb",
-    "files": ["tb/rake_cluster_tb.sv"],
+    "files": [
+      "tb/rake_cluster_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rake_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rake_cluster/config.mk", "sdc": ["constraints/rake_cluster/func.sdc", "constraints/rake_cluster/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rake_cluster/config.mk",
+    "sdc": [
+      "constraints/rake_cluster/func.sdc",
+      "constraints/rake_cluster/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

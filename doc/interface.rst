@@ -397,8 +397,9 @@ ignored until the reset ends.
 A clk_cfg reset alone returns the AXI port to idle with no response to an
 access in progress, sets the clk_cfg registers to their reset values and
 lowers cfg_irq. A table write that was already performed stays. A packet in
-progress continues with the settings that it read at its start. While
-rst_cfg_n is low and until its reset ends, awready, wready and arready are 0.
+progress continues with the settings that it read at its start. From the
+third rising edge at which rst_cfg_n is sampled low until its reset ends,
+awready, wready and arready are 0.
 
 Partition ``rake_cluster``
 ==========================

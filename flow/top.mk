@@ -15,10 +15,12 @@ FLOW_TOOLS ?= { yosys -V; openroad -version; } 2>/dev/null
 
 # A stage's stamp holds the hash of its inputs' content and changes only when
 # that does, as in the partition's stages. A missing result forces a new one.
+# The new hash is written under the shell's process id, so that two targets
+# that share a stage can be made at once.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); $(FLOW_TOOLS); } | sha256sum > $@.new
-	@if [ -f $(2) ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); $(FLOW_TOOLS); } | sha256sum > $@.$$$$; \
+	if [ -f $(2) ] && cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 .PHONY: flow-force
@@ -90,11 +92,11 @@ TOP_SDC = $(TOP_ROOT)/constraints/faial_rake/func.sdc $(TOP_HOOKS)/flow_constrai
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/designs/faial_rake.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl clock_gates.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl)
+  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl)
 
 TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
   $(TOP_HOOKS)/detail_place.tcl $(TOP_ROOT)/flow/common/detail_place.tcl
@@ -132,3 +134,59 @@ top-synth:        $(TOP_STAMPS)/synth.done
 top-floorplan:    $(TOP_STAMPS)/floorplan.done
 top-global-place: $(TOP_STAMPS)/global_place.done
 top-place:        $(TOP_STAMPS)/detail_place.done
+
+# ------------------------------------------------------------------------------
+# faial_rake checks
+# ------------------------------------------------------------------------------
+
+TOP_CHECK_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_top_floorplan.tcl
+
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_STAMPS)/detail_place.done
+	$(TOP_CHECK_RUN) RUN_LOG_NAME_STEM=check_top_floorplan
+
+# The check must fail on a copy with a wide channel, a memory facing north
+# and a MAC pin on the north edge
+.PHONY: top-check-floorplan-test
+top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
+	rm -rf $(TOP_WORK)/broken
+	CHECK_SOURCE=$(TOP_RESULTS) CHECK_RESULTS=$(TOP_WORK)/broken \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/break_top_floorplan.tcl RUN_LOG_NAME_STEM=break_top_floorplan
+	@if CHECK_RESULTS=$(TOP_WORK)/broken $(TOP_CHECK_RUN) RUN_LOG_NAME_STEM=check_top_floorplan_broken; then \
+	  echo "check_top_floorplan passed the broken copy"; exit 1; \
+	fi
+	@grep -q '^FAIL channels' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL memories .*faces north' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL pins .*mac_start on north' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@echo "check_top_floorplan failed the broken copy as it should"
+
+.PHONY: top-early
+top-early: $(TOP_STAMPS)/detail_place.done
+	cd $(TOP_ROOT) && signoff run signoff/faial_rake.toml --early $(TOP_RESULTS)/3_place.odb \
+	  --out $(TOP_WORK)/signoff_early -j $(TOP_CORES)
+
+# ------------------------------------------------------------------------------
+# faial_rake picture
+# ------------------------------------------------------------------------------
+
+TOP_MACROS := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(TOP_ROOT)/designs/faial_rake.json)
+TOP_LEFS   := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+  $(ABSTRACT_WORK)/rake_cluster.lef
+
+top_space := $(subst ,, )
+top_comma := ,
+
+$(TOP_REPORTS)/3_place.png: $(TOP_STAMPS)/detail_place.done $(TOP_ROOT)/flow/common/layout_image.py
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/3_place.odb.def \
+	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@
+
+.PHONY: top-image top-all top-clean
+top-image: $(TOP_REPORTS)/3_place.png
+top-all: top-place top-check-floorplan top-early top-image
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
+	  $(TOP_STAMPS) $(TOP_WORK)/broken $(TOP_WORK)/signoff_early $(ABSTRACT_WORK)

@@ -3,10 +3,12 @@
 # Test case files of the Faial-RAKE benches
 # =============================================================================
 
+import argparse
 import math
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -180,8 +182,18 @@ class Finger:
                                source.integer(0, 7))
 
 
+def all_entries_loaded():
+    return rm.FINGERS_PER_CLUSTER == rm.ENTRIES_PER_CLUSTER
+
+
+def placed(values):
+    """Per-entry values of a cluster with the last one moved onto a loaded finger."""
+    loaded = rm.FINGERS_PER_CLUSTER
+    return values[:loaded - 1] + values[-1:] + values[loaded - 1:-1]
+
+
 def clustered_delays(source, bases, spans):
-    """Total delays of four fingers a cluster, within the 23-chip window."""
+    """Total delays of the four entries of a cluster, within the 23-chip window."""
     delays = []
     for base, span in zip(bases, spans):
         fine = source.integer(0, 23 - span)
@@ -417,8 +429,8 @@ def write_lines(folder, name, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def case_folder(name):
-    folder = os.path.join(CASES, name)
+def case_folder(cases, name):
+    folder = os.path.join(cases, name)
     os.makedirs(folder, exist_ok=True)
     return folder
 
@@ -442,10 +454,51 @@ def statistics(case, top):
     return errors, symbols, scaled_clips, soft_clips
 
 
-def write_top(case):
+def unloaded_effects(case, expected):
+    """Cycles and flags that each enabled unloaded entry would change if it were loaded."""
+    links = {}
+    for plan in case.plans:
+        links.setdefault(plan.link, plan)
+    unloaded = {rm.profile_address(link, entry): (link, entry)
+                for link in links for entry in rm.unloaded_entries()}
+    effects = []
+    for address, (link, entry) in sorted(unloaded.items()):
+        if not links[link].entries[entry].enable:
+            continue
+        top = rm.RakeTop(fingers_per_cluster=rm.ENTRIES_PER_CLUSTER)
+        for written, data in case.writes:
+            if written in unloaded and written != address:
+                data &= 0x7FFF_FFFF
+            top.write(written, data)
+        changed = sum(a != b for a, b in zip(top.run(case.lines), expected))
+        flags = [packet.load.flags for packet in top.packets]
+        effects.append((link, entry, changed, flags))
+    return effects
+
+
+def effect_mark(flags, entry_flags):
+    if len(flags) != len(entry_flags):
+        return "+packets"
+    if flags != entry_flags:
+        return "+flags"
+    return ""
+
+
+def write_top(case, cases):
     case.setup()
     top, expected = case.run_model()
     case.check_packets(top)
+
+    flags = [packet.load.flags for packet in top.packets]
+    assert not any(flag & (1 << entry) for flag in flags
+                   for entry in rm.unloaded_entries()), case.name
+    effects = unloaded_effects(case, expected)
+    for link, entry, changed, entry_flags in effects:
+        assert changed or entry_flags != flags, (case.name, link, entry)
+    for link in sorted({effect[0] for effect in effects}):
+        case.notes.append("link %d unloaded entries would change %s" % (link, " ".join(
+            "%d:%d%s" % (entry, changed, effect_mark(flags, entry_flags))
+            for other, entry, changed, entry_flags in effects if other == link)))
 
     decisions = sum(bin((word >> 14) & 3).count("1") for word in expected)
     valid_cycles = [cycle for cycle, word in enumerate(expected) if word >> 14]
@@ -453,7 +506,7 @@ def write_top(case):
     params = [len(case.writes), len(case.lines), case.plans[0].lmax,
               case.plans[0].start, decisions, first]
 
-    folder = case_folder(case.name)
+    folder = case_folder(cases, case.name)
     write_lines(folder, "params.hex", params, 8)
     write_lines(folder, "setup.hex",
                 [(address << 32) | data for address, data in case.writes], 12)
@@ -462,10 +515,10 @@ def write_top(case):
 
     errors, symbols, scaled_clips, soft_clips = statistics(case, top)
     lmax = "/".join(str(plan.lmax) for plan in case.plans)
-    print("%-18s cycles %5d  decisions %5d  first %5d  lmax %-14s"
-          "errors %d/%d  z-clip %d  soft-clip %d%s"
-          % (case.name, len(case.lines), decisions, first, lmax, errors, symbols,
-             scaled_clips, soft_clips, "".join("  " + note for note in case.notes)))
+    return ("%-18s cycles %5d  decisions %5d  first %5d  lmax %-14s"
+            "errors %d/%d  z-clip %d  soft-clip %d%s"
+            % (case.name, len(case.lines), decisions, first, lmax, errors, symbols,
+               scaled_clips, soft_clips, "".join("  " + note for note in case.notes)))
 
 
 # -----------------------------------------------------------------------------
@@ -498,10 +551,10 @@ def case_workload():
     gains = decaying_gains(source, 16, 1.3, 0.35)
     order = source.shuffle(range(16))
     fingers = []
-    for cluster in range(4):
-        for finger in range(4):
-            entry = 4 * cluster + finger
-            fingers.append(Finger(entry, delays[cluster][finger], gains[order[entry]]))
+    for cluster in range(rm.CLUSTERS):
+        for finger, delay in enumerate(placed(delays[cluster])):
+            entry = rm.ENTRIES_PER_CLUSTER * cluster + finger
+            fingers.append(Finger(entry, delay, gains[order[entry]]))
     plan = case.add(PacketPlan(3, 1, 2, 430, fingers, 1.7, 1.3))
     case.build_lines(plan.idle_cycle() + 6)
     case.build_samples()
@@ -518,13 +571,21 @@ def case_rate12():
     delays = clustered_delays(source, [6, 19], [20, 23])
     gains = decaying_gains(source, 8, 1.8, 1.4)
     fingers = []
-    for index in range(8):
-        cluster = 1 + index // 4
-        fingers.append(Finger(4 * cluster + index % 4, delays[index // 4][index % 4],
-                              gains[index], equal=True))
+    for group in range(2):
+        for finger, delay in enumerate(placed(delays[group])):
+            index = rm.ENTRIES_PER_CLUSTER * group + finger
+            entry = rm.ENTRIES_PER_CLUSTER + index
+            if finger < rm.FINGERS_PER_CLUSTER:
+                fingers.append(Finger(entry, delay, gains[index], equal=True))
+            else:
+                fingers.append(Finger(entry, delay))
     for entry in (0, 1, 2, 3, 12, 13, 14, 15):
         fingers.append(Finger(entry, source.integer(0, 3000), None, enable=False))
-    plan = case.add(PacketPlan(12, 0, 3, 220, fingers, 2.4, 1.0))
+
+    # Unloaded entries point at no path, and with three fingers the higher
+    # amplitude keeps a few Z values clipped at sat16
+    amplitude = 2.4 if all_entries_loaded() else 3.0
+    plan = case.add(PacketPlan(12, 0, 3, 220, fingers, amplitude, 1.0))
     case.build_lines(plan.idle_cycle() + 5)
     case.build_samples()
     finish_levels(case, 40000, 24, minimum_ratio=0.01)
@@ -540,17 +601,21 @@ def case_delays():
         real, imaginary = source.phasor()
         return (magnitude * real, magnitude * imaginary)
 
+    # The last pair of a layout is written only when its entry is unloaded, and
+    # loading it would raise Lmax or add to a sum
     layouts = [
-        (1, 1, [(0, 0), (1, 11), (2, 4), (4, 7)]),
-        (2, 0, [(0, 0), (1, 23), (4, 12), (5, 19), (8, 5)]),
+        (1, 1, [(0, 0), (1, 11), (2, 4), (4, 7)], (3, 12)),
+        (2, 0, [(0, 0), (1, 23), (4, 12), (5, 19), (8, 5)], (7, 35)),
         (4, 1, [(0, 253 * 12), (1, 254 * 12 + 11), (4, 0), (5, 23),
-                (8, 254 * 12), (12, 100 * 12 + 6)]),
+                (8, 254 * 12), (12, 100 * 12 + 6)], (11, 255 * 12 + 11)),
         (6, 0, [(0, 254 * 12), (1, 255 * 12 + 11), (4, 255 * 12), (5, 255 * 12 + 5),
-                (8, 12), (12, 3), (13, 20)]),
+                (8, 12), (12, 3), (13, 20)], (15, 0)),
     ]
     start = 2
-    for link, rate6, placements in layouts:
+    for link, rate6, placements, unloaded in layouts:
         fingers = [Finger(entry, delay, gain()) for entry, delay in placements]
+        if unloaded[0] in rm.unloaded_entries():
+            fingers.append(Finger(unloaded[0], unloaded[1]))
         plan = case.add(PacketPlan(link, rate6, start, 40, fingers, 0.9, 0.8))
         start = plan.idle_cycle()
     case.build_lines(start + 6)
@@ -610,12 +675,13 @@ def case_review_r1():
 
 def full_link(source, link_bases, spans, strongest, weakest):
     delays = clustered_delays(source, link_bases, spans)
-    gains = decaying_gains(source, 4 * len(link_bases), strongest, weakest)
+    gains = decaying_gains(source, rm.ENTRIES_PER_CLUSTER * len(link_bases),
+                           strongest, weakest)
     fingers = []
     for cluster in range(len(link_bases)):
-        for finger in range(4):
-            fingers.append(Finger(4 * cluster + finger, delays[cluster][finger],
-                                  gains[4 * cluster + finger]))
+        for finger, delay in enumerate(placed(delays[cluster])):
+            entry = rm.ENTRIES_PER_CLUSTER * cluster + finger
+            fingers.append(Finger(entry, delay, gains[entry]))
     return fingers
 
 
@@ -626,7 +692,7 @@ def case_review_r2():
                                 full_link(source, [1, 8, 15, 22], [23, 20, 16, 23],
                                           1.2, 0.4), 1.0, 0.9))
     fingers = full_link(source, [4, 11], [21, 23], 1.4, 0.6)
-    for entry in range(8, 16):
+    for entry in range(2 * rm.ENTRIES_PER_CLUSTER, rm.PROFILE_FINGERS):
         fingers.append(Finger(entry, source.integer(0, 2000), None, enable=False))
     second = case.add(PacketPlan(20, 1, first.idle_cycle() + 2, 160, fingers, 1.0, 0.9))
     case.build_lines(second.idle_cycle() + 5)
@@ -635,7 +701,7 @@ def case_review_r2():
 
     # Stale clusters 2 and 3 of the first packet must change the second if used
     stale = []
-    for cluster in range(4):
+    for cluster in range(rm.CLUSTERS):
         source_load = first.load if cluster >= 2 else second.load
         stale.append(source_load.clusters[cluster])
     stream = rm.ChipStream([line.sample for line in case.lines])
@@ -659,22 +725,29 @@ def case_review_r9():
         real, imaginary = source.phasor()
         return (magnitude * real, magnitude * imaginary)
 
+    # With three fingers, loading entry 3 or 15 would move the base and flag entry
+    # 1 or 13, entry 11 would raise Lmax to 31, and entry 7 would be flagged
+    four = all_entries_loaded()
     fingers = [
         Finger(0, 120, gain(1.0)),
         Finger(1, 143, gain(0.9)),
         Finger(2, 131, gain(0.5)),
-        Finger(3, 2400, None, enable=False, weight=(120, -110)),
+        Finger(3, 2400, None, enable=False, weight=(120, -110)) if four
+        else Finger(3, 119, gain(0.6)),
         Finger(4, 240, gain(0.8)),
         Finger(5, 264, gain(1.1)),
         Finger(6, 251, gain(0.4)),
         Finger(8, 361, gain(0.8)),
         Finger(9, 384, gain(1.0)),
         Finger(10, 384, gain(0.9), fine=12),
-        Finger(11, 370, gain(0.5)),
+        Finger(11, 370, gain(0.5)) if four else Finger(11, 383, gain(0.6)),
         Finger(12, 143, gain(0.7)),
         Finger(13, 144, gain(0.7)),
         Finger(14, 156, gain(1.1)),
     ]
+    if not four:
+        fingers.append(Finger(7, 265, fine=13))
+        fingers.append(Finger(15, 131, gain(0.6)))
     plan = case.add(PacketPlan(25, 1, 3, 160, fingers, 0.9, 0.8),
                     flags=(1 << 5) | (1 << 9) | (1 << 10) | (1 << 14))
     assert plan.lmax == 30
@@ -691,8 +764,8 @@ def case_review_r9():
             copy = rm.ClusterConfig(cluster.base, list(cluster.fingers))
             clusters.append(copy)
         entry = plan.entries[number]
-        cluster = clusters[number // 4]
-        cluster.fingers[number % 4] = rm.FingerConfig(
+        cluster = clusters[number // rm.ENTRIES_PER_CLUSTER]
+        cluster.fingers[number % rm.ENTRIES_PER_CLUSTER] = rm.FingerConfig(
             entry.weight_i, entry.weight_q,
             entry.total_delay() - rm.CHIPS_PER_WORD * cluster.base, True)
         count = 0
@@ -750,7 +823,7 @@ def finger_load(weight_i, weight_q, offset, enable):
 
 def configuration_loads(source, base, rate6, offsets, enables, weights=None):
     loads = []
-    for finger in range(rm.FINGERS_PER_CLUSTER):
+    for finger in range(rm.ENTRIES_PER_CLUSTER):
         if weights is not None:
             weight_i, weight_q = weights[finger]
         else:
@@ -764,13 +837,24 @@ def configuration_loads(source, base, rate6, offsets, enables, weights=None):
     return loads
 
 
-def write_cluster(name, loads, samples):
-    cluster = rm.RakeCluster()
+def cluster_results(loads, samples, fingers_per_cluster=rm.FINGERS_PER_CLUSTER):
+    cluster = rm.RakeCluster(fingers_per_cluster)
     for address, data in loads:
         cluster.load(address, data)
-    results = cluster.run(samples)
+    return cluster, cluster.run(samples)
 
-    folder = case_folder(name)
+
+def write_cluster(cases, name, loads, samples):
+    cluster, results = cluster_results(loads, samples)
+    notes = []
+    unloaded = range(rm.FINGERS_PER_CLUSTER, rm.ENTRIES_PER_CLUSTER)
+    if any(address in unloaded and (data >> 21) & 1 for address, data in loads):
+        _, loaded = cluster_results(loads, samples, rm.ENTRIES_PER_CLUSTER)
+        changed = sum(a != b for a, b in zip(results, loaded))
+        assert changed, name
+        notes.append("unloaded addresses would change %d" % changed)
+
+    folder = case_folder(cases, name)
     write_lines(folder, "params.hex", [len(loads), len(samples)], 8)
     write_lines(folder, "load.hex", [rm.load_word(a, d) for a, d in loads], 7)
     write_lines(folder, "stimulus.hex", samples, 24)
@@ -778,8 +862,9 @@ def write_cluster(name, loads, samples):
 
     checked = [cycle for cycle, result in enumerate(results) if result[0]]
     largest = max(max(abs(r[1]), abs(r[2])) for r in results)
-    print("%-18s cycles %5d  checked %5d    first %5d  base %-14d largest sum %d"
-          % (name, len(samples), len(checked), checked[0], cluster.cluster.base, largest))
+    return ("%-18s cycles %5d  checked %5d    first %5d  base %-14d largest sum %d%s"
+            % (name, len(samples), len(checked), checked[0], cluster.cluster.base, largest,
+               "".join("  " + note for note in notes)))
 
 
 def extreme_words(count, value):
@@ -789,21 +874,22 @@ def extreme_words(count, value):
 
 def case_cluster_workload():
     source = Source(1001)
-    loads = configuration_loads(source, 5, 1, [0, 7, 16, 23], [1, 1, 1, 1],
-                                weights=[(-128, 127), (source.integer(-128, 127), -128),
-                                         (source.integer(-128, 127), source.integer(-128, 127)),
-                                         (127, source.integer(-128, 127))])
+    weights = [(-128, 127), (source.integer(-128, 127), -128),
+               (source.integer(-128, 127), source.integer(-128, 127)),
+               (127, source.integer(-128, 127))]
+    loads = configuration_loads(source, 5, 1, placed([0, 7, 16, 23]), [1, 1, 1, 1],
+                                weights=placed(weights))
     loads.append((7, source.integer(0, 0xFF_FFFF)))
     samples = [random_word(source) for _ in range(300)]
     samples[120:130] = extreme_words(10, -8)
     samples[200:210] = extreme_words(10, 7)
-    write_cluster("cluster_workload", loads, samples)
+    return "cluster_workload", loads, samples
 
 
 def case_cluster_reload():
     source = Source(1002)
-    loads = configuration_loads(source, 9, 1, [3, 11, 19, 22], [1, 1, 1, 1])
-    reload = configuration_loads(source, 4, 0, [0, 5, 12, 23], [1, 1, 1, 1],
+    loads = configuration_loads(source, 9, 1, placed([3, 11, 19, 22]), [1, 1, 1, 1])
+    reload = configuration_loads(source, 4, 0, placed([0, 5, 12, 23]), [1, 1, 1, 1],
                                  weights=[(-128, -128)] * 4)
 
     # All-ones code with the bursts below drives the sums to their extremes
@@ -812,29 +898,94 @@ def case_cluster_reload():
     samples = [random_word(source) for _ in range(300)]
     samples[100:104] = extreme_words(4, -8)
     samples[180:184] = extreme_words(4, 7)
-    write_cluster("cluster_reload", loads + reload, samples)
+    return "cluster_reload", loads + reload, samples
 
 
 def case_cluster_delay(base, seed, rate6):
     source = Source(seed)
-    loads = configuration_loads(source, base, rate6, [0, 23, 11, 12], [1, 1, 1, 0])
+
+    # With three fingers, finger 2 is the disabled one and address 3 must be ignored
+    enables = [1, 1, 1, 0] if all_entries_loaded() else [1, 1, 0, 1]
+    loads = configuration_loads(source, base, rate6, [0, 23, 11, 12], enables)
     samples = [random_word(source) for _ in range(base + 230)]
-    write_cluster("cluster_delay%d" % base, loads, samples)
+    return "cluster_delay%d" % base, loads, samples
 
 
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
-def main():
+def write_cases(cases):
+    """Write every case into a folder and give one summary line each."""
+    summaries = []
     for build in (case_workload, case_rate12, case_delays, case_review_r1,
                   case_review_r2, case_review_r9, case_requests):
-        write_top(build())
-    case_cluster_workload()
-    case_cluster_reload()
+        summaries.append(write_top(build(), cases))
+    clusters = [case_cluster_workload(), case_cluster_reload()]
     for base, seed, rate6 in ((0, 1100, 1), (1, 1101, 0), (254, 1102, 1), (255, 1103, 0)):
-        case_cluster_delay(base, seed, rate6)
+        clusters.append(case_cluster_delay(base, seed, rate6))
+    for name, loads, samples in clusters:
+        summaries.append(write_cluster(cases, name, loads, samples))
+    return summaries
+
+
+def folder_files(folder):
+    files = set()
+    for path, _, names in os.walk(folder):
+        for name in names:
+            files.add(os.path.relpath(os.path.join(path, name), folder))
+    return files
+
+
+def differences(fresh, kept):
+    """Files that differ between a fresh and a kept case folder."""
+    found = []
+    fresh_files = folder_files(fresh)
+    kept_files = folder_files(kept)
+    for name in sorted(fresh_files - kept_files):
+        found.append("missing   " + name)
+    for name in sorted(kept_files - fresh_files):
+        found.append("extra     " + name)
+    for name in sorted(fresh_files & kept_files):
+        with open(os.path.join(fresh, name), "rb") as first:
+            with open(os.path.join(kept, name), "rb") as second:
+                if first.read() != second.read():
+                    found.append("differs   " + name)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Case files of the Faial-RAKE benches")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare byte for byte")
+    parser.add_argument("--cases", default=CASES, help="case folder (tests/cases)")
+    arguments = parser.parse_args()
+
+    if rm.FINGERS_PER_CLUSTER not in (3, 4):
+        sys.exit("generate_cases: the layouts are drawn for 3 or 4 fingers a cluster, "
+                 "%s gives %d" % (rm.PACKAGE, rm.FINGERS_PER_CLUSTER))
+    fingers = "FINGERS_PER_CLUSTER %d from %s" % (rm.FINGERS_PER_CLUSTER,
+                                                  os.path.relpath(rm.PACKAGE, ROOT))
+
+    shown = os.path.relpath(arguments.cases, ROOT)
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as fresh:
+            write_cases(fresh)
+            found = differences(fresh, arguments.cases)
+        for line in found:
+            print(line)
+        if found:
+            print("%s: %d files differ from the model with %s"
+                  % (shown, len(found), fingers))
+            return 1
+        print("%s: every file matches the model with %s" % (shown, fingers))
+        return 0
+
+    print(fingers)
+    for line in write_cases(arguments.cases):
+        print(line)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -3,14 +3,17 @@
 # Bit-exact reference model of Faial-RAKE
 # =============================================================================
 
+import os
+import re
+
 # -----------------------------------------------------------------------------
 # Sizes and addresses
 # -----------------------------------------------------------------------------
 
 CHIPS_PER_WORD      = 12
-FINGERS_PER_CLUSTER = 4
 CLUSTERS            = 4
 PROFILE_FINGERS     = 16
+ENTRIES_PER_CLUSTER = PROFILE_FINGERS // CLUSTERS
 DFE_TAPS            = 8
 MAX_OFFSET          = 23
 
@@ -34,6 +37,44 @@ REGISTER_MASKS = {
 LOAD_MODE   = 4
 LOAD_CODE12 = 5
 LOAD_CODE6  = 6
+
+
+# -----------------------------------------------------------------------------
+# Fingers of the design
+# -----------------------------------------------------------------------------
+
+ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE = os.environ.get("RAKE_PKG", os.path.join(ROOT, "rtl", "rake_pkg.sv"))
+
+
+def package_fingers(path):
+    """FINGERS_PER_CLUSTER of a package file, which must give it once as a decimal."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\blocalparam\s+int\s+FINGERS_PER_CLUSTER\s*=\s*([^;]*);", text)
+    if not found:
+        raise ValueError("no localparam int FINGERS_PER_CLUSTER in %s" % path)
+    if len(found) > 1:
+        raise ValueError("FINGERS_PER_CLUSTER is set %d times in %s" % (len(found), path))
+    value = found[0].strip()
+    if not value.isdigit() or not 1 <= int(value) <= ENTRIES_PER_CLUSTER:
+        raise ValueError("FINGERS_PER_CLUSTER is '%s' in %s, not a number from 1 to %d"
+                         % (value, path, ENTRIES_PER_CLUSTER))
+    return int(value)
+
+
+try:
+    FINGERS_PER_CLUSTER = package_fingers(PACKAGE)
+except (OSError, ValueError) as error:
+    raise SystemExit("rake_model: cannot read FINGERS_PER_CLUSTER: %s" % error)
+
+
+def unloaded_entries(fingers_per_cluster=FINGERS_PER_CLUSTER):
+    """Profile entries without a finger, which the load skips."""
+    return [entry for entry in range(PROFILE_FINGERS)
+            if entry % ENTRIES_PER_CLUSTER >= fingers_per_cluster]
 
 
 def profile_address(link, entry):
@@ -166,9 +207,9 @@ class FingerConfig:
 
 class ClusterConfig:
 
-    def __init__(self, base=0, fingers=None):
+    def __init__(self, base=0, fingers=None, count=FINGERS_PER_CLUSTER):
         self.base = base
-        self.fingers = fingers or [FingerConfig() for _ in range(FINGERS_PER_CLUSTER)]
+        self.fingers = fingers or [FingerConfig() for _ in range(count)]
 
     @property
     def active(self):
@@ -193,7 +234,7 @@ def base_delay_rule(entries, fingers_per_cluster=FINGERS_PER_CLUSTER):
     for cluster in range(CLUSTERS):
         candidates = []
         for finger in range(fingers_per_cluster):
-            number = FINGERS_PER_CLUSTER * cluster + finger
+            number = ENTRIES_PER_CLUSTER * cluster + finger
             entry = entries[number]
             if not entry.enable:
                 continue
@@ -202,7 +243,7 @@ def base_delay_rule(entries, fingers_per_cluster=FINGERS_PER_CLUSTER):
                 continue
             candidates.append((number, finger, entry))
 
-        config = ClusterConfig()
+        config = ClusterConfig(count=fingers_per_cluster)
         if candidates:
             nearest = min(candidates, key=lambda item: item[2].total_delay())
             config.base = nearest[2].coarse
@@ -499,7 +540,7 @@ class RakeCluster:
 
     def __init__(self, fingers_per_cluster=FINGERS_PER_CLUSTER):
         self.fingers_per_cluster = fingers_per_cluster
-        self.cluster = ClusterConfig()
+        self.cluster = ClusterConfig(count=fingers_per_cluster)
         self.rate6 = 0
         self.code12 = 0
         self.code6 = 0

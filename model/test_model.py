@@ -5,6 +5,7 @@
 
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -42,14 +43,18 @@ def entries_with(placements):
 # Base-delay rule
 # -----------------------------------------------------------------------------
 
+def four_fingers(placements):
+    return rm.base_delay_rule(entries_with(placements), fingers_per_cluster=4)
+
+
 def check_base_delay(check):
     # Coarse 10, fine 23 is rule 1, although the 4-bit field cannot hold 23
-    load = rm.base_delay_rule(entries_with([(0, 10, 23, True)]))
+    load = four_fingers([(0, 10, 23, True)])
     check.expect("fine 23 flagged", load.flags, 0x0001)
     check.expect("fine 23 leaves cluster inactive", load.clusters[0].active, False)
     check.expect("fine 23 lmax", load.lmax, 0)
 
-    load = rm.base_delay_rule(entries_with([(0, 11, 11, True), (1, 12, 0, True)]))
+    load = four_fingers([(0, 11, 11, True), (1, 12, 0, True)])
     cluster = load.clusters[0]
     check.expect("143 and 144 base", cluster.base, 11)
     check.expect("143 and 144 offsets",
@@ -59,14 +64,13 @@ def check_base_delay(check):
     check.expect("143 and 144 flags", load.flags, 0)
     check.expect("143 and 144 lmax", load.lmax, 12)
 
-    load = rm.base_delay_rule(entries_with([(0, 11, 11, True), (1, 13, 0, True)]))
+    load = four_fingers([(0, 11, 11, True), (1, 13, 0, True)])
     check.expect("143 and 156 flags", load.flags, 0x0002)
     check.expect("143 and 156 second unused", load.clusters[0].fingers[1].enable, False)
     check.expect("143 and 156 lmax", load.lmax, 11)
 
     # Cluster 1: D 67, fine 13 flagged, D 78, and a disabled entry of coarse 0
-    load = rm.base_delay_rule(entries_with([(4, 0, 0, False), (5, 5, 7, True),
-                                            (6, 4, 13, True), (7, 6, 6, True)]))
+    load = four_fingers([(4, 0, 0, False), (5, 5, 7, True), (6, 4, 13, True), (7, 6, 6, True)])
     cluster = load.clusters[1]
     check.expect("hand cluster base", cluster.base, 5)
     check.expect("hand cluster offsets",
@@ -78,14 +82,13 @@ def check_base_delay(check):
                  [c.active for c in load.clusters], [False, True, False, False])
 
     # Base is the coarse delay of the nearest candidate, not its total delay
-    load = rm.base_delay_rule(entries_with([(8, 30, 1, True), (9, 32, 0, True),
-                                            (10, 30, 11, True)]))
+    load = four_fingers([(8, 30, 1, True), (9, 32, 0, True), (10, 30, 11, True)])
     check.expect("23 apart from fine 1 flagged", load.flags, 0x0200)
     check.expect("23 apart from fine 1 offsets",
                  [load.clusters[2].fingers[i].offset for i in (0, 2)], [1, 11])
 
     # 23 chips apart from fine 0 spans a word boundary and is used
-    load = rm.base_delay_rule(entries_with([(12, 10, 0, True), (13, 11, 11, True)]))
+    load = four_fingers([(12, 10, 0, True), (13, 11, 11, True)])
     check.expect("23 apart from fine 0 used", load.flags, 0)
     check.expect("23 apart from fine 0 offsets",
                  [load.clusters[3].fingers[i].offset for i in (0, 1)], [0, 23])
@@ -95,6 +98,34 @@ def check_base_delay(check):
     check.expect("three fingers skip entries 3 and 7", load.flags, 0)
     check.expect("three fingers base", load.clusters[0].base, 4)
     check.expect("three fingers cluster 1 inactive", load.clusters[1].active, False)
+    check.expect("three fingers lmax", load.lmax, 4)
+
+    # Entry 5 lies in cluster 1 whatever the finger count
+    entries = entries_with([(3, 2, 0, True), (5, 7, 3, True), (6, 8, 2, True)])
+    for count, flags, base, lmax in ((3, 0x0000, 7, 8), (4, 0x0000, 7, 8)):
+        load = rm.base_delay_rule(entries, fingers_per_cluster=count)
+        check.expect("%d fingers cluster 1" % count,
+                     (load.flags, load.clusters[1].base, load.lmax,
+                      [finger.offset for finger in load.clusters[1].fingers[1:3]]),
+                     (flags, base, lmax, [3, 14]))
+        check.expect("%d fingers entry 3" % count, load.clusters[0].active, count == 4)
+
+    # An unloaded entry that would be nearest moves no base and raises no flag
+    entries = entries_with([(0, 11, 0, True), (1, 12, 11, True), (3, 10, 11, True)])
+    check.expect("unloaded nearest entry, three fingers",
+                 (rm.base_delay_rule(entries, 3).flags, rm.base_delay_rule(entries, 3).lmax),
+                 (0x0000, 12))
+    check.expect("unloaded nearest entry, four fingers",
+                 (rm.base_delay_rule(entries, 4).flags, rm.base_delay_rule(entries, 4).lmax),
+                 (0x0002, 11))
+
+    entries = [rm.ProfileEntry(coarse=1, fine=13, enable=True) for _ in range(16)]
+    check.expect("rule 1 on every entry, three fingers",
+                 rm.base_delay_rule(entries, 3).flags, 0x7777)
+    check.expect("rule 1 on every entry, four fingers",
+                 rm.base_delay_rule(entries, 4).flags, 0xFFFF)
+    check.expect("unloaded entries of three fingers", rm.unloaded_entries(3), [3, 7, 11, 15])
+    check.expect("unloaded entries of four fingers", rm.unloaded_entries(4), [])
 
     entry = rm.ProfileEntry.from_word(0xBB0C1234)
     check.expect("entry decode",
@@ -162,6 +193,50 @@ def check_despreading(check):
     check.expect("partition sums", results[10], (1, 90, -30))
     check.expect("partition word", rm.cluster_word(*results[10]),
                  (1 << 36) | (((1 << 18) - 30) << 18) | 90)
+
+    # Finger address 3 holds the same finger, used only with four fingers
+    for count, want in ((3, (1, 0, 0)), (4, (1, 90, -30))):
+        partition = rm.RakeCluster(count)
+        partition.load(3, 10 | (0xFD << 8) | (3 << 16) | (1 << 21))
+        partition.load(rm.LOAD_MODE, 0x100)
+        partition.load(rm.LOAD_CODE6, CODE6_HAND)
+        results = partition.run([0] + list(hand_words()) + [0] * 8)
+        check.expect("partition address 3, %d fingers" % count, results[10], want)
+
+
+# -----------------------------------------------------------------------------
+# Package
+# -----------------------------------------------------------------------------
+
+def package_result(text):
+    """Finger count read from a package text, or the error it raises."""
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "rake_pkg.sv")
+        with open(path, "w") as handle:
+            handle.write(text)
+        try:
+            return rm.package_fingers(path)
+        except ValueError:
+            return "error"
+
+
+def check_package(check):
+    check.expect("package read", rm.package_fingers(rm.PACKAGE), rm.FINGERS_PER_CLUSTER)
+    check.expect("default count of the rule",
+                 len(rm.base_delay_rule(entries_with([])).clusters[0].fingers),
+                 rm.FINGERS_PER_CLUSTER)
+    check.expect("default count of the partition",
+                 rm.RakeCluster().fingers_per_cluster, rm.FINGERS_PER_CLUSTER)
+
+    line = "  localparam int FINGERS_PER_CLUSTER = %s;\n"
+    check.expect("package of 3", package_result(line % "3"), 3)
+    check.expect("package with a comment",
+                 package_result("// " + line % "4" + line % "3" + "/*\n" + line % "2" + "*/\n"), 3)
+    check.expect("package without the parameter", package_result("package rake_pkg;\n"), "error")
+    check.expect("package with two", package_result(line % "3" + line % "4"), "error")
+    check.expect("package of 5", package_result(line % "5"), "error")
+    check.expect("package of 0", package_result(line % "0"), "error")
+    check.expect("package with an expression", package_result(line % "2 + 1"), "error")
 
 
 # -----------------------------------------------------------------------------
@@ -266,11 +341,29 @@ def read_hex(path):
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
-def check_case_files(check):
-    if not os.path.isdir(CASES):
+def run_top(folder, fingers_per_cluster=rm.FINGERS_PER_CLUSTER):
+    writes = read_hex(os.path.join(folder, "setup.hex"))
+    top = rm.RakeTop(fingers_per_cluster)
+    for word in writes:
+        top.write(word >> 32, word & 0xFFFF_FFFF)
+    lines = [rm.StimulusLine.unpack(word) for word in read_hex(os.path.join(folder, "stimulus.hex"))]
+    return top, top.run(lines)
+
+
+def run_cluster(folder, fingers_per_cluster=rm.FINGERS_PER_CLUSTER):
+    cluster = rm.RakeCluster(fingers_per_cluster)
+    for word in read_hex(os.path.join(folder, "load.hex")):
+        cluster.load((word >> 24) & 7, word & 0xFF_FFFF)
+    stimulus = read_hex(os.path.join(folder, "stimulus.hex"))
+    return [rm.cluster_word(*result) for result in cluster.run(stimulus)]
+
+
+def check_case_files(check, cases):
+    check.expect("case folder " + cases, os.path.isdir(cases), True)
+    if not os.path.isdir(cases):
         return
-    for name in sorted(os.listdir(CASES)):
-        folder = os.path.join(CASES, name)
+    for name in sorted(os.listdir(cases)):
+        folder = os.path.join(cases, name)
         for file_name in os.listdir(folder):
             with open(os.path.join(folder, file_name)) as handle:
                 check.expect(name + " header " + file_name,
@@ -280,25 +373,100 @@ def check_case_files(check):
         expected = read_hex(os.path.join(folder, "expected.hex"))
         if name.startswith("cluster_"):
             loads = read_hex(os.path.join(folder, "load.hex"))
-            cluster = rm.RakeCluster()
-            for word in loads:
-                cluster.load((word >> 24) & 7, word & 0xFF_FFFF)
-            model = [rm.cluster_word(*r) for r in cluster.run(stimulus)]
+            model = run_cluster(folder)
             check.expect(name + " params", params, [len(loads), len(stimulus)])
         else:
             writes = read_hex(os.path.join(folder, "setup.hex"))
-            top = rm.RakeTop()
-            for word in writes:
-                top.write(word >> 32, word & 0xFFFF_FFFF)
-            lines = [rm.StimulusLine.unpack(word) for word in stimulus]
-            model = top.run(lines)
+            top, model = run_top(folder)
             valid = [c for c, word in enumerate(model) if word >> 14]
             decisions = sum(bin(word >> 14).count("1") for word in model)
             check.expect(name + " params", params,
-                         [len(writes), len(lines), top.packets[0].lmax,
+                         [len(writes), len(stimulus), top.packets[0].lmax,
                           top.packets[0].start, decisions, valid[0]])
         check.expect(name + " lengths", len(expected), len(stimulus))
         check.expect(name + " expected", model == expected, True)
+
+
+def enabled_offsets(packet):
+    return {finger.offset for cluster in packet.load.clusters
+            for finger in cluster.fingers if finger.enable}
+
+
+def active_clusters(packet):
+    return [cluster.active for cluster in packet.load.clusters]
+
+
+def check_case_promises(check, cases):
+    """Each case still does what its name says with the package's finger count."""
+    if not os.path.isdir(cases):
+        return
+    fingers = rm.FINGERS_PER_CLUSTER
+
+    top, _ = run_top(os.path.join(cases, "workload"))
+    packet = top.packets[0]
+    check.expect("workload fingers",
+                 (packet.rate6, sum(f.enable for c in packet.load.clusters for f in c.fingers)),
+                 (1, rm.CLUSTERS * fingers))
+    check.expect("workload every cluster active", all(active_clusters(packet)), True)
+    check.expect("workload taps nonzero", all(packet.taps), True)
+    check.expect("workload sustained", packet.stop - packet.start - rm.START_LEAD + 1 >= 400, True)
+
+    top, _ = run_top(os.path.join(cases, "rate12"))
+    codes = [rm.code_chip(top.packets[0].code12, chip) for chip in range(12)]
+    check.expect("rate12 rate", [packet.rate6 for packet in top.packets], [0])
+    check.expect("rate12 zero encodings",
+                 ((top.packets[0].code12 >> 8) & 3, (top.packets[0].code12 >> 16) & 3), (0, 2))
+    check.expect("rate12 zero chips", (codes[4], codes[8]), (0, 0))
+
+    top, _ = run_top(os.path.join(cases, "delays"))
+    check.expect("delays lmax", [packet.lmax for packet in top.packets], [0, 1, 254, 255])
+    check.expect("delays offsets 0 and 23",
+                 all({0, 23} <= enabled_offsets(packet) for packet in top.packets[1:]), True)
+
+    top, _ = run_top(os.path.join(cases, "review_r1"))
+    check.expect("review_r1 rates", [packet.rate6 for packet in top.packets], [1, 0])
+    check.expect("review_r1 taps", all(all(packet.taps) for packet in top.packets), True)
+
+    top, _ = run_top(os.path.join(cases, "review_r2"))
+    check.expect("review_r2 clusters", [active_clusters(packet) for packet in top.packets],
+                 [[True] * 4, [True, True, False, False]])
+
+    top, _ = run_top(os.path.join(cases, "review_r9"))
+    packet = top.packets[0]
+    check.expect("review_r9 flags", packet.load.flags, 0x4620)
+    check.expect("review_r9 23 apart used",
+                 sorted(f.offset for f in packet.load.clusters[0].fingers if f.enable), [0, 11, 23])
+    check.expect("review_r9 lmax", packet.lmax, 30)
+
+    top, _ = run_top(os.path.join(cases, "requests"))
+    check.expect("requests packets and flags",
+                 (len(top.packets), top.start_ignored, top.stop_ignored), (3, True, True))
+
+    # Without four fingers, some case must fail if unloaded entries were used
+    if fingers == rm.ENTRIES_PER_CLUSTER:
+        return
+    changed_words = []
+    changed_flags = []
+    for name in sorted(os.listdir(cases)):
+        folder = os.path.join(cases, name)
+        if name.startswith("cluster_"):
+            if run_cluster(folder) != run_cluster(folder, rm.ENTRIES_PER_CLUSTER):
+                changed_words.append(name)
+            continue
+        top, model = run_top(folder)
+        loaded_top, loaded = run_top(folder, rm.ENTRIES_PER_CLUSTER)
+        mask = sum(1 << entry for entry in rm.unloaded_entries())
+        check.expect(name + " no unloaded flag",
+                     [packet.load.flags & mask for packet in top.packets], [0] * len(top.packets))
+        if model != loaded:
+            changed_words.append(name)
+        if [p.load.flags for p in top.packets] != [p.load.flags for p in loaded_top.packets]:
+            changed_flags.append(name)
+    check.expect("unloaded entries change a top case",
+                 any(not name.startswith("cluster_") for name in changed_words), True)
+    check.expect("unloaded entries change FINGER_FLAGS", bool(changed_flags), True)
+    check.expect("unloaded addresses change a cluster case",
+                 any(name.startswith("cluster_") for name in changed_words), True)
 
 
 # -----------------------------------------------------------------------------
@@ -316,13 +484,21 @@ def check_fails_on_bad_input():
 
 
 def main():
+    cases = sys.argv[1] if len(sys.argv) > 1 else CASES
+    print("FINGERS_PER_CLUSTER %d from %s, cases in %s"
+          % (rm.FINGERS_PER_CLUSTER, os.path.relpath(rm.PACKAGE, ROOT), os.path.relpath(cases, ROOT)))
+    steps = [(step.__name__, step)
+             for step in (check_package, check_base_delay, check_despreading, check_saturation,
+                          check_equalizer, check_packet_sequence)]
+    steps.append(("check_case_files", lambda check: check_case_files(check, cases)))
+    steps.append(("check_case_promises", lambda check: check_case_promises(check, cases)))
+
     check = Checker()
-    for step in (check_base_delay, check_despreading, check_saturation,
-                 check_equalizer, check_packet_sequence, check_case_files):
+    for name, step in steps:
         before = check.failures
         start = check.count
         step(check)
-        print("%-24s %3d checks  %s" % (step.__name__, check.count - start,
+        print("%-24s %3d checks  %s" % (name, check.count - start,
                                          "ok" if check.failures == before else "FAILED"))
     check.expect("checker rejects a wrong expectation", check_fails_on_bad_input(), True)
     print("%-24s %3d checks  %s" % ("check_fails_on_bad_input", 1,

@@ -9,7 +9,7 @@ package rake_pkg;
   // Array size
   // ---------------------------------------------------------------------------
 
-  localparam int FINGERS_PER_CLUSTER = 4;
+  localparam int FINGERS_PER_CLUSTER = 3;
   localparam int CLUSTERS            = 4;
   localparam int PROFILE_FINGERS     = 16;
   localparam int LINKS               = 32;

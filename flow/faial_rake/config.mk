@@ -37,25 +37,26 @@ export SDC_FILE     = $(HOOKS)/flow_constraints.tcl
 # Views of the placed partition, one corner a file
 PARTITION_VIEW := $(PROJECT_ROOT)/build/rake_cluster_abstract
 
-SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-SRAM_VIEW  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The top's own memories are the design's macros that the partition lacks
+DESIGN_MACROS      := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(DESIGN_JSON))
+PARTITION_MEMORIES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(PROJECT_ROOT)/designs/rake_cluster.json)
+TOP_MEMORIES       := $(filter-out $(PARTITION_MEMORIES),$(DESIGN_MACROS))
+SRAM_VIEW          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-export ADDITIONAL_LEFS      = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lef/$(name).lef) \
+export ADDITIONAL_LEFS      = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lef/$(name).lef) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER).lef
-export ADDITIONAL_GDS       = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/gds/$(name).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib) \
+export ADDITIONAL_GDS       = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER)_slow.lib
-export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_fast_1p32V_m55C.lib) \
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lib/$(name)_fast_1p32V_m55C.lib) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER)_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEW)/lib/$(name)_typ_1p20V_25C.lib) \
+export ADDITIONAL_TYP_LIBS  = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lib/$(name)_typ_1p20V_25C.lib) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER)_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis maps against the slow corner, and every later stage loads both.
 # The partition's own memories are known to synthesis alone, so that the
 # frontend passes over the partition's units, which it reads but never uses.
-PARTITION_MEMORIES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(PROJECT_ROOT)/designs/rake_cluster.json)
-
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES) $(foreach name,$(PARTITION_MEMORIES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib)
 
@@ -77,7 +78,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # The partitions set the die's width and the bottom of its height. The strip
 # above them is sized from the measured area of the top's cells and memories.
+# It is planned at 30%, since the sample bus, the load buses and the sums of
+# four partitions run along it and the memories block Metal1 to Metal4; that
+# gives the strip of about 420 um that the plan foresees.
 export FLOORPLAN_PARTITION_CHANNEL = 30
+export FLOORPLAN_CHANNEL_LIMIT     = 40
 export FLOORPLAN_STRIP_UTILIZATION = 30
 export FLOORPLAN_MIDDLE_ZONE       = 400
 export CORE_MARGIN                 = 10
@@ -107,6 +112,9 @@ export IO_PLACER_V = Metal4
 export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
+
+# Regional clock gates by instance name, placed on the trunk by script
+export REGIONAL_GATES = u_clock/*
 
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1

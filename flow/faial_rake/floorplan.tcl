@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan.tcl
-# Scan flops, kept clock gates and die size of the top
+# Scan flops and die size of the top
 # ==============================================================================
 
 # Scan flops go in before the die is sized, so that the size covers them.
@@ -10,18 +10,6 @@ eliminate_dead_logic
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-
-# The flow's buffer removal would take the strong buffer of each
-# rake_clock_gate, so both of its cells are kept as they are.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  $inst setDoNotTouch 1
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Measured area
