@@ -232,6 +232,22 @@ Floorplan
 Partition
 ---------
 
+The partition's core follows from its measured area at 52% utilization,
+counting cells and macros over the core. The macros set the width, since the
+three banks (702.83 um) and the east channel of 190 um must fit side by side.
+The figures below come from the placement run of the three-finger partition
+(runs record "Partition placement, three fingers").
+
+=================================  ==============
+Quantity                           Value
+=================================  ==============
+standard cell area after synthesis 231,884 um2
+macro area, three banks            288,800 um2
+core area at 52%                   1,002,850 um2
+core width                         893.28 um
+core height                        1,122.66 um
+=================================  ==============
+
 All partition pins are on the north edge: sample_in over the west half, the
 sums and the load bus over the east half, and the clock pin at the middle.
 The three history macros are stacked flush with the south and west core
@@ -254,6 +270,27 @@ them; the profile and tap macros on the north edge facing south; and the
 combiner and DFE beside the MAC and FEC pins on the east edge. The trunk with
 the four partition gates and the 96-bit sample bus run along the strip's
 south boundary.
+
+Size
+====
+
+The cells were counted at the first synthesis of each level, before scan
+insertion and repair, and compared with the estimates of 17,000 cells per
+partition and 14,000 at the top. FINGERS_PER_CLUSTER, which may be 3 or 4,
+was then set to the value whose partition count lies nearest 17,000.
+
+===================  ===================  =========================
+Level                FINGERS_PER_CLUSTER  Cells at first synthesis
+===================  ===================  =========================
+rake_cluster         4                    19,404
+rake_cluster         3                    14,646
+faial_rake           4                    11,744
+===================  ===================  =========================
+
+With four fingers the partition lies 2,404 cells above the estimate and with
+three 2,354 below it, so FINGERS_PER_CLUSTER is 3. The block then has 12
+fingers. Throughput is unchanged, and profile entries 3, 7, 11 and 15 of
+each link are not loaded.
 
 Power
 =====

@@ -169,7 +169,7 @@ top-early: $(TOP_STAMPS)/detail_place.done
 # faial_rake picture
 # ------------------------------------------------------------------------------
 
-TOP_MACROS := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(TOP_ROOT)/designs/faial_rake.json)
+TOP_MACROS := $(filter RM_IHPSG13_%,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(TOP_ROOT)/designs/faial_rake.json))
 TOP_LEFS   := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
   $(ABSTRACT_WORK)/rake_cluster.lef
@@ -181,7 +181,7 @@ $(TOP_REPORTS)/3_place.png: $(TOP_STAMPS)/detail_place.done $(TOP_ROOT)/flow/com
 	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_ORFS) 3_place.odb.def
 	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/3_place.odb.def \
-	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@
+	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@ -rd size=1200x540
 
 .PHONY: top-image top-all top-clean
 top-image: $(TOP_REPORTS)/3_place.png

@@ -31,5 +31,8 @@ while not layers.at_end():
         node.frame_color = 0x9fc5e8
     layers.next()
 
+# Pixel size as WIDTHxHEIGHT, portrait unless the caller gives another
+width, height = (int(value) for value in globals().get("size", "1000x1360").split("x"))
+
 view.zoom_fit()
-view.save_image(image, 1000, 1360)
+view.save_image(image, width, height)

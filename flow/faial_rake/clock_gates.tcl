@@ -48,9 +48,12 @@ foreach row [$block getRows] {
 set ::trunk_taken {}
 
 proc place_group {cells level x} {
+  # Two spare sites after each cell let repair resize a fixed cell, which
+  # the detailed placer could not then move off its neighbour
+  set gap   [expr {2 * [[[lindex $::strip_rows 0] getSite] getWidth]}]
   set width 0
   foreach cell $cells {
-    incr width [[$cell getMaster] getWidth]
+    incr width [expr {[[$cell getMaster] getWidth] + $gap}]
   }
 
   # Rows that hold the group whole
@@ -82,7 +85,7 @@ proc place_group {cells level x} {
     $cell setOrient [$row getOrient]
     $cell setLocation $x $y
     $cell setPlacementStatus FIRM
-    incr x [[$cell getMaster] getWidth]
+    incr x [expr {[[$cell getMaster] getWidth] + $gap}]
   }
 }
 

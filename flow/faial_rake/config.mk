@@ -40,7 +40,7 @@ PARTITION_VIEW := $(PROJECT_ROOT)/build/rake_cluster_abstract
 # The top's own memories are the design's macros that the partition lacks
 DESIGN_MACROS      := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(DESIGN_JSON))
 PARTITION_MEMORIES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(PROJECT_ROOT)/designs/rake_cluster.json)
-TOP_MEMORIES       := $(filter-out $(PARTITION_MEMORIES),$(DESIGN_MACROS))
+TOP_MEMORIES       := $(filter RM_IHPSG13_%,$(filter-out $(PARTITION_MEMORIES),$(DESIGN_MACROS)))
 SRAM_VIEW          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export ADDITIONAL_LEFS      = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lef/$(name).lef) \
