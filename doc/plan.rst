@@ -238,15 +238,15 @@ three banks (702.83 um) and the east channel of 190 um must fit side by side.
 The figures below come from the placement run of the three-finger partition
 (runs record "Partition placement, three fingers").
 
-=================================  ==============
-Quantity                           Value
-=================================  ==============
-standard cell area after synthesis 231,884 um2
-macro area, three banks            288,800 um2
-core area at 52%                   1,002,850 um2
-core width                         893.28 um
-core height                        1,122.66 um
-=================================  ==============
+===================================  ==============
+Quantity                             Value
+===================================  ==============
+standard cells after scan insertion  231,884 um2
+macro area, three banks              288,800 um2
+core area, 51.92% utilized          1,002,841 um2
+core width                           893.28 um
+core height                          1,122.66 um
+===================================  ==============
 
 All partition pins are on the north edge: sample_in over the west half, the
 sums and the load bus over the east half, and the clock pin at the middle.

@@ -50,3 +50,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 stage  = "layout"
 reason = "the top flow stitches its four scan chains after global placement"
+
+[files]
+synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/1_2_yosys.v"
+odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/6_final.odb"
+gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/6_final.gds"

@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+=================
+Faial-RAKE runs
+=================
+
+Each row is one flow run that decided something. Timing is at the slow
+corner (1.08 V, 125 C) with placement parasitics and ideal clocks. Area is the
+standard cell area after scan replacement, at the floorplan for the partition
+and after placement for the top. Overflow and DRC count stay empty
+until a run reaches global and detailed routing.
+
+=================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
+Record                             Commit    Level         Stage        WNS (ns)  TNS (ns)   Hold      Overflow  DRC count  Area (um2)
+=================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
+cluster_place_four_fingers         4750d03   rake_cluster  3_place      0.000     0.000      not run   not run   not run    292,135
+cluster_place_three_fingers        f4310f1   rake_cluster  3_place      0.000     0.000      not run   not run   not run    231,884
+top_place_first (run 1)            f4310f1   faial_rake    3_4 failed   n/a       n/a        not run   not run   not run    n/a
+top_place_first (run 2)            f4310f1   faial_rake    3_3 failed   n/a       n/a        not run   not run   not run    n/a
+top_place_first (run 3)            cce2a84   faial_rake    3_place      0.000     0.000      not run   not run   not run    218,728
+=================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
