@@ -280,8 +280,8 @@ is read from the three 32-bit locations at 0x1000 + 0x400 m + 4r, where bank m
 (0 to 2) holds bits [32m+31:32m] of the word.
 
 An AXI read of the capture buffer that is served while a capture is in
-progress is answered with SLVERR. Writing 1 to CAPTURE.arm while armed or in
-progress has no further effect.
+progress is answered with SLVERR. CAPTURE.arm reads 1 from the write until the capture
+starts. Writing 1 to it while armed or in progress has no further effect.
 
 Gain control
 ------------
@@ -293,6 +293,9 @@ the end of a window, if the AGC is enabled, the gain is lowered by one (not
 below 0) when the saturated count exceeds AGC_THRESHOLD.saturated, and
 otherwise raised by one (not above 63) when the low count exceeds
 AGC_THRESHOLD.low. With the AGC disabled, the gain follows AGC_GAIN.
+
+The first window starts in the first cycle after the clk_bb reset ends, and
+a gain step appears at adc_gain 4 cycles after the last cycle of its window.
 
 adc_gain holds its value in every cycle from s + 2, after an accepted
 mac_start in cycle s, until the packet controller is idle again. A window
@@ -332,8 +335,10 @@ A write to the capture region is answered with SLVERR and changes nothing.
 Registers
 ---------
 
-The registers follow. Fields not listed read 0 and ignore writes. The domain
-column gives the clock of the register that holds the field.
+The registers follow. Fields not listed read 0 and ignore writes, and an
+offset from 0x000 to 0x02F that holds no register reads 0, ignores writes and
+answers OKAY. The domain column gives the clock of the register that holds
+the field.
 
 =======  ==============  =======  ======  ========  ======  =============================================
 Offset   Name            Bits     Reset   Domain    Access  Meaning

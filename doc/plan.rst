@@ -333,3 +333,68 @@ The sample bus, the load bus and the cluster sums are registered on both
 sides of the boundary, so each crossing has a full cycle from a top register
 to a partition register or back. The partition's budgets split that cycle, as
 derived in its constraint files.
+
+Verification
+============
+
+Benches
+-------
+
+Both benches are written from the interface specification and check every
+output in every cycle against the reference model's cases in tests/cases, or
+against their own model of the datapath rules. Each run prints the review
+findings that it covers. The runs follow.
+
+================================  ==========================================================
+Run                               Content
+================================  ==========================================================
+faial_rake_tb test=workload       sustained 6-chip packet, 12 fingers, all taps nonzero;
+                                  prints decisions per cycle and latency
+test=rate12                       12-chip packet on two clusters
+test=delays                       coarse delays 0, 1, 254 and 255, offsets 0 and 23
+test=review                       findings R1, R2 and R9 on the model's cases
+test=requests                     mac_start and mac_stop outcomes, STATUS flags, cfg_irq
+test=reset_bb                     rst_bb_n alone mid-packet at minimum length, access and
+                                  mac_start in the first cycle after
+test=reset_cfg                    rst_cfg_n alone mid-traffic at minimum length
+test=reset_both +seed=1           both resets together from a random point, and one reset
+                                  in each clk_bb cycle of a table access in flight
+test=registers                    register map, strobes, W1C, SLVERR cases, closed regions
+test=capture                      arm, 256 words, SLVERR during capture, done flag
+test=agc                          gain steps, freeze during packets, manual gain
+test=profiles                     14 random link profiles with the bench's own model
+rake_cluster_tb test=workload     model cases and random configurations
+test=delays                       base 0, 1, 254 and 255
+test=reset                        rst_n mid-stream, load in the first cycle after
+================================  ==========================================================
+
+Mutants and coverage
+--------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` passes at both
+levels. At the top all 30 drawn mutants and all 20 control mutants are
+caught, and line and branch coverage are 99.5% and 98.8%. At the partition 29
+of 30 and 19 of 20 are caught, with full line and branch coverage. The two
+partition survivors change an output only in a cycle that the specification
+leaves undefined, so no bench written from it can catch them.
+
+=====================================  ==============================================================
+Survivor                               Why no output shows it
+=====================================  ==============================================================
+cluster_cfg weight_i never reset       A finger word writes enable and weights together, so a finger is
+                                       never enabled with a reset weight. The old weight can reach one
+                                       sum, four cycles after the enabling load, which the
+                                       specification excludes.
+bank 0 read enable stuck at 1          With base 0 the read data is never selected, and the kit model
+                                       returns the old row. The word shows once, in the first sum after
+                                       the base leaves 0, which the specification excludes.
+=====================================  ==============================================================
+
+A second draw of mutants (seed 2) at the top also passes, with five
+survivors that point at weak spots of the bench: quiesce stuck at 1 in the
+register port's write start, the reset pin inverted in the quiesce logic,
+one byte-strobe bit of the register merge, the settings-follow condition of
+the packet controller, and a regional enable flop without reset. A write or
+read offered while a clk_cfg reset holds the port quiesced, with the master
+keeping its valids up, would catch the first two. These tests are not yet
+written.

@@ -1103,12 +1103,18 @@ module faial_rake_tb;
         decided.push_back(metric >= 0 ? 1 : -1);
         value[12 + slot] = (metric >= 0);
         value[6 * slot +: 6] = 6'(saturate(metric >>> shift, -32, 31));
+        if (slot == 1 && symbol >= 3 && shift <= 3 && (metric >>> shift) == saturate(metric >>> shift, -32, 31))
+          fine_soft_count[{decided[symbol - 1] > 0, decided[symbol - 2] > 0, decided[symbol - 3] > 0}]++;
         symbol++;
       end
       expect_fec(start + FIRST_DECISION + lmax + word, value);
     end
     packet_model_lmax = lmax;
   endtask
+
+  // Unclipped slot 1 soft values under a soft_shift of 3 or less, by the
+  // three decisions before them
+  int fine_soft_count [0:7] = '{default: 0};
 
   // Expectations of packets are set by one process, compiled once
   int packet_model_lmax = 0;
@@ -1540,7 +1546,8 @@ module faial_rake_tb;
 
   // A group is closed, or has fingers around a random base: some beyond the
   // 23-chip window and some with a fine offset above 11, which are flagged.
-  task automatic random_profile(input int link, input int largest_base);
+  // With all_used, every group is open and every entry is enabled in its window.
+  task automatic random_profile(input int link, input int largest_base, input int tap_limit, input bit all_used);
     logic [31:0] word;
     int          base;
     int          total;
@@ -1548,17 +1555,17 @@ module faial_rake_tb;
       base = random_range(0, largest_base);
       for (int finger = 0; finger < ENTRIES_PER_GROUP; finger++) begin
         word  = next_random();
-        total = CHIPS_PER_WORD * base + random_range(0, MAX_OFFSET + 6);
+        total = CHIPS_PER_WORD * base + random_range(0, all_used ? MAX_OFFSET : MAX_OFFSET + 6);
         word[23:16] = 8'(total / CHIPS_PER_WORD);
         word[27:24] = 4'(total % CHIPS_PER_WORD);
-        if (random_range(0, 9) == 0) word[27:24] = 4'(random_range(12, 15));
-        word[31] = (random_range(0, 3) != 0) && (group != link % CLUSTERS);
+        if (!all_used && random_range(0, 9) == 0) word[27:24] = 4'(random_range(12, 15));
+        word[31] = all_used || ((random_range(0, 3) != 0) && (group != link % CLUSTERS));
         write_register(table_address(profile_index(link, ENTRIES_PER_GROUP * group + finger)), word);
       end
     end
     for (int tap = 1; tap <= DFE_TAPS; tap++) begin
       word = next_random();
-      word[15:0] = 16'(random_range(-6000, 6000) >>> random_range(0, 4));
+      word[15:0] = 16'(random_range(-tap_limit, tap_limit) >>> random_range(0, 4));
       write_register(table_address(tap_index(link, tap)), word);
     end
   endtask
@@ -1572,23 +1579,48 @@ module faial_rake_tb;
     logic [3:0]  active;
     int          lmax;
     bit          rate6;
+    bit          fine_soft;
+    int          soft_shift;
+    int          combine_shift;
+    logic [11:0] code6;
     set_adc(cycle + 2, ADC_RANDOM, '0);
     for (int packet = 0; packet < 14; packet++) begin
       link = (7 * packet + 2) % LINKS;
-      random_profile(link, packet % 4 == 3 ? 250 : 20);
-      write_register(ADDRESS_CODE12, next_random());
-      write_register(ADDRESS_CODE6, next_random());
-      write_register(ADDRESS_SCALE, {20'b0, 4'(random_range(2, 12)), 4'b0, 4'(random_range(0, 6))});
-      base_rule(link, flags, lmax, active, enabled);
       rate6 = packet % 2;
+
+      // Profiles 1, 5, 9 and 13, all 6-chip, keep u small so that its low
+      // bits reach fec_soft under soft_shift 0 to 3. Every finger is used,
+      // and over the four profiles each chip takes each of the four codes.
+      fine_soft = packet % 4 == 1;
+      if (fine_soft) begin
+        soft_shift    = packet / 4;
+        combine_shift = 8 - soft_shift;
+        random_profile(link, 20, 8 << soft_shift, 1'b1);
+        for (int chip = 0; chip < 6; chip++) code6[2 * chip +: 2] = 2'(chip + soft_shift);
+      end else begin
+        soft_shift    = random_range(2, 12);
+        combine_shift = random_range(0, 6);
+        random_profile(link, packet % 4 == 3 ? 250 : 20, 6000, 1'b0);
+        code6 = 12'(next_random());
+      end
+      write_register(ADDRESS_CODE12, next_random());
+      write_register(ADDRESS_CODE6, 32'(code6));
+      write_register(ADDRESS_SCALE, {20'b0, 4'(soft_shift), 4'b0, 4'(combine_shift)});
+      base_rule(link, flags, lmax, active, enabled);
       start = cycle + 6;
-      stop  = start + START_LEAD + random_range(0, 50);
+      stop  = start + START_LEAD + (fine_soft ? 47 : random_range(0, 50));
       silent_packet(start, stop, rate6, link);
       wait_cycle(start + LOAD_CYCLES + 2);
       read_expect(ADDRESS_FINGER_FLAGS, 32'(flags), 32'hFFFF_FFFF, $sformatf("FINGER_FLAGS of profile %0d", packet));
       wait_cycle(stop + lmax + DRAIN_MARGIN);
-      $display("profile %0d: link %0d, rate %0d, clusters %b, Lmax %0d, flags %h, %0d words", packet, link,
-               rate6 ? 6 : 12, active, lmax, flags, stop - start - START_LEAD + 1);
+      $display("profile %0d: link %0d, rate %0d, clusters %b, Lmax %0d, flags %h, %0d words, SCALE %0d/%0d", packet,
+               link, rate6 ? 6 : 12, active, lmax, flags, stop - start - START_LEAD + 1, combine_shift, soft_shift);
+    end
+    foreach (fine_soft_count[pattern]) begin
+      $display("profiles: %0d unclipped slot 1 soft values under soft_shift 0 to 3 follow decisions %b",
+               fine_soft_count[pattern], 3'(pattern));
+      if (fine_soft_count[pattern] < 4)
+        fail($sformatf("bench: too few unclipped slot 1 soft values follow decisions %b", 3'(pattern)));
     end
     $display("COVER R9 base rule on random profiles, flags read back, every decision compared");
     $display("COVER R2 closed clusters in random profiles, packets back to back at p + Lmax + 18");
@@ -2107,7 +2139,9 @@ module faial_rake_tb;
     for (int order = 0; order < 2; order++) begin
       logic [31:0] old_value;
       index     = tap_index(22 + order, 2);
-      old_value = table_shadow[index];
+      old_value = 32'h0DD0_0000 | order;
+      write_register(table_address(index), old_value);
+      shadow_write(table_address(index), old_value, 4'hF);
       port_write_address = table_address(index);
       port_write_data    = 32'h0FF5_E700 | order;
       port_write_strobe  = 4'hF;
@@ -2121,6 +2155,26 @@ module faial_rake_tb;
       shadow_write(table_address(index), port_write_data, 4'hF);
       check_table_entry(index);
     end
+
+    // A write offered while a register read waits for rready must wait for
+    // the read. The CODE12 write before them leaves its data in the port, and
+    // the read register must not take it.
+    write_register(ADDRESS_CODE6, 32'h0000_0123);
+    write_register(ADDRESS_CODE12, 32'h00A5_5A3C);
+    axi_backpressure   = 3;
+    port_write_address = ADDRESS_SCALE;
+    port_write_data    = 32'h0000_0704;
+    port_write_strobe  = 4'hF;
+    port_read_address  = ADDRESS_CODE6;
+    port_access(PORT_READ_FIRST, 1'b1);
+    axi_backpressure   = 0;
+    if (port_write_response !== RESP_OKAY || port_read_response !== RESP_OKAY || port_read_data !== 32'h0000_0123)
+      fail($sformatf("CODE6 read with a SCALE write waiting answered %s with %h, the write %s",
+                     response_text(port_read_response), port_read_data, response_text(port_write_response)));
+    shadow_write(ADDRESS_SCALE, 32'h0000_0704, 4'hF);
+    read_expect(ADDRESS_CODE6, register_shadow[5], 32'hFFFF_FFFF, "CODE6 after a write waited for its read");
+    read_expect(ADDRESS_CODE12, register_shadow[4], 32'hFFFF_FFFF, "CODE12 after a write waited for a read");
+    read_expect(ADDRESS_SCALE, register_shadow[6], 32'hFFFF_FFFF, "SCALE written after a read");
 
     // Responses held by the master
     axi_backpressure = 3;

@@ -124,12 +124,17 @@ module rake_cluster_tb;
 
   task automatic drive_cycle();
     logic [27:0] word;
-    word = load_plan.exists(cycle) ? load_plan[cycle] : 28'h0;
+
+    // The simulator may evaluate both arms of a ?: and creates a missing
+    // entry on any read, filled with the start value, so reads stay in ifs.
+    if (load_plan.exists(cycle)) word = load_plan[cycle];
+    else word = 28'h0;
     rst_n      = !(cycle >= reset_from && cycle < reset_to);
     load_valid = word[27];
     load_addr  = word[26:24];
     load_data  = word[23:0];
-    sample_in  = sample_plan.exists(cycle) ? sample_plan[cycle] : '0;
+    if (sample_plan.exists(cycle)) sample_in = sample_plan[cycle];
+    else sample_in = '0;
     if (load_plan.exists(cycle)) load_plan.delete(cycle);
     if (sample_plan.exists(cycle)) sample_plan.delete(cycle);
   endtask
