@@ -43,8 +43,8 @@ R5     Loading ends after the packet's first samples.         serious   All clus
                                                                         specification, section "Start, words and stop").
 R6     Leaf clock gates without a test enable stop in shift.  serious   No Yosys clockgate pass, leaf gates only as rake_clock_gate  scan shift simulation through every chain (layout)
                                                                         with test_mode on SCE.
-R7     A partition reset registered on the gated clock never  serious   rst_n, scan_en and test_mode pass the boundary unregistered.  faial_rake_tb test=reset_bb (reset mid-packet with
-       reaches a closed cluster.                                                                                                     a cluster closed) and the four-state reset simulation
+R7     A partition reset registered on the gated clock never  serious   rst_n, scan_en and test_mode cross the boundary              faial_rake_tb test=reset_bb (reset mid-packet with
+       reaches a closed cluster.                                        unregistered.                                                a cluster closed) and the four-state reset simulation
 R8     Trunk-clocked gate enable flops break the skew         serious   Enable flops sit beside their gates on the ungated top       clock tree skew and insertion measurement, gate-enable
        target by 2.3 ns.                                                branch at the mean arrival.                                  slack at the slow corner (layout)
 R9     The base at the smallest coarse delay disables a       minor     Fine offsets are 0 to 11, the base is the coarse delay of    faial_rake_tb test=review (review_r9: 23 chips apart

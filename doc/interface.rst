@@ -246,13 +246,13 @@ The outcome is fixed wherever two requests meet, as follows.
 =============================================  =======================================================
 Case                                           Outcome
 =============================================  =======================================================
-mac_start while not idle (loading, in a        ignored, STATUS.start_ignored set; the packet in
-packet or draining)                            progress and all its decisions are unaffected
+mac_start while not idle (loading, in a        ignored and STATUS.start_ignored set, with the packet
+packet or draining)                            in progress and all its decisions unaffected
 mac_stop while idle or draining                ignored, STATUS.stop_ignored set
 mac_stop before cycle s + 32                   ignored, STATUS.stop_ignored set
 mac_start and mac_stop in one cycle, idle      start accepted, stop ignored and flagged
 mac_start and mac_stop in one cycle, active    stop accepted, start ignored and flagged
-mac_link_id or mac_rate change mid-packet      no effect; both are read at the accepted mac_start only
+mac_link_id or mac_rate change mid-packet      no effect, since both are read at the accepted start only
 any mac_* input during a clk_bb reset          ignored, no flag
 =============================================  =======================================================
 
@@ -360,9 +360,9 @@ Offset   Name            Bits     Reset   Domain    Access  Meaning
                          [11:8]   0       clk_cfg   RW      soft_shift
 0x01C    AGC_THRESHOLD   [12:0]   64      clk_cfg   RW      saturated
                          [28:16]  4096    clk_cfg   RW      low
-0x020    AGC_GAIN        [5:0]    32      clk_bb    RW      read: adc_gain; write: manual gain
+0x020    AGC_GAIN        [5:0]    32      clk_bb    RW      reads adc_gain, a write sets the manual gain
 0x024    FINGER_FLAGS    [15:0]   0       clk_bb    RO      entries flagged by the last load
-0x028    CAPTURE         [0]      0       clk_bb    W1S     arm; reads 1 while armed
+0x028    CAPTURE         [0]      0       clk_bb    W1S     arm, reads 1 while armed
 =======  ==============  =======  ======  ========  ======  =============================================
 
 A STATUS bit that is set by an event in the same cycle as a write of 1

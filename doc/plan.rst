@@ -117,30 +117,30 @@ adc_sample to the cycle in which its decision is at the fec outputs, less the
 longest programmed coarse delay Lmax. Word W(n) of reference n passes the
 registers below, each at the edge that ends the cycle given.
 
-=====  ==========  =========  ===============================================
-Cycle  Edge        Level      Register
-=====  ==========  =========  ===============================================
-n      n + 1       top        input register bank at the west pins
-n + 1  n + 2       partition  sample register at the north pins
-n + 2  n + 3       partition  history write (port A), lag-0 register
-n + 3  n + 4       partition  history read (port B), captured at the macro pins
-n + 4  n + 5       partition  fine select, 12 chips per finger
-n + 5  n + 6       partition  despread half sums, I and Q
-n + 6  n + 7       partition  weight products
-n + 7  n + 8       partition  finger real part per half
-n + 8  n + 9       partition  cluster sum at the north pins
-n + 9  n + 10      top        combiner sum over the active clusters
-n + 10 n + 11      top        shift and saturation to 16 bits
-n + 11 n + 12      top        DFE partial sum of taps decided two or more
-                              cycles earlier
-n + 12 n + 13      top        DFE candidates with the previous cycle's taps
-n + 13 n + 14      top        DFE decisions (selection and sign only)
-n + 14 n + 15      top        output register at the east pins
-=====  ==========  =========  ===============================================
+======  ==========  =========  ===============================================
+Cycle   Edge        Level      Register
+======  ==========  =========  ===============================================
+n       n + 1       top        input register bank at the west pins
+n + 1   n + 2       partition  sample register at the north pins
+n + 2   n + 3       partition  history write (port A), lag-0 register
+n + 3   n + 4       partition  history read (port B), captured at the macro pins
+n + 4   n + 5       partition  fine select, 12 chips per finger
+n + 5   n + 6       partition  despread half sums, I and Q
+n + 6   n + 7       partition  weight products
+n + 7   n + 8       partition  finger real part per half
+n + 8   n + 9       partition  cluster sum at the north pins
+n + 9   n + 10      top        combiner sum over the active clusters
+n + 10  n + 11      top        shift and saturation to 16 bits
+n + 11  n + 12      top        DFE partial sum of taps decided two or more
+                               cycles earlier
+n + 12  n + 13      top        DFE candidates with the previous cycle's taps
+n + 13  n + 14      top        DFE decisions (selection and sign only)
+n + 14  n + 15      top        output register at the east pins
+======  ==========  =========  ===============================================
 
-The history read for reference n takes the word written Lmax cycles
-earlier, so the decision of W(n) is at the fec outputs in cycle n + 15 and the
-latency is 15 cycles against the limit of 17.
+Each finger reads the history at its own lag, so the decision of reference
+word n is at the fec outputs in cycle n + 15, and the latency beyond Lmax is
+15 cycles against the limit of 17.
 
 In the 6-chip mode the pair of symbols 2m and 2m+1 leaves the decision
 register only one cycle before the next pair needs it. The partial-sum stage
@@ -157,14 +157,14 @@ Memories
 The design holds 17 kit macros, each behind a wrapper that ties A_DLY and
 B_DLY to 1, turns BIST off and exposes only the pins used.
 
-=================  ==============================  =====  ==================  ==========
-Use                Macro                           Count  Size (um)           Read, slow
-=================  ==============================  =====  ==================  ==========
-sample history     RM_IHPSG13_2P_256x32_c2_bm_bist 12     702.83 x 136.97     5.4 ns
-preamble capture   RM_IHPSG13_1P_256x32_c2_bm_bist 3      416.64 x 118.78     5.2 ns
-link profiles      RM_IHPSG13_1P_512x32_c2_bm_bist 1      416.64 x 191.34     6.4 ns
-DFE taps           RM_IHPSG13_1P_256x32_c2_bm_bist 1      416.64 x 118.78     5.2 ns
-=================  ==============================  =====  ==================  ==========
+=================  ================================  =====  ==================  ==========
+Use                Macro                             Count  Size (um)           Read, slow
+=================  ================================  =====  ==================  ==========
+sample history     RM_IHPSG13_2P_256x32_c2_bm_bist   12     702.83 x 136.97     5.4 ns
+preamble capture   RM_IHPSG13_1P_256x32_c2_bm_bist   3      416.64 x 118.78     5.2 ns
+link profiles      RM_IHPSG13_1P_512x32_c2_bm_bist   1      416.64 x 191.34     6.4 ns
+DFE taps           RM_IHPSG13_1P_256x32_c2_bm_bist   1      416.64 x 118.78     5.2 ns
+=================  ================================  =====  ==================  ==========
 
 Every read port is captured by a register at the macro's pins with no logic
 between. The history ring has 256 rows and serves lags 1 to 255, and lag 0
@@ -243,7 +243,7 @@ Quantity                             Value
 ===================================  ==============
 standard cells after scan insertion  231,884 um2
 macro area, three banks              288,800 um2
-core area, 51.92% utilized          1,002,841 um2
+core area at 51.92% utilization      1,002,841 um2
 core width                           893.28 um
 core height                          1,122.66 um
 ===================================  ==============
@@ -262,14 +262,22 @@ Top
 The top is a rectangle about twice as wide as tall. The four partitions sit
 in a row along the south edge in orientation R0, 30 um apart against a limit
 of 40 um, with their pins facing north into a strip of about 420 um. The strip
-follows the data flow from west to east: the ADC pins, the input register bank
-and the AGC, with the three capture macros on the north edge facing south;
-the clock, reset, test and AXI pins at the middle of the north edge with the
-scan muxes, the trunk root, the AXI block and the packet controller below
-them; the profile and tap macros on the north edge facing south; and the
-combiner and DFE beside the MAC and FEC pins on the east edge. The trunk with
-the four partition gates and the 96-bit sample bus run along the strip's
-south boundary.
+follows the data flow from west to east.
+
+- The ADC pins, the input register bank and the AGC, with the three capture
+  macros on the north edge facing south.
+- The clock, reset, test and AXI pins at the middle of the north edge, with
+  the scan muxes, the trunk root, the AXI block and the packet controller
+  below them.
+- The profile and tap macros on the north edge facing south.
+- The combiner and DFE beside the MAC and FEC pins on the east edge.
+
+The trunk with the four partition gates and the 96-bit sample bus run along
+the strip's south boundary.
+
+The placed top measures 3,764.64 x 1,591.38 um with a strip of 423.36 um and
+channels of 30.24 um, 30 um rounded up to whole sites so that every partition
+pin stays on its track (runs record "Top placement on the partition views").
 
 Size
 ====
@@ -313,15 +321,15 @@ Top
 The top's budgets are referred to the mean clock arrival at its registers.
 Every input is driven by sg13g2_buf_2 and every output is loaded with 15 fF.
 
-==================  =========  ======  ================================
-Interface           Edge       Clock   Budget
-==================  =========  ======  ================================
-ADC                 west       clk_bb  5.4 ns input and output delay
-MAC                 east       clk_bb  4.2 ns input delay
-FEC                 east       clk_bb  3.3 ns output delay
-register port       north      clk_cfg 7.5 ns input and output delay
-scan, shift mode    north      scan    16 ns input and output delay
-==================  =========  ======  ================================
+==================  =========  ========  ================================
+Interface           Edge       Clock     Budget
+==================  =========  ========  ================================
+ADC                 west       clk_bb    5.4 ns input and output delay
+MAC                 east       clk_bb    4.2 ns input delay
+FEC                 east       clk_bb    3.3 ns output delay
+register port       north      clk_cfg   7.5 ns input and output delay
+scan, shift mode    north      scan      16 ns input and output delay
+==================  =========  ========  ================================
 
 The resets are asynchronous inputs into synchronizers and are bounded by a
 maximum delay.
@@ -348,8 +356,8 @@ findings that it covers. The runs follow.
 ================================  ==========================================================
 Run                               Content
 ================================  ==========================================================
-faial_rake_tb test=workload       sustained 6-chip packet, 12 fingers, all taps nonzero;
-                                  prints decisions per cycle and latency
+faial_rake_tb test=workload       sustained 6-chip packet, 12 fingers, all taps nonzero,
+                                  printing decisions per cycle and latency
 test=rate12                       12-chip packet on two clusters
 test=delays                       coarse delays 0, 1, 254 and 255, offsets 0 and 23
 test=review                       findings R1, R2 and R9 on the model's cases
