@@ -22,4 +22,5 @@ top_place_first (run 1)            f4310f1   faial_rake    3_4 failed   n/a     
 top_place_first (run 2)            f4310f1   faial_rake    3_3 failed   n/a       n/a        not run   not run   not run    n/a
 top_place_first (run 3)            cce2a84   faial_rake    3_place      0.000     0.000      not run   not run   not run    218,728
 gatesim_synth                      b9db796   both          1_synth      n/a       n/a        n/a       n/a       n/a        n/a
+cluster_grt_trial                  b9db796   rake_cluster  5_1 failed   0.000     0.000      not run   1,254     not run    231,884
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
