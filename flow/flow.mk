@@ -40,6 +40,9 @@ CLUSTER_DETAIL_PLACE_INPUTS = $(CLUSTER_RESULTS)/3_3_place_gp.odb $(CLUSTER_RESU
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_RESULTS)/3_place.sdc $(CLUSTER_CONFIG) \
   $(FLOW_ROOT)/flow/common/post_cts.tcl $(CLUSTER_SDC)
 
+CLUSTER_GLOBAL_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_CONFIG) \
+  $(FLOW_ROOT)/flow/rake_cluster/global_route.tcl $(FLOW_ROOT)/flow/common/fastroute.tcl
+
 # The tools' versions count as inputs too
 FLOW_TOOLS = { yosys -V; openroad -version; } 2>/dev/null
 
@@ -90,12 +93,20 @@ $(CLUSTER_STAMPS)/cts.done: $(CLUSTER_STAMPS)/cts.inputs
 	$(CLUSTER_ORFS) do-4_1_cts do-4_cts
 	@touch $@
 
-.PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-cts
+$(CLUSTER_STAMPS)/global_route.inputs: $(CLUSTER_STAMPS)/cts.done flow-force
+	$(call stage_stamp,$(CLUSTER_GLOBAL_ROUTE_INPUTS),$(CLUSTER_RESULTS)/5_1_grt.odb)
+
+$(CLUSTER_STAMPS)/global_route.done: $(CLUSTER_STAMPS)/global_route.inputs
+	$(CLUSTER_ORFS) do-5_1_grt
+	@touch $@
+
+.PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-cts cluster-grt
 cluster-synth:        $(CLUSTER_STAMPS)/synth.done
 cluster-floorplan:    $(CLUSTER_STAMPS)/floorplan.done
 cluster-global-place: $(CLUSTER_STAMPS)/global_place.done
 cluster-place:        $(CLUSTER_STAMPS)/detail_place.done
 cluster-cts:          $(CLUSTER_STAMPS)/cts.done
+cluster-grt:          $(CLUSTER_STAMPS)/global_route.done
 
 # ------------------------------------------------------------------------------
 # rake_cluster checks

@@ -20,7 +20,7 @@ Result
 ======
 
 The clock tree stage closed setup at the slow corner with a worst slack of
-+0.37 ns. Global routing ended with overflow and stopped.
++0.37 ns. Global routing ended with overflow and stopped, before the fix below.
 
 .. code-block:: text
 
@@ -49,15 +49,45 @@ horizontally, so the only legal path is east through the channel and north
 in the east channel, which the plan reserves for these wires. The router's
 extra iterations did not move the nets there.
 
-Next
+Fix
+===
+
+The router searches for a detour only within half the grid's width around
+a net's box, about 450 um here. All 33 failing nets have their channel pins
+west of x = 345 um, so the search box stops short of the east channel, which
+begins at x = 713 um. Nets further east found the detour.
+
+A hook before global routing (``flow/rake_cluster/global_route.tcl``) now
+puts a repeater at the east mouth of the bank channel on every net with a pin
+in the channel and a pin north of the stack, 108 nets in all. Each half of a
+net then routes inside its own box, east along the channel and north in the
+east channel, as the plan intends. A placement region for the pin registers
+was measured and not needed, since 63 of the 64 read capture registers of
+banks 0 and 1 already sit in the channel. The other router (``-use_cugr``)
+left 113 units of overflow.
+
+=================  ===================  ===================
+Layer              Before               After
+=================  ===================  ===================
+Metal2             0 / 1 / 874          0 / 0 / 0
+Metal3             0 / 0 / 0            0 / 0 / 0
+Metal4             0 / 1 / 380          0 / 0 / 0
+Metal5             0 / 0 / 0            0 / 0 / 0
+total overflow     1,254                0
+worst slack        +0.37 ns (tree)      +0.69 ns (route)
+=================  ===================  ===================
+
+The global route stage then repaired 28 slew violations with 31 buffers and
+37 hold endpoints with 33 buffers (worst -0.064 ns, at an address pin of
+bank 1), and its antenna repair left no violation.
+
+Open
 ====
 
-The fixes to try, judged again at global route before detailed routing, are
-routing guidance that steers the channel's nets east (a vertical routing
-blockage over the stack, or a stronger congestion cost), and, if that is not
-enough, moving the lag-0 select and the first window register into the
-channel so that fewer nets leave it. The floorplan check still passes, so
-both are changes of the flow, not of the plan.
+Six of the repeaters are sg13g2_buf_16 cells on clock nets of the channel's
+sinks, which adds one buffer and the east-channel detour to their clock
+path. The clock tree should reach the channel by that path itself, and the
+skew these repeaters add has not been measured.
 
 Not checked
 ===========

@@ -105,3 +105,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
