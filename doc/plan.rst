@@ -398,11 +398,18 @@ bank 0 read enable stuck at 1          With base 0 the read data is never select
                                        the base leaves 0, which the specification excludes.
 =====================================  ==============================================================
 
-A second draw of mutants (seed 2) at the top also passes, with five
-survivors that point at weak spots of the bench: quiesce stuck at 1 in the
-register port's write start, the reset pin inverted in the quiesce logic,
-one byte-strobe bit of the register merge, the settings-follow condition of
-the packet controller, and a regional enable flop without reset. A write or
-read offered while a clk_cfg reset holds the port quiesced, with the master
-keeping its valids up, would catch the first two. These tests are not yet
-written.
+A second draw of mutants (seed 2) at the top also passes, with 28 of 30 and
+19 of 20 caught after the register, profile and clk_cfg reset runs were
+extended for its survivors. Three remain, and none changes a port in any
+case that the specification defines.
+
+=====================================  ==============================================================
+Survivor (seed 2)                      Why no output shows it
+=====================================  ==============================================================
+rake_axi quiesce ignored when a        The write reaches only its address state before the reset at
+write starts                           the fifth edge clears it, and the readies stay 0 throughout.
+rake_reset_sync pin inverted in the    The term is selected only in test mode, where the benches do
+quiesce bypass                         not run the register port.
+rake_clock enable flop without reset   The packet controller holds every enable at 0 from the third
+                                       edge of a clk_bb reset, before the reset would clear the flop.
+=====================================  ==============================================================

@@ -23,5 +23,5 @@ top_place_first (run 2)            f4310f1   faial_rake    3_3 failed   n/a     
 top_place_first (run 3)            cce2a84   faial_rake    3_place      0.000     0.000      not run   not run   not run    218,728
 gatesim_synth                      b9db796   both          1_synth      n/a       n/a        n/a       n/a       n/a        n/a
 cluster_grt_trial                  b9db796   rake_cluster  5_1 failed   0.000     0.000      not run   1,254     not run    231,884
-cluster_grt_trial (fix)            this      rake_cluster  5_1_grt      0.000     0.000      repaired  0         not run    231,884
+cluster_grt_trial (fix)            1b051eb   rake_cluster  5_1_grt      0.000     0.000      repaired  0         not run    231,884
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========

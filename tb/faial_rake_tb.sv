@@ -654,6 +654,11 @@ module faial_rake_tb;
   logic [31:0] port_read_data;
   bit          port_read_answered;
 
+  // A master that holds its request through a clk_cfg reset, until the
+  // drive point at or after port_release, or with none until it is served
+  bit port_hold = 0;
+  int port_release = -1;
+
   // Runs from a clk_cfg drive point to the drive point after the response
   // handshake. A master in reset drops its request and takes no response.
   task automatic serve_write();
@@ -682,7 +687,7 @@ module faial_rake_tb;
     axi_write_open = 1'b1;
     forever begin
       #(cfg_sample_wait);
-      if (!rst_cfg_n) begin
+      if (!rst_cfg_n && !port_hold) begin
         s_axi_awvalid   = 1'b0;
         s_axi_wvalid    = 1'b0;
         axi_grace_until = cycle + 24;
@@ -712,6 +717,11 @@ module faial_rake_tb;
       if (data_done) s_axi_wvalid = 1'b0;
       if (held >= axi_backpressure) s_axi_bready = 1'b1;
       if (port_write_answered) break;
+      if (port_release >= 0 && cycle >= port_release) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        break;
+      end
       waited++;
       if (waited >= AXI_TIMEOUT) begin
         fail($sformatf("write to %h has no response after %0d clk_cfg cycles", port_write_address, waited));
@@ -744,7 +754,7 @@ module faial_rake_tb;
     axi_read_open = 1'b1;
     forever begin
       #(cfg_sample_wait);
-      if (!rst_cfg_n) begin
+      if (!rst_cfg_n && !port_hold) begin
         s_axi_arvalid   = 1'b0;
         axi_grace_until = cycle + 24;
         cfg_next();
@@ -768,6 +778,10 @@ module faial_rake_tb;
       if (address_done) s_axi_arvalid = 1'b0;
       if (held >= axi_backpressure) s_axi_rready = 1'b1;
       if (port_read_answered) break;
+      if (port_release >= 0 && cycle >= port_release) begin
+        s_axi_arvalid = 1'b0;
+        break;
+      end
       waited++;
       if (waited >= AXI_TIMEOUT) begin
         fail($sformatf("read of %h has no response after %0d clk_cfg cycles", port_read_address, waited));
@@ -1580,13 +1594,21 @@ module faial_rake_tb;
     int          lmax;
     bit          rate6;
     bit          fine_soft;
+    bit          carried;
     int          soft_shift;
     int          combine_shift;
     logic [11:0] code6;
+    logic [31:0] scale;
+    logic [1:0]  response;
+    bit          answered;
     set_adc(cycle + 2, ADC_RANDOM, '0);
     for (int packet = 0; packet < 14; packet++) begin
       link = (7 * packet + 2) % LINKS;
       rate6 = packet % 2;
+
+      // Even profiles after the first take the settings written during the
+      // packet before, and the others have theirs written just before s.
+      carried = packet % 2 == 0 && packet > 0;
 
       // Profiles 1, 5, 9 and 13, all 6-chip, keep u small so that its low
       // bits reach fec_soft under soft_shift 0 to 3. Every finger is used,
@@ -1597,19 +1619,36 @@ module faial_rake_tb;
         combine_shift = 8 - soft_shift;
         random_profile(link, 20, 8 << soft_shift, 1'b1);
         for (int chip = 0; chip < 6; chip++) code6[2 * chip +: 2] = 2'(chip + soft_shift);
+      end else if (carried) begin
+        soft_shift    = register_shadow[6][11:8];
+        combine_shift = register_shadow[6][3:0];
+        random_profile(link, 20, 6000, 1'b0);
       end else begin
         soft_shift    = random_range(2, 12);
         combine_shift = random_range(0, 6);
         random_profile(link, packet % 4 == 3 ? 250 : 20, 6000, 1'b0);
         code6 = 12'(next_random());
       end
-      write_register(ADDRESS_CODE12, next_random());
-      write_register(ADDRESS_CODE6, 32'(code6));
-      write_register(ADDRESS_SCALE, {20'b0, 4'(soft_shift), 4'b0, 4'(combine_shift)});
+      if (!carried) begin
+        write_register(ADDRESS_CODE12, next_random());
+        write_register(ADDRESS_CODE6, 32'(code6));
+        write_register(ADDRESS_SCALE, {20'b0, 4'(soft_shift), 4'b0, 4'(combine_shift)});
+      end
       base_rule(link, flags, lmax, active, enabled);
-      start = cycle + 6;
+      start = cycle + 2;
       stop  = start + START_LEAD + (fine_soft ? 47 : random_range(0, 50));
       silent_packet(start, stop, rate6, link);
+
+      // Settings offered from cycle s + 1 belong to the next packet. Both
+      // shifts differ from this packet's own.
+      wait_cfg_cycle(start + 1);
+      scale = {20'b0, 4'(soft_shift == 12 ? 2 : soft_shift + 1), 4'b0,
+               4'((combine_shift + 1 + random_range(0, 5)) % 7)};
+      axi_write_aligned(ADDRESS_SCALE, scale, 4'hF, response, answered);
+      if (response !== RESP_OKAY) fail($sformatf("SCALE write after mac_start answered %s", response_text(response)));
+      shadow_write(ADDRESS_SCALE, scale, 4'hF);
+      write_register(ADDRESS_CODE6, next_random());
+      write_register(ADDRESS_CODE12, next_random());
       wait_cycle(start + LOAD_CYCLES + 2);
       read_expect(ADDRESS_FINGER_FLAGS, 32'(flags), 32'hFFFF_FFFF, $sformatf("FINGER_FLAGS of profile %0d", packet));
       wait_cycle(stop + lmax + DRAIN_MARGIN);
@@ -1844,6 +1883,12 @@ module faial_rake_tb;
     logic [31:0] data;
     logic [1:0]  response;
     bit          answered;
+    bit          write;
+    bit          in_table;
+    bit          served;
+    int          index;
+    logic [12:0] address;
+    logic [31:0] value;
     load_and_set_up("delays");
     write_register(ADDRESS_IRQ_ENABLE, 32'hF);
     write_register(ADDRESS_CONTROL, 32'h1);
@@ -1877,6 +1922,43 @@ module faial_rake_tb;
     check_status(32'h0000_0001, 32'h0000_0001, "after the clk_cfg reset");
     for (int entry = 0; entry < PROFILE_FINGERS; entry++) check_table_entry(profile_index(packet_link[chosen], entry));
     finish_case_checks();
+
+    // Requests offered while the port is quiesced and held through the
+    // reset. Dropped at the reset end they start nothing and get no
+    // response, and held on they are served once after it.
+    for (int pass = 0; pass < 16; pass++) begin
+      write    = pass % 2 == 0;
+      in_table = pass / 2 % 2;
+      served   = pass / 4 % 2;
+      index    = profile_index(packet_link[chosen], pass);
+      address  = in_table ? table_address(index) : ADDRESS_CODE12;
+      value    = in_table ? ~table_shadow[index] : {8'h00, 8'hC0, 8'(pass), 8'h5E};
+      write_register(ADDRESS_CODE12, 32'h00AB_CDEF);
+
+      schedule_cfg_reset(cycle + 3, cycle + 3 + 2 * RESET_LOW_CYCLES + 2 * (pass / 8));
+      wait_cfg_cycle(cfg_reset_quiet + 2 * (pass / 8));
+      port_hold    = 1'b1;
+      port_release = served ? -1 : cfg_reset_end;
+      if (write) axi_write_aligned(address, value, 4'hF, response, answered);
+      else axi_read_aligned(address, data, response, answered);
+      port_hold    = 1'b0;
+      port_release = -1;
+      cfg_registers_reset();
+
+      if (!served && answered)
+        fail($sformatf("pass %0d: request to %h dropped at the clk_cfg reset end was answered %s", pass, address,
+                       response_text(response)));
+      if (served && (!answered || response !== RESP_OKAY))
+        fail($sformatf("pass %0d: request to %h held through the clk_cfg reset answered %s", pass, address,
+                       response_text(answered ? response : RESPONSE_NONE)));
+      if (served && write) shadow_write(address, value, 4'hF);
+      if (served && !write && data !== (in_table ? table_shadow[index] : register_shadow[4]))
+        fail($sformatf("pass %0d: read of %h held through the clk_cfg reset gave %h", pass, address, data));
+      cfg_idle(8);
+      check_table_entry(index);
+      check_cfg_registers($sformatf("after a request held through the clk_cfg reset, pass %0d", pass));
+    end
+    $display("reset_cfg: 16 requests held through a clk_cfg reset from its third and fourth edges");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2038,6 +2120,29 @@ module faial_rake_tb;
       write_expect(ADDRESS_CODE12, 32'hDDCC_BBAA ^ (32'h1111_1111 << lane), 4'(1 << lane), RESP_OKAY);
       read_expect(ADDRESS_CODE12, register_shadow[4], 32'hFFFF_FFFF, "CODE12 after one byte");
     end
+
+    // Each lane alone over an old value of every bit inverted, both ways
+    for (int offset = 0; offset < 8; offset++) begin
+      if (!is_cfg_register(offset)) continue;
+      write_register(13'(4 * offset), 32'hA5C3_965A);
+      for (int pass = 0; pass < 2; pass++)
+        for (int lane = 0; lane < 4; lane++) begin
+          write_expect(13'(4 * offset), pass == 0 ? 32'h5A3C_69A5 : 32'hA5C3_965A, 4'(1 << lane), RESP_OKAY);
+          read_expect(13'(4 * offset), register_shadow[offset], 32'hFFFF_FFFF,
+                      $sformatf("register after a write of lane %0d alone", lane));
+        end
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      index = kind == 0 ? tap_index(29, 1) : profile_index(29, 1);
+      write_register(table_address(index), 32'hA5C3_965A);
+      for (int pass = 0; pass < 2; pass++)
+        for (int lane = 0; lane < 4; lane++) begin
+          write_expect(table_address(index), pass == 0 ? 32'h5A3C_69A5 : 32'hA5C3_965A, 4'(1 << lane), RESP_OKAY);
+          check_table_entry(index);
+        end
+    end
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
     write_expect(ADDRESS_AGC_THRESHOLD, 32'h1234_5678, 4'b0110, RESP_OKAY);
     read_expect(ADDRESS_AGC_THRESHOLD, register_shadow[7], 32'hFFFF_FFFF, "AGC_THRESHOLD after two bytes");
     write_expect(ADDRESS_SCALE, 32'h0000_0E0B, 4'b0010, RESP_OKAY);
