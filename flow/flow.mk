@@ -100,13 +100,29 @@ $(CLUSTER_STAMPS)/global_route.done: $(CLUSTER_STAMPS)/global_route.inputs
 	$(CLUSTER_ORFS) do-5_1_grt
 	@touch $@
 
-.PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-cts cluster-grt
+$(CLUSTER_STAMPS)/detail_route.inputs: $(CLUSTER_STAMPS)/global_route.done flow-force
+	$(call stage_stamp,$(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_CONFIG),$(CLUSTER_RESULTS)/5_route.odb)
+
+$(CLUSTER_STAMPS)/detail_route.done: $(CLUSTER_STAMPS)/detail_route.inputs
+	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+$(CLUSTER_STAMPS)/final.inputs: $(CLUSTER_STAMPS)/detail_route.done flow-force
+	$(call stage_stamp,$(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_CONFIG),$(CLUSTER_RESULTS)/6_final.gds)
+
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/final.inputs
+	$(CLUSTER_ORFS) do-finish do-gds
+	@touch $@
+
+.PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place cluster-cts cluster-grt cluster-route cluster-final
 cluster-synth:        $(CLUSTER_STAMPS)/synth.done
 cluster-floorplan:    $(CLUSTER_STAMPS)/floorplan.done
 cluster-global-place: $(CLUSTER_STAMPS)/global_place.done
 cluster-place:        $(CLUSTER_STAMPS)/detail_place.done
 cluster-cts:          $(CLUSTER_STAMPS)/cts.done
 cluster-grt:          $(CLUSTER_STAMPS)/global_route.done
+cluster-route:        $(CLUSTER_STAMPS)/detail_route.done
+cluster-final:        $(CLUSTER_STAMPS)/final.done
 
 # ------------------------------------------------------------------------------
 # rake_cluster checks

@@ -111,3 +111,10 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route and finishing
+# ------------------------------------------------------------------------------
+
+# Decap cells beside the macros break rule M1.b, so the fill is fill cells only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
