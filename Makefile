@@ -16,7 +16,7 @@ $(ABSTRACT_STAMPS)/abstract.inputs: $(CLUSTER_STAMPS)/detail_place.done
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check signoff clean
 
-all: cluster-all top-all
+all: cluster-all cluster-final top-all
 
 # ------------------------------------------------------------------------------
 # Model and cases

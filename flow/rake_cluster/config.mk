@@ -102,7 +102,7 @@ export CTS_BUF_DISTANCE = 100
 
 # Repair waits for the port budgets that the built tree gives
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.15
 export POST_CTS_TCL           = $(COMMON_HOOKS)/post_cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 
@@ -111,6 +111,11 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+
+# Routed parasitics exceed the global route's estimate on the long channel
+# nets, so repair leaves margin in slew and hold. A margin of 0.05 ns left
+# the bank inputs 0.097 ns short of hold after routing.
+export SLEW_MARGIN = 20
 
 # ------------------------------------------------------------------------------
 # Detailed route and finishing

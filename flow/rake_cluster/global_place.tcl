@@ -55,6 +55,31 @@ foreach port [get_ports {scan_out[*]}] {
   }
 }
 
+# Each scan output leaves through a buffer of its own, as every other output
+# does, since the flow buffered the ports before the chains existed. The
+# cells are made in the database, because insert_buffer stops here on the
+# placer's parasitics state (EST-0104).
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach port [get_ports {scan_out[*]}] {
+  set name        [get_name $port]
+  set bterm       [$block findBTerm $name]
+  set index       [regsub -all {[^0-9]} $name ""]
+  set port_net    [$bterm getNet]
+  set driver_net  [odb::dbNet_create $block scan_out_driver_$index]
+  set buffer      [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  # The last flop of a chain may also feed logic, which stays on its side
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $port_net
+
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 10 * [$block getDefUnits]}]
+  $buffer setPlacementStatus PLACED
+}
+
 # ------------------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------------------

@@ -95,8 +95,9 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 # A clock net takes the tree's own buffer, so that its slew matches the
-# rest of the tree
-set signal_buffer sg13g2_buf_4
+# rest of the tree. A data repeater drives up to 700 um of channel back to
+# the bank pins, which a buf_4 left at 1.1 ns of slew at the slow corner.
+set signal_buffer sg13g2_buf_8
 set clock_buffer  sg13g2_buf_16
 
 set repeaters 0
