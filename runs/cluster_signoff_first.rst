@@ -80,18 +80,26 @@ after the flow has buffered the ports, so each scan output is driven by the
 chain's last flop, which also feeds logic. The global placement hook now
 puts a sg13g2_buf_2 between each chain end and its port.
 
-=======================================  ============  ============
-Figure                                   First run     Second run
-=======================================  ============  ============
-setup slack, slow corner                 +1.296 ns     +1.123 ns
-hold slack, worst corner                 -0.097 ns     +0.117 ns
-slew misses at bank 1 inputs             5 pins        0
-router violations, DRC, LVS              0, 0, pass    0, 0, pass
-static IR drop                           0.19%         0.18%
-power on the workload                    48.4 mW       48.8 mW
-clock latency, slow corner               1.594 ns      1.644 ns
-clock skew                               0.442 ns      0.417 ns
-=======================================  ============  ============
+The third whole run, on commit 96960d5 with the scan buffers and with
+``--record``, gave SIGNOFF PASS, and its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_cluster: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+=======================================  ============  ============  ============
+Figure                                   First run     Second run    Third run
+=======================================  ============  ============  ============
+setup slack, slow corner                 +1.296 ns     +1.123 ns     +1.271 ns
+hold slack, worst corner                 -0.097 ns     +0.117 ns     +0.099 ns
+slew misses at bank 1 inputs             5 pins        0             0
+scan outputs without a buffer            2             2             0
+router violations, DRC, LVS              0, 0, pass    0, 0, pass    0, 0, pass
+static IR drop                           0.19%         0.18%         0.19%
+power on the workload                    48.4 mW       48.8 mW       48.8 mW
+clock latency, slow corner               1.594 ns      1.644 ns      1.645 ns
+clock skew                               0.442 ns      0.417 ns      0.410 ns
+=======================================  ============  ============  ============
 
 Not checked
 ===========

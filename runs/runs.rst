@@ -10,7 +10,8 @@ Faial-RAKE runs
 Each row is one flow run that decided something. Timing is at the slow
 corner (1.08 V, 125 C) with placement parasitics and ideal clocks. Area is the
 standard cell area after scan replacement, at the floorplan for the partition
-and after placement for the top. Overflow and DRC count stay empty
+and after placement for the top, and sign-off's cell area for routed runs.
+Hold is the worst hold slack over every mode and corner. Overflow and DRC count stay empty
 until a run reaches global and detailed routing.
 
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
@@ -24,4 +25,6 @@ top_place_first (run 3)            cce2a84   faial_rake    3_place      0.000   
 gatesim_synth                      b9db796   both          1_synth      n/a       n/a        n/a       n/a       n/a        n/a
 cluster_grt_trial                  b9db796   rake_cluster  5_1 failed   0.000     0.000      not run   1,254     not run    231,884
 cluster_grt_trial (fix)            1b051eb   rake_cluster  5_1_grt      0.000     0.000      repaired  0         not run    231,884
+cluster_signoff_first (run 1)      1b051eb   rake_cluster  6_final      0.000     0.000      -0.097    0         0          258,570
+cluster_signoff_first (run 3)      96960d5   rake_cluster  6_final      0.000     0.000      +0.099    0         0          262,161
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========

@@ -54,3 +54,12 @@ reason = "the flow stitches both scan chains after global placement"
 synth = "build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/1_2_yosys.v"
 odb   = "build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/6_final.odb"
 gds   = "build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/6_final.gds"
+
+# The top's rake_reset_sync asserts and releases rst_n at clk_bb edges, two
+# cycles after it has blocked every request and gate enable, so each flop's
+# asynchronous reset changes only where the top's recovery and removal
+# checks time it.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "synchronized at the top level, which times its assertion and release as recovery and removal paths"
