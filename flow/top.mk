@@ -4,7 +4,7 @@
 # ==============================================================================
 
 TOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_CORES := 4
+TOP_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -30,12 +30,15 @@ flow-force:
 # rake_cluster views
 # ------------------------------------------------------------------------------
 
-# The views are read from the partition's placed database as it stands. This
-# file never builds the partition, whose stages belong to its own flow.
-ABSTRACT_STAGE  ?= 3_place
+# The views are read from the partition's routed database, with its extracted
+# parasitics. CI builds the partition only to placement and sets
+# ABSTRACT_STAGE = 3_place, whose views carry estimated wires and no tree.
+# This file never builds the partition, whose stages belong to its own flow.
+ABSTRACT_STAGE  ?= 6_final
 ABSTRACT_WORK   := $(TOP_ROOT)/build/rake_cluster_abstract
 ABSTRACT_STAMPS := $(ABSTRACT_WORK)/stamps
 ABSTRACT_SOURCE := $(TOP_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/$(ABSTRACT_STAGE).odb
+ABSTRACT_SPEF   := $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ABSTRACT_SOURCE:.odb=.spef))
 ABSTRACT_SDC    := $(TOP_ROOT)/constraints/rake_cluster/func.sdc
 ABSTRACT_VIEWS  := $(addprefix $(ABSTRACT_WORK)/rake_cluster,.lef _slow.lib _fast.lib _typ.lib)
 
@@ -49,11 +52,11 @@ ABSTRACT_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 ABSTRACT_LIBS_typ  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(PARTITION_MACROS),$(SRAM_LIBS)/$(macro)_typ_1p20V_25C.lib)
 
-ABSTRACT_INPUTS = $(ABSTRACT_SOURCE) $(ABSTRACT_SDC) $(TOP_HOOKS)/partition_abstract.tcl
+ABSTRACT_INPUTS = $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_HOOKS)/partition_abstract.tcl
 
 # One openroad session a corner
 abstract_corner = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" \
-  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_DIR=$(ABSTRACT_WORK) \
+  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(if $(ABSTRACT_SPEF),ABSTRACT_SPEF=$(ABSTRACT_SPEF)) ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_DIR=$(ABSTRACT_WORK) \
   PLATFORM_DIR=$(TOP_PLATFORM) $(2) \
   openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_HOOKS)/partition_abstract.tcl \
   > $(ABSTRACT_WORK)/logs/abstract_$(1).log 2>&1 || { tail -20 $(ABSTRACT_WORK)/logs/abstract_$(1).log; exit 1; }
@@ -129,11 +132,50 @@ $(TOP_STAMPS)/detail_place.done: $(TOP_STAMPS)/detail_place.inputs
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
+  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/post_cts.tcl \
+  $(ABSTRACT_WORK)/rake_cluster_slow.clock
+
+TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
+  $(TOP_HOOKS)/global_route.tcl $(TOP_ROOT)/flow/common/fastroute.tcl
+
+$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/detail_place.done flow-force
+	$(call top_stamp,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	@touch $@
+
+$(TOP_STAMPS)/global_route.inputs: $(TOP_STAMPS)/cts.done flow-force
+	$(call top_stamp,$(TOP_GLOBAL_ROUTE_INPUTS),$(TOP_RESULTS)/5_1_grt.odb)
+
+$(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.inputs
+	$(TOP_ORFS) do-5_1_grt
+	@touch $@
+
+$(TOP_STAMPS)/detail_route.inputs: $(TOP_STAMPS)/global_route.done flow-force
+	$(call top_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG),$(TOP_RESULTS)/5_route.odb)
+
+$(TOP_STAMPS)/detail_route.done: $(TOP_STAMPS)/detail_route.inputs
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/detail_route.done flow-force
+	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG),$(TOP_RESULTS)/6_final.gds)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
+	$(TOP_ORFS) do-finish do-gds
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final
 top-synth:        $(TOP_STAMPS)/synth.done
 top-floorplan:    $(TOP_STAMPS)/floorplan.done
 top-global-place: $(TOP_STAMPS)/global_place.done
 top-place:        $(TOP_STAMPS)/detail_place.done
+top-cts:          $(TOP_STAMPS)/cts.done
+top-grt:          $(TOP_STAMPS)/global_route.done
+top-route:        $(TOP_STAMPS)/detail_route.done
+top-final:        $(TOP_STAMPS)/final.done
 
 # ------------------------------------------------------------------------------
 # faial_rake checks

@@ -35,7 +35,7 @@ export SDC_FILE     = $(HOOKS)/flow_constraints.tcl
 # ------------------------------------------------------------------------------
 
 # Views of the placed partition, one corner a file
-PARTITION_VIEW := $(PROJECT_ROOT)/build/rake_cluster_abstract
+export PARTITION_VIEW = $(PROJECT_ROOT)/build/rake_cluster_abstract
 
 # The top's own memories are the design's macros that the partition lacks
 DESIGN_MACROS      := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(DESIGN_JSON))
@@ -119,3 +119,49 @@ export REGIONAL_GATES = u_clock/*
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT   = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk and H-tree are built by script ahead of the tree builder, which
+# then grows only the trees below the trunk's leaves
+export PRE_CTS_TCL         = $(HOOKS)/clock_trunk.tcl
+export CLOCK_MUX_BB        = u_clock/u_bb_mux/u_mux
+export CLOCK_MUX_CFG       = u_clock/u_cfg_mux/u_mux
+export PARTITION_CLOCK_PIN = clk_bb
+export TRUNK_BUFFER        = sg13g2_buf_16
+export TRUNK_TAP_BUFFER    = sg13g2_buf_8
+export TRUNK_ROW_OFFSET    = 3
+
+# The Liberty fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Trees are padded to the partitions' insertion before repair, and repair
+# waits for the port budgets that the padded tree gives
+export TRUNK_PAD_BUFFER       = sg13g2_buf_4
+export TRUNK_PAD_LIMIT        = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.15
+export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export PARTITION_DIODE      = sg13g2_antennanp
+
+# Routed parasitics exceed the global route's estimate on the long strip
+# nets, as in the partition, so repair leaves margin in slew
+export SLEW_MARGIN = 20
+
+# ------------------------------------------------------------------------------
+# Detailed route and finishing
+# ------------------------------------------------------------------------------
+
+# Decap cells beside the memories break rule M1.b, so the fill is fill cells
+# only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -36,11 +36,26 @@ close $sdc_out
 read_sdc $::env(ABSTRACT_DIR)/rake_cluster_$corner.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 
+# A routed source brings its extracted parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model holds the partition's own insertion, not the source's
 set_clock_latency -source 0 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Clock arrival
+# ------------------------------------------------------------------------------
+
+# The top pads its own regions to the partition's mean register arrival
+set arrival [open $::env(ABSTRACT_DIR)/rake_cluster_$corner.clock w]
+puts $arrival [format "mean_arrival_ns %.4f" [mean_clock_arrival clk_bb]]
+close $arrival
+report_clock_latency
 
 # ------------------------------------------------------------------------------
 # Views
