@@ -162,3 +162,185 @@ current-density-test:
 	  $(LAYOUT_WORK)/density_bad.log
 	@grep -q '^over ' $(LAYOUT_WORK)/density_bad.log
 	@echo "current_density failed the scaled currents as it should"
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_WORK  := $(FLOW_ROOT)/build/scan
+SCAN_SHIFT := python3 $(FLOW_ROOT)/scripts/scan_shift.py
+
+.PHONY: cluster-scan-shift top-scan-shift top-scan-shift-place scan-shift scan-shift-test
+
+cluster-scan-shift: $(CLUSTER_STAMPS)/final.done
+	$(SCAN_SHIFT) check $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/rake_cluster
+
+top-scan-shift: $(TOP_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done
+	$(SCAN_SHIFT) check $(TOP_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake
+
+# The placed top with the routed partition, until the top is routed
+top-scan-shift-place: $(TOP_STAMPS)/detail_place.done $(CLUSTER_STAMPS)/final.done
+	mkdir -p $(SCAN_WORK)
+	echo "read_db $(TOP_RESULTS)/3_place.odb; write_verilog $(SCAN_WORK)/faial_rake_place.v" \
+	  | openroad -no_init -no_splash -threads 1 -exit
+	$(SCAN_SHIFT) check $(SCAN_WORK)/faial_rake_place.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake_place
+
+scan-shift: cluster-scan-shift top-scan-shift
+
+# The check must fail on copies of the partition with a chain rerouted past
+# 49 flops, a chain's scan data tied low and one flop's scan enable tied low
+scan-shift-test: $(CLUSTER_STAMPS)/final.done
+	rm -rf $(SCAN_WORK)/broken
+	for fault in reroute tie enable; do \
+	  $(SCAN_SHIFT) break $(CLUSTER_RESULTS)/6_final.v --fault $$fault --out $(SCAN_WORK)/broken/$$fault.v || exit 1; \
+	  if $(SCAN_SHIFT) check $(SCAN_WORK)/broken/$$fault.v --work $(SCAN_WORK)/broken/$$fault > $(SCAN_WORK)/broken/$$fault.log; then \
+	    cat $(SCAN_WORK)/broken/$$fault.log; echo "scan_shift passed the $$fault copy"; exit 1; \
+	  fi; \
+	  cat $(SCAN_WORK)/broken/$$fault.log; \
+	done
+	@grep -q '^FAIL coverage .* 49 on no chain' $(SCAN_WORK)/broken/reroute.log
+	@grep -q '^FAIL chain 0 .*reaches the constant' $(SCAN_WORK)/broken/tie.log
+	@grep -q '^PASS coverage' $(SCAN_WORK)/broken/enable.log
+	@grep -q '^FAIL chain 1 .*mismatches' $(SCAN_WORK)/broken/enable.log
+	@echo "scan_shift failed the broken copies as it should"
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock trees
+# ------------------------------------------------------------------------------
+
+# The partition alone unless FLAT_TOP_NETLIST names the top's netlist. The
+# top's parasitics may be left out only with FLAT_DRY_RUN=1.
+FLAT_WORK              := build/flat
+FLAT_PARTITION_SIGNOFF ?= build/signoff/rake_cluster
+FLAT_TOP_NETLIST       ?=
+FLAT_TOP_PARASITICS    ?=
+FLAT_DRY_RUN           ?= 0
+
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_SIGNOFF)/layout/final.v \
+  FLAT_PARTITION_PARASITICS=$(FLAT_PARTITION_SIGNOFF)/parasitics \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS)
+
+FLAT_STA = sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+# One session for each mode and corner. All of them run, and the target
+# fails afterwards if any failed.
+flat_sessions = @mkdir -p $(FLAT_WORK)/logs; failed=0; \
+  for mode in func shift; do for corner in slow typ fast; do \
+    log=$(FLAT_WORK)/logs/$(2)_$${mode}_$${corner}.log; \
+    $(FLAT_ENV) $(3) FLAT_CHECKS="$(1)" FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) > $$log 2>&1 || failed=1; \
+    grep -h -E '^(FIGURE|PASS|FAIL|N/A|FLAT|Error)' $$log || tail -5 $$log; \
+  done; done; exit $$failed
+
+.PHONY: flat-timing clock-figures flat-dry-run flat-test
+
+flat-timing:
+	$(call flat_sessions,timing,timing)
+
+clock-figures:
+	$(call flat_sessions,clocks,clocks)
+
+# The placed top has no parasitics yet
+$(FLAT_WORK)/faial_rake_place.v: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(FLAT_WORK)
+	openroad -no_splash -no_init -exit <(printf 'read_db %s\nwrite_verilog %s\n' $< $@)
+
+flat-dry-run: $(FLAT_WORK)/faial_rake_place.v
+	$(call flat_sessions,timing clocks,dry_run,FLAT_TOP_NETLIST=$< FLAT_TOP_PARASITICS= FLAT_DRY_RUN=1)
+
+# The check must fail on partition parasitics with a thousandfold and a
+# ten-thousandfold resistance on one clock net, on parasitics that lack a
+# net, on missing parasitics, on a top without its own, on a top whose
+# regional gates are bypassed, and on a partition SDC with ideal clocks and
+# unconstrained outputs
+FLAT_BROKEN = $(FLAT_WORK)/broken
+
+flat_broken = $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORTS=$(FLAT_BROKEN)/$(1)/reports $(2) \
+  $(FLAT_STA) > $(FLAT_BROKEN)/$(1).log 2>&1
+
+flat-test: $(FLAT_WORK)/faial_rake_place.v
+	rm -rf $(FLAT_BROKEN)
+	mkdir -p $(FLAT_BROKEN)/missing
+	python3 scripts/break_clock_tree.py spef $(FLAT_PARTITION_SIGNOFF)/parasitics $(FLAT_BROKEN)/slow_clock \
+	  --clock-nets '^clknet_leaf_' --factor 1000
+	python3 scripts/break_clock_tree.py spef $(FLAT_PARTITION_SIGNOFF)/parasitics $(FLAT_BROKEN)/slower_clock \
+	  --clock-nets '^clknet_leaf_' --factor 10000
+	python3 scripts/break_clock_tree.py spef $(FLAT_PARTITION_SIGNOFF)/parasitics $(FLAT_BROKEN)/dropped_net \
+	  --drop-nets 'u_finger/shifted_window'
+	python3 scripts/break_clock_tree.py netlist $< $(FLAT_BROKEN)/bypassed_gates.v --gates '^u_clock/g_region'
+	sed -e '/set_output_delay.*sum_ports/d' constraints/rake_cluster/func.sdc > $(FLAT_BROKEN)/func.sdc
+	echo 'unset_propagated_clock [all_clocks]' >> $(FLAT_BROKEN)/func.sdc
+	@if $(call flat_broken,slow_clock,FLAT_PARTITION_PARASITICS=$(FLAT_BROKEN)/slow_clock FLAT_CHECKS="timing clocks"); then \
+	  echo "flat_timing passed a clock net with a thousandfold resistance"; exit 1; \
+	fi
+	@grep -q '^FAIL clk_bb_skew_ns ' $(FLAT_BROKEN)/slow_clock.log
+	@grep -q '^FAIL clk_bb_skew_.* at most 0.5 ns' $(FLAT_BROKEN)/slow_clock.log
+	@grep -q '^FAIL hold_slack ' $(FLAT_BROKEN)/slow_clock.log
+	@if $(call flat_broken,slower_clock,FLAT_PARTITION_PARASITICS=$(FLAT_BROKEN)/slower_clock FLAT_CHECKS="timing clocks"); then \
+	  echo "flat_timing passed a clock net with a ten-thousandfold resistance"; exit 1; \
+	fi
+	@grep -q '^FAIL clk_bb_insertion_ns ' $(FLAT_BROKEN)/slower_clock.log
+	@grep -q '^FAIL setup_slack ' $(FLAT_BROKEN)/slower_clock.log
+	@if $(call flat_broken,dropped_net,FLAT_PARTITION_PARASITICS=$(FLAT_BROKEN)/dropped_net FLAT_CHECKS=timing); then \
+	  echo "flat_timing passed parasitics without a net"; exit 1; \
+	fi
+	@grep -q '^FAIL parasitics_annotated ' $(FLAT_BROKEN)/dropped_net.log
+	@if $(call flat_broken,missing,FLAT_PARTITION_PARASITICS=$(FLAT_BROKEN)/missing FLAT_CHECKS=timing); then \
+	  echo "flat_timing passed missing partition parasitics"; exit 1; \
+	fi
+	@grep -q 'parasitics .*/missing/.* are missing' $(FLAT_BROKEN)/missing.log
+	@if $(call flat_broken,top_missing,FLAT_TOP_NETLIST=$< FLAT_TOP_PARASITICS= FLAT_DRY_RUN=0 FLAT_CHECKS=timing); then \
+	  echo "flat_timing passed a top without parasitics outside a dry run"; exit 1; \
+	fi
+	@grep -q 'only a dry run' $(FLAT_BROKEN)/top_missing.log
+	@if $(call flat_broken,bypassed_gates,FLAT_TOP_NETLIST=$(FLAT_BROKEN)/bypassed_gates.v FLAT_TOP_PARASITICS= FLAT_DRY_RUN=1 FLAT_CHECKS=clocks); then \
+	  echo "flat_timing passed a top whose regional gates are bypassed"; exit 1; \
+	fi
+	@grep -q '^FAIL clk_bb_gated_share_pct ' $(FLAT_BROKEN)/bypassed_gates.log
+	@if $(call flat_broken,ideal_clocks,FLAT_TOP_NETLIST= FLAT_SDC=$(FLAT_BROKEN)/func.sdc FLAT_CHECKS=timing); then \
+	  echo "flat_timing passed ideal clocks and unconstrained outputs"; exit 1; \
+	fi
+	@grep -q '^FAIL clocks_propagated ' $(FLAT_BROKEN)/ideal_clocks.log
+	@grep -q '^FAIL endpoints_constrained ' $(FLAT_BROKEN)/ideal_clocks.log
+	@echo "flat_timing failed every broken input as it should"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels from their routed databases, then the project's own checks.
+# Every step runs, and the target fails afterwards if any step failed or
+# either level gave less than SIGNOFF PASS.
+SIGNOFF_CORES := 8
+TOP_SIGNOFF   := build/signoff/faial_rake
+
+.PHONY: signoff-rake_cluster signoff-faial_rake top-flat-timing top-clock-figures current-density-levels
+
+signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
+	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_rake_cluster.log
+	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
+
+signoff-faial_rake: $(TOP_STAMPS)/final.done
+	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_faial_rake.log
+	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
+
+top-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	  FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics
+
+top-clock-figures:
+	$(MAKE) --no-print-directory clock-figures FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	  FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics
+
+current-density-levels:
+	$(MAKE) --no-print-directory current-density DENSITY_RUN=build/signoff/rake_cluster
+	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
+
+SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake scan-shift reset-four-state reset-four-state-netlist \
+  top-flat-timing top-clock-figures tm2-spacing current-density-levels
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@echo "make signoff: every step passed"

@@ -208,6 +208,70 @@ hold their value for a packet: the finger configuration in each partition and
 the DFE taps. There is no Yosys clockgate pass, because sg13g2_lgcp_1 has no
 test enable and its registers would stop in shift mode.
 
+Trunk as built
+--------------
+
+The trunk is built by ``flow/faial_rake/clock_trunk.tcl`` ahead of the tree
+builder. A sg13g2_buf_16 below the clk_bb scan mux drives the 400 um drop to
+the middle of the strip's south boundary. There two buffers drive the west
+and east halves of the H-tree, each through a middle repeater to a branch
+point between two partitions, where one buffer a leaf drives the last 472 um
+to the partition's gate. Every partition gate thus sees four sg13g2_buf_16
+stages and the same wire length. The capture, detect and tables gates join
+the leaf nearest to them. The ungated registers are split by nearest leaf into
+four groups, each behind a sg13g2_buf_8 at the group's centre.
+
+The tree builder then grows trees only below the leaves, on the nets of the
+four ungated groups, the three top regional gates, the DFE tap gate and
+clk_cfg. The trunk and the partition gates' nets stay as placed. After the
+trees are built, sg13g2_buf_4 stages are put in front of each top tree, one at
+a time, until its registers' mean arrival lies within half a stage of the
+partitions' mean register arrival (the partition pin's arrival plus the
+partition's own mean insertion, read from its timing view). The clk_cfg tree
+is padded the same way to the mean of the top's clk_bb registers. Buffers are
+used for the padding, since delay cells would scale differently from the
+partitions' buffered trees across corners.
+
+The arrivals measured after padding follow, at the slow corner (late, with
+the 5% derate) and at the fast corner (early). They come from the clock tree
+stage of the top (4_clock_trunk.rpt, placement parasitics). Figures at the
+partition's registers add the partition's own mean insertion from its routed
+view, 1.302 ns at the slow corner and 0.631 ns at the fast corner.
+
+=====================================  ==========  ==========  =============
+Point                                  Slow (ns)   Fast (ns)   Padding
+=====================================  ==========  ==========  =============
+clk_bb scan mux output                 0.213       0.081
+trunk root buffer                      0.364       0.132
+H-tree centre buffers                  0.571       0.252
+middle repeaters                       0.776       0.368
+leaf buffers                           1.006       0.505
+partition clock pins                   1.492       0.732
+                                       to 1.565    to 0.784
+partition registers, mean              2.904
+capture region registers, mean         2.842                   2 stages
+detect region registers, mean          2.897                   1 stage
+tables region registers, mean          2.866                   2 stages
+ungated groups, mean                   2.842                   6 to 11
+                                       to 2.879                stages
+clk_cfg registers, mean                2.819                   15 stages
+=====================================  ==========  ==========  =============
+
+The two middle partitions' pins arrive 70 ps after the outer ones, since
+their leaves also carry the capture and tables gates and the padding chains
+of two ungated groups.
+
+Scan chains and clock branches
+------------------------------
+
+In the shift mode every chain is clocked by scan_clk through the two clock
+muxes, so a chain that passes from one clock branch to another sees only the
+difference of the branches' arrivals. The branches are balanced to within
+0.1 ns at the slow corner, and the flow repairs hold on the shift paths with
+scan_en left free, so no lockup latch is inserted. Shift-mode hold at every
+corner is judged by the sign-off on the routed layout. A chain never ends on
+a synchronizer's first stage.
+
 Insertion delay budget
 ----------------------
 

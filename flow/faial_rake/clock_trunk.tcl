@@ -98,8 +98,10 @@ set centre_x [expr {($west_x + $east_x) / 2}]
 set ::trunk_cells {}
 set ::trunk_nets  {}
 
+# A buffer takes its output net's name with a suffix, since a netlist may
+# not give a cell and a net one name
 proc trunk_buffer {name master x y input_net} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   set width [$master getWidth]
   $inst setLocation [expr {$x - $width / 2}] $y
   $inst setPlacementStatus PLACED
@@ -207,8 +209,11 @@ foreach gate [$block getInsts] {
 }
 lappend ::tree_roots [[output_net $cfg_mux] getName]
 
-# Repair keeps off the trunk buffers
+# Repair keeps off the trunk buffers. A cell marked so is passed over by
+# global_connect, so the supplies are joined first.
+global_connect
 set_dont_touch [get_cells clk_bb_trunk_*]
+set_dont_touch [get_cells clk_bb_free*]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

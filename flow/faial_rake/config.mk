@@ -45,7 +45,8 @@ SRAM_VIEW          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export ADDITIONAL_LEFS      = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lef/$(name).lef) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER).lef
-export ADDITIONAL_GDS       = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/gds/$(name).gds)
+export ADDITIONAL_GDS       = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/gds/$(name).gds) \
+                              $(PROJECT_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lib/$(name)_slow_1p08V_125C.lib) \
                               $(PARTITION_VIEW)/$(PARTITION_MASTER)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach name,$(TOP_MEMORIES),$(SRAM_VIEW)/lib/$(name)_fast_1p32V_m55C.lib) \
@@ -144,6 +145,11 @@ export TRUNK_PAD_BUFFER       = sg13g2_buf_4
 export TRUNK_PAD_LIMIT        = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.15
+
+# Detailed routing took 0.63 ns from the combiner's worst path, whose mask
+# flop drives its long nets with a weak output. Repair after the tree and
+# after global routing therefore leaves 0.3 ns of setup margin.
+export SETUP_SLACK_MARGIN     = 0.3
 export POST_CTS_TCL           = $(HOOKS)/post_cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 

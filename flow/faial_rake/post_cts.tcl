@@ -124,7 +124,7 @@ proc pad_tree {name pad_iterms sinks target} {
     set pins [lmap iterm $pad_iterms {sta_pin $iterm}]
     insert_buffer -buffer_cell $::pad_cell -load_pins $pins \
       -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-      -buffer_name clk_pad_${name}_$added -net_name clk_pad_${name}_$added
+      -buffer_name clk_pad_${name}_buffer_$added -net_name clk_pad_${name}_net_$added
     estimate_parasitics -placement
     set before $mean
     set mean   [mean_arrival $sinks]
@@ -191,7 +191,7 @@ utl::teeFileBegin $::env(REPORTS_DIR)/4_clock_trunk.rpt
 utl::report [format "%-34s %8s %8s" point slow fast]
 arrival_line "scan mux output" [[$block findInst $::env(CLOCK_MUX_BB)] findITerm X]
 foreach name {root centre_west centre_east middle_west middle_east leaf0 leaf1 leaf2 leaf3} {
-  arrival_line "trunk $name" [[$block findInst clk_bb_trunk_$name] findITerm X]
+  arrival_line "trunk $name" [[$block findInst clk_bb_trunk_${name}_buffer] findITerm X]
 }
 foreach inst $partitions {
   arrival_line "[$inst getName] clock pin" [$inst findITerm $::env(PARTITION_CLOCK_PIN)]
@@ -203,8 +203,10 @@ dict for {name entry} $regions {
 utl::report [format "%-34s %8.3f" "clk_cfg registers (mean)" [mean_arrival [tree_sinks $cfg_root]]]
 utl::teeFileEnd
 
-# Padding buffers stay where the arrivals were measured
+# Padding buffers stay where the arrivals were measured. A cell marked so
+# is passed over by global_connect, so the supplies are joined first.
 detailed_placement
+global_connect
 set_dont_touch [get_cells clk_pad_*]
 
 # ------------------------------------------------------------------------------
