@@ -27,7 +27,7 @@ endif
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check own-check-tests signoff clean
 
-all: cluster-all cluster-final top-all
+all: cluster-all cluster-final top-all top-eco top-final-image
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -74,7 +74,7 @@ clean:
 # ------------------------------------------------------------------------------
 
 RESET_WORK      := build/reset
-RESET_TOP       ?= $(TOP_RESULTS)/6_final.v
+RESET_TOP       ?= $(TOP_ECO_RESULTS)/6_final.v
 RESET_PARTITION ?= $(CLUSTER_RESULTS)/6_final.v
 
 .PHONY: reset-four-state reset-four-state-netlist reset-four-state-test reset-four-state-netlist-test
@@ -118,7 +118,7 @@ reset-four-state-netlist-test:
 
 LAYOUT_WORK    := build/layout
 LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-TM2_GDS        ?= $(TOP_RESULTS)/6_final.gds
+TM2_GDS        ?= $(TOP_ECO_RESULTS)/6_final.gds
 TM2_TOP        ?= faial_rake
 TM2_OPTIONS    ?= --require-topmetal2
 DENSITY_RUN    ?= build/signoff/faial_rake
@@ -175,8 +175,8 @@ SCAN_SHIFT := python3 $(FLOW_ROOT)/scripts/scan_shift.py
 cluster-scan-shift: $(CLUSTER_STAMPS)/final.done
 	$(SCAN_SHIFT) check $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/rake_cluster
 
-top-scan-shift: $(TOP_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done
-	$(SCAN_SHIFT) check $(TOP_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake
+top-scan-shift: $(TOP_STAMPS)/eco.done $(CLUSTER_STAMPS)/final.done
+	$(SCAN_SHIFT) check $(TOP_ECO_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake
 
 # The placed top with the routed partition, until the top is routed
 top-scan-shift-place: $(TOP_STAMPS)/detail_place.done $(CLUSTER_STAMPS)/final.done
@@ -320,7 +320,7 @@ signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
 	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_rake_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
 
-signoff-faial_rake: $(TOP_STAMPS)/final.done
+signoff-faial_rake: $(TOP_STAMPS)/eco.done
 	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_faial_rake.log
 	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
 

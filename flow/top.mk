@@ -167,7 +167,31 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 	$(TOP_ORFS) do-finish do-gds
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final
+# ------------------------------------------------------------------------------
+# faial_rake ECO
+# ------------------------------------------------------------------------------
+
+# The routed top is repaired against the parasitics that sign-off extracts
+# from it, and finished again as the flow variant eco, whose database is the
+# one of record
+TOP_ECO_WORK       := $(TOP_WORK)/eco_parasitics
+TOP_ECO_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
+TOP_ECO_INPUTS      = $(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(TOP_HOOKS)/eco.tcl $(TOP_SDC)
+
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow-force
+	$(call top_stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
+	cd $(TOP_ROOT) && signoff run signoff/faial_rake.toml --only parasitics -D variant=base \
+	  --out $(TOP_ECO_WORK) -j $(TOP_CORES)
+	rm -rf $(TOP_ECO_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(TOP_RESULTS) ECO_PARASITICS=$(TOP_ECO_WORK)/parasitics
+	@test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "the ECO wrote no database"; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-eco
 top-synth:        $(TOP_STAMPS)/synth.done
 top-floorplan:    $(TOP_STAMPS)/floorplan.done
 top-global-place: $(TOP_STAMPS)/global_place.done
@@ -176,6 +200,7 @@ top-cts:          $(TOP_STAMPS)/cts.done
 top-grt:          $(TOP_STAMPS)/global_route.done
 top-route:        $(TOP_STAMPS)/detail_route.done
 top-final:        $(TOP_STAMPS)/final.done
+top-eco:          $(TOP_STAMPS)/eco.done
 
 # ------------------------------------------------------------------------------
 # faial_rake checks
@@ -225,8 +250,13 @@ $(TOP_REPORTS)/3_place.png: $(TOP_STAMPS)/detail_place.done $(TOP_ROOT)/flow/com
 	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/3_place.odb.def \
 	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@ -rd size=1200x540
 
-.PHONY: top-image top-all top-clean
-top-image: $(TOP_REPORTS)/3_place.png
+$(TOP_REPORTS)/6_final.png: $(TOP_STAMPS)/eco.done $(TOP_ROOT)/flow/common/layout_image.py
+	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_ECO_RESULTS)/6_final.def \
+	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@ -rd size=1200x540
+
+.PHONY: top-image top-final-image top-all top-clean
+top-image:       $(TOP_REPORTS)/3_place.png
+top-final-image: $(TOP_REPORTS)/6_final.png
 top-all: top-place top-check-floorplan top-early top-image
 
 top-clean:

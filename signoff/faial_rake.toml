@@ -51,7 +51,40 @@ ports  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 stage  = "layout"
 reason = "the top flow stitches its four scan chains after global placement"
 
+# ------------------------------------------------------------------------------
+# Structure and crossings
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only, so the low response bit is always 0 (interface specification, Register port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are whole 32-bit words and address bits [1:0] are ignored (interface specification, Register port)"
+
+# Each reset pin is asserted asynchronously and released through its own
+# rake_reset_sync
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bb_n"]
+to     = ["u_reset_bb.sync_stage"]
+reason = "rst_bb_n is released through the two-stage clk_bb synchronizer of rake_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_reset_cfg.sync_stage"]
+reason = "rst_cfg_n is released through the two-stage synchronizer of rake_reset_sync"
+
+# The database of record is the routed top after its ECO stage. The flow
+# reads sign-off's parasitics of the stage before it with variant = "base".
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/1_2_yosys.v"
-odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/6_final.odb"
-gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/6_final.gds"
+odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.odb"
+gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.gds"

@@ -213,7 +213,6 @@ lappend ::tree_roots [[output_net $cfg_mux] getName]
 # global_connect, so the supplies are joined first.
 global_connect
 set_dont_touch [get_cells clk_bb_trunk_*]
-set_dont_touch [get_cells clk_bb_free*]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

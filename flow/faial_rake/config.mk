@@ -159,6 +159,7 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export PARTITION_DIODE      = sg13g2_antennanp
+export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 
 # Routed parasitics exceed the global route's estimate on the long strip
 # nets, as in the partition, so repair leaves margin in slew
@@ -171,3 +172,11 @@ export SLEW_MARGIN = 20
 # Decap cells beside the memories break rule M1.b, so the fill is fill cells
 # only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_CAP_MARGIN   = 10

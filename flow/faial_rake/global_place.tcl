@@ -90,6 +90,53 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Scan port buffers
+# ------------------------------------------------------------------------------
+
+# The flow buffered the ports before the chains existed, so a stitched scan
+# port can meet a flop directly. Each such port gets a buffer of its own
+# beside its pin. The cells are made in the database, because insert_buffer
+# stops here on the placer's parasitics state (EST-0104).
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set dbu           [$block getDefUnits]
+
+proc is_buffer {inst} {
+  string match {sg13g2_buf_*} [[$inst getMaster] getName]
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index]} continue
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} continue
+
+  set direct 0
+  foreach iterm [$port_net getITerms] {
+    set direct [expr {$direct || ![is_buffer [$iterm getInst]]}]
+  }
+  if {!$direct} continue
+
+  set inner_net [odb::dbNet_create $block scan_${direction}_inner_$index]
+  set buffer    [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$index]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {$direction eq "in"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $port_net
+  }
+
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 10 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 983 "$name now passes a buffer of its own."
+}
+
+# ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
 
