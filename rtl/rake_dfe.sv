@@ -136,8 +136,11 @@ module rake_dfe
   logic [METRIC_BITS-1:0]   partial_slot0;
   logic [METRIC_BITS-1:0]   partial_slot1;
   logic                     partial_valid;
-  logic [METRIC_BITS-1:0]   candidate_slot0 [4];
-  logic [METRIC_BITS-1:0]   candidate_slot1 [8];
+  // The candidates are packed arrays. Written all at once, an unpacked
+  // array becomes a memory in synthesis, whose wide ports give the
+  // registers names that no longer follow the candidate index.
+  logic [3:0][METRIC_BITS-1:0] candidate_slot0;
+  logic [7:0][METRIC_BITS-1:0] candidate_slot1;
   logic                     candidate_valid;
   logic [1:0]               decision;
   logic                     decision_valid;
