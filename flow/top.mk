@@ -174,9 +174,11 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 # The routed top is repaired against the parasitics that sign-off extracts
 # from it, and finished again as the flow variant eco, whose database is the
 # one of record
+include $(TOP_HOOKS)/eco.mk
+
 TOP_ECO_WORK       := $(TOP_WORK)/eco_parasitics
 TOP_ECO_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
-TOP_ECO_INPUTS      = $(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(TOP_HOOKS)/eco.tcl $(TOP_SDC)
+TOP_ECO_INPUTS      = $(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC)
 
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow-force
 	$(call top_stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds)

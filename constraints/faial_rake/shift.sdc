@@ -56,3 +56,13 @@ set_input_delay  {*}$outside -max 16.0 $inputs
 set_input_delay  {*}$outside -min 0.0  $inputs
 set_output_delay {*}$outside -max 16.0 $outputs
 set_output_delay {*}$outside -min 0.0  $outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The tester holds both reset pins inactive through shift. Each pin still
+# enters its synchronizer's first stage, which scan_clk samples 2.8 ns late,
+# so that input keeps its setup bound and carries no hold check, as in the
+# functional mode.
+set_false_path -hold -from [get_ports {rst_bb_n rst_cfg_n}]

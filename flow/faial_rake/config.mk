@@ -172,11 +172,3 @@ export SLEW_MARGIN = 20
 # Decap cells beside the memories break rule M1.b, so the fill is fill cells
 # only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# ------------------------------------------------------------------------------
-# ECO
-# ------------------------------------------------------------------------------
-
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN  = 0.05
-export ECO_CAP_MARGIN   = 10

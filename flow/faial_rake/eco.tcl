@@ -54,7 +54,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

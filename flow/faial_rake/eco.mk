@@ -1,0 +1,12 @@
+# ==============================================================================
+# eco.mk
+# Margins of the top's routed-database repair
+# ==============================================================================
+
+# A repair buffer is placed by estimate and then routed. With margins of 10%
+# the routed wires of the new buffers on the load and sample buses came out
+# up to 33% over the capacitance limit, so capacitance and slew keep 40%.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_CAP_MARGIN   = 40
+export ECO_SLEW_MARGIN  = 40
