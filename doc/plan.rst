@@ -477,3 +477,34 @@ quiesce bypass                         not run the register port.
 rake_clock enable flop without reset   The packet controller holds every enable at 0 from the third
                                        edge of a clk_bb reset, before the reset would clear the flop.
 =====================================  ==============================================================
+
+Project checks
+--------------
+
+The sign-off command covers function, logic, timing and layout at each
+level. The project's own scripts cover what it does not measure, and each is
+seen to fail on a bad input by its make target ending in ``-test``.
+
+=====================================  ===========================================================
+Check                                  Method
+=====================================  ===========================================================
+scan shift (``make scan-shift``)       traces every chain in the routed netlists, through buffers
+                                       and partition copies, and shifts a random stream through
+                                       all twelve chains in Icarus in the shift mode
+four-state reset                       Icarus from an all-unknown state, both resets at their
+(``make reset-four-state``)            minimum length and at 16 cycles, no packet and no access, so
+                                       every regional gate stays closed; every control output and
+                                       every cluster sum must be known, on RTL and on netlists
+flat timing (``make flat-timing``)     sta with both levels' final netlists and each partition
+                                       copy's parasitics, one session a mode and corner
+clock figures                          clk_bb insertion to every sink, skew across the hierarchy
+(``make clock-figures``)               and inside each copy, and the share of clk_bb flops behind
+                                       a clock gate, measured flat
+TopMetal2 spacing                      rule TM2.bR on the flattened GDS, straps and rings included
+(``make tm2-spacing``)
+current density                        the IR run's resistor currents of each supply against the
+(``make current-density``)             technology LEF's DC limits, per micron of width or per cut
+=====================================  ===========================================================
+
+The SDCs set no slew limit on clock paths, so no clock-path slew check is
+made beyond the sign-off's own clock-pin slew.

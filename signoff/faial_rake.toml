@@ -79,6 +79,16 @@ from   = ["rst_cfg_n"]
 to     = ["u_reset_cfg.sync_stage"]
 reason = "rst_cfg_n is released through the two-stage synchronizer of rake_reset_sync"
 
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules over the 6 mm2 die took over 90 minutes without
+# ending. They are left out, as a release of over 10,000 cells leaves them
+# out. The partition runs them.
+[decks]
+extra_rules = false
+
 # The database of record is the routed top after its ECO stage. The flow
 # reads sign-off's parasitics of the stage before it with variant = "base".
 [vars]

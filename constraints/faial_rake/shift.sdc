@@ -43,10 +43,11 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# clk_bb and clk_cfg reach only the unselected inputs of the root muxes
+# clk_bb and clk_cfg reach only the unselected inputs of the root muxes,
+# and the reset pins are asynchronous (below)
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {clk_bb clk_cfg}} {
+  if {[get_name $port] ni {clk_bb clk_cfg rst_bb_n rst_cfg_n}} {
     lappend inputs $port
   }
 }
@@ -63,6 +64,7 @@ set_output_delay {*}$outside -min 0.0  $outputs
 
 # The tester holds both reset pins inactive through shift. Each pin still
 # enters its synchronizer's first stage, which scan_clk samples 2.8 ns late,
-# so that input keeps its setup bound and carries no hold check, as in the
-# functional mode.
+# so the pins are bounded within one scan_clk period and carry no hold
+# check, as in the functional mode.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_bb_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_bb_n rst_cfg_n}]

@@ -10,3 +10,7 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_CAP_MARGIN   = 40
 export ECO_SLEW_MARGIN  = 40
+
+# With those margins the repair still chose sg13g2_buf_1 for bus branches of
+# over 1 mm, which routed to 361 fF against a limit of 300 fF
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2

@@ -53,7 +53,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-set_dont_use $::env(DONT_USE_CELLS)
+# Repair buffers are placed by estimate and then routed longer, so the
+# weakest buffers are left out
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(ECO_DONT_USE)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
