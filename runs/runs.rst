@@ -8,7 +8,9 @@ Faial-RAKE runs
 =================
 
 Each row is one flow run that decided something. Timing is at the slow
-corner (1.08 V, 125 C) with placement parasitics and ideal clocks. Area is the
+corner (1.08 V, 125 C), with placement parasitics and ideal clocks up to
+placement. Routed top runs give the flow's final report for run 1 and
+sign-off's extraction before the ECO for runs 2 and 3, as their record states. Area is the
 standard cell area after scan replacement, at the floorplan for the partition
 and after placement for the top, and sign-off's cell area for routed runs.
 Hold is the worst hold slack over every mode and corner. Overflow and DRC count stay empty
@@ -27,4 +29,8 @@ cluster_grt_trial                  b9db796   rake_cluster  5_1 failed   0.000   
 cluster_grt_trial (fix)            1b051eb   rake_cluster  5_1_grt      0.000     0.000      repaired  0         not run    231,884
 cluster_signoff_first (run 1)      1b051eb   rake_cluster  6_final      0.000     0.000      -0.097    0         0          258,570
 cluster_signoff_first (run 3)      96960d5   rake_cluster  6_final      0.000     0.000      +0.099    0         0          262,161
+top_route_first (run 1)            3cdc68d   faial_rake    6_final      -0.60     -2.76      +0.07     0         not run    n/a
+top_route_first (run 2)            c6b2474   faial_rake    6_final      -0.345    -0.83      +0.07     0         not run    n/a
+top_route_first (run 3)            782a6d7   faial_rake    6_final      -0.28     -1.29      +0.01     0         not run    n/a
+top_route_first (ECO, sign-off)    2962993   faial_rake    eco 6_final  +0.531    0.000      +0.072    0         0          261,811
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========

@@ -114,15 +114,61 @@ were routed again, ending with no violation and no antenna miss.
    [INFO FLW-0731] 193 nets changed by repair and routed again.
    [INFO DRT-0199]   Number of violations = 0.
 
+The repair buffers of that ECO came out up to 33% over the capacitance
+limit once routed (sg13g2_buf_1 on bus branches of over 1 mm), so the ECO
+now keeps 40% margins on capacitance and slew and leaves out sg13g2_buf_1
+and sg13g2_buf_2. With those settings (commit 2962993) it inserted 108
+buffers, resized 77 cells and added 7 hold buffers, routing 582 nets again
+to no violation.
+
+Whole sign-off of the ECO database
+==================================
+
+``signoff run signoff/faial_rake.toml`` on the database of commit 2962993
+passed every check in 13 min with twelve cores.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   SIGNOFF PASS faial_rake: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The kit's extra DRC rules are left out at the top, since they had not ended
+after 90 minutes on the 6 mm2 die. The project's checks then ran on the
+same database. Flat timing passed in all six sessions, and the clock figures
+passed but one.
+
+.. code-block:: text
+
+   FIGURE clk_bb_insertion_ns                      3.1128
+   FIGURE clk_bb_skew_ns                           1.0253
+   FIGURE clk_bb_skew_registers_ns                 0.4869
+   FIGURE clk_bb_gated_share_pct                   95.5177
+   NOTE clk_bb earliest sink 1.9360 ns at u_capture/g_bank[1].u_sram/u_macro/A_CLK,
+        latest 2.9613 ns at u_cluster1/u_delay/read_word[9]$_DFF_P_/CLK
+
+The tree builder clocks the top's memories about 0.7 ns before the
+registers around them, so skew counted with the memory clock pins misses
+0.8 ns at the slow corner (0.73 ns at the typical and 0.55 ns at the fast
+corner). The padding of the top's trees does not reach the memories' clock
+pins, and that is the next change.
+
 The before-and-after figures of the top follow, at the slow corner.
 
 =======================================  ==============  ==============  ==============
 Figure                                   Run 1           Run 2           Run 3 with ECO
 =======================================  ==============  ==============  ==============
 router violations                        0               0               0
-setup, flow extraction                   -0.60 ns        -0.17 ns        +0.69 ns
-setup, sign-off extraction               not run         -0.345 ns       see below
-capacitance misses, sign-off             not run         15 pins         see below
+setup, flow extraction                   -0.60 ns        -0.17 ns        +0.86 ns
+setup, sign-off extraction               not run         -0.345 ns       +0.531 ns
+hold, sign-off, all corners              not run         no miss         +0.072 ns
+capacitance and slew misses, sign-off    not run         15 pins         0
 cells left off the supplies              57              0               0
+skew with memories, flat                 not run         not run         1.025 ns
 GDS                                      merge failed    written         written
 =======================================  ==============  ==============  ==============
+
+Not run: the kit's extra DRC rules at the top, the strict antenna deck, and
+``make signoff`` as one command from a clean checkout.
