@@ -515,3 +515,11 @@ current density                        the IR run's resistor currents of each su
 
 The SDCs set no slew limit on clock paths, so no clock-path slew check is
 made beyond the sign-off's own clock-pin slew.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 782a6d7. The last change before
+it packed the DFE candidate arrays, after sign-off's rtl check found their
+register names scrambled by synthesis. A later RTL change needs a reason from
+a report, a review or a failing test.
