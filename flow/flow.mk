@@ -48,11 +48,13 @@ FLOW_TOOLS = { yosys -V; openroad -version; } 2>/dev/null
 
 # A stage's stamp holds the hash of its inputs' content and changes only when
 # that does. Its time then drives make, so that touching a file without
-# changing it reruns nothing. A missing result forces a new stamp.
+# changing it reruns nothing. A missing result forces a new stamp. The new
+# hash is written under the shell's process id, so that two makes that
+# share a stage can run at once.
 define stage_stamp
 	@mkdir -p $(CLUSTER_STAMPS)
-	@{ sha256sum $(1); $(FLOW_TOOLS); } | sha256sum > $@.new
-	@if [ -f $(2) ] && cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); $(FLOW_TOOLS); } | sha256sum > $@.$$$$; \
+	if [ -f $(2) ] && cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 .PHONY: flow-force

@@ -172,25 +172,40 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs
 # ------------------------------------------------------------------------------
 
 # The routed top is repaired against the parasitics that sign-off extracts
-# from it, and finished again as the flow variant eco, whose database is the
-# one of record
+# from it, in two rounds, since the wires of the first round's buffers
+# shift other nets. Each round is finished as a flow variant of its own,
+# and the second one, eco, is the database of record.
 include $(TOP_HOOKS)/eco.mk
 
-TOP_ECO_WORK       := $(TOP_WORK)/eco_parasitics
-TOP_ECO_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
-TOP_ECO_INPUTS      = $(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC)
+TOP_ECO_WORK        := $(TOP_WORK)/eco_parasitics
+TOP_ECO1_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco1
+TOP_ECO_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
+TOP_ECO_SETTINGS     = $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC)
 
-$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow-force
-	$(call top_stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds)
+# Round $(1): parasitics of variant $(2), whose results are in $(3), and
+# the repaired database as variant $(4)
+define eco_round
+	cd $(TOP_ROOT) && signoff run signoff/faial_rake.toml --only parasitics -D variant=$(2) \
+	  --out $(TOP_ECO_WORK) -j $(TOP_CORES)
+	rm -rf $(TOP_WORK)/results/ihp-sg13g2/faial_rake/$(4)
+	$(TOP_ORFS) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE=$(3) ECO_PARASITICS=$(TOP_ECO_WORK)/parasitics
+	@test -f $(TOP_WORK)/results/ihp-sg13g2/faial_rake/$(4)/5_route.odb || { echo "ECO round $(1) wrote no database"; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=$(4) do-finish do-gds
+endef
+
+$(TOP_STAMPS)/eco1.inputs: $(TOP_STAMPS)/final.done flow-force
+	$(call top_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_ECO_SETTINGS),$(TOP_ECO1_RESULTS)/6_final.gds)
+
+$(TOP_STAMPS)/eco1.done: $(TOP_STAMPS)/eco1.inputs
+	$(call eco_round,1,base,$(TOP_RESULTS),eco1)
+	@touch $@
+
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/eco1.done flow-force
+	$(call top_stamp,$(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO_SETTINGS),$(TOP_ECO_RESULTS)/6_final.gds)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
-	cd $(TOP_ROOT) && signoff run signoff/faial_rake.toml --only parasitics -D variant=base \
-	  --out $(TOP_ECO_WORK) -j $(TOP_CORES)
-	rm -rf $(TOP_ECO_RESULTS)
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE=$(TOP_RESULTS) ECO_PARASITICS=$(TOP_ECO_WORK)/parasitics
-	@test -f $(TOP_ECO_RESULTS)/5_route.odb || { echo "the ECO wrote no database"; exit 1; }
-	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(call eco_round,2,eco1,$(TOP_ECO1_RESULTS),eco)
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-eco

@@ -89,8 +89,9 @@ reason = "rst_cfg_n is released through the two-stage synchronizer of rake_reset
 [decks]
 extra_rules = false
 
-# The database of record is the routed top after its ECO stage. The flow
-# reads sign-off's parasitics of the stage before it with variant = "base".
+# The database of record is the routed top after its second ECO round. The
+# flow reads sign-off's parasitics of the database before each round, with
+# variant = "base" and then "eco1".
 [vars]
 variant = "eco"
 

@@ -165,6 +165,21 @@ dict for {name entry} $regions {
   lappend bb_means [pad_tree $name $pad_iterms $sinks $target] [llength $sinks]
 }
 
+# The tree builder clocks the top's memories about 0.7 ns before their
+# registers, which put them 1.0 ns from the partitions' latest registers.
+# Each memory's clock pin is padded to the same target.
+set memory 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      pad_tree memory$memory [list $iterm] [list $iterm] $target
+      incr memory
+    }
+  }
+}
+
 # clk_cfg follows the mean of the top's clk_bb registers
 set weighted 0.0
 set count    0
