@@ -257,12 +257,14 @@ ungated groups, mean                   2.842                   6 to 11
 clk_cfg registers, mean                2.819                   15 stages
 =====================================  ==========  ==========  =============
 
-Measured flat on the routed top of commit 2962993, with sign-off's
-parasitics of both levels, the latest clk_bb sink arrives at 3.11 ns at the
-slow corner (3.53 ns in the shift mode), and the registers of both levels
-lie within 0.49 ns. The top's memory clock pins arrive up to 0.7 ns before
-the registers around them, which the padding does not yet cover, so skew
-with the memories counted is 1.03 ns.
+The tree builder clocks the top's memories about 0.7 ns before the
+registers around them, so each memory's clock pin is padded to the same
+target, with four to six stages.
+
+Measured flat on the routed top of commit 6f18dad, with sign-off's
+parasitics of both levels, the latest clk_bb sink arrives at 3.14 ns at the
+slow corner (3.56 ns in the shift mode), and every clk_bb register and
+memory clock pin of both levels lies within 0.52 ns.
 
 The two middle partitions' pins arrive 70 ps after the outer ones, since
 their leaves also carry the capture and tables gates and the padding chains

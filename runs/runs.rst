@@ -33,4 +33,5 @@ top_route_first (run 1)            3cdc68d   faial_rake    6_final      -0.60   
 top_route_first (run 2)            c6b2474   faial_rake    6_final      -0.345    -0.83      +0.07     0         not run    n/a
 top_route_first (run 3)            782a6d7   faial_rake    6_final      -0.28     -1.29      +0.01     0         not run    n/a
 top_route_first (ECO, sign-off)    2962993   faial_rake    eco 6_final  +0.531    0.000      +0.072    0         0          261,811
+top_route_first (run 4, sign-off)  6f18dad   faial_rake    eco 6_final  +0.222    0.000      +0.083    0         0          264,699
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========

@@ -150,25 +150,51 @@ passed but one.
         latest 2.9613 ns at u_cluster1/u_delay/read_word[9]$_DFF_P_/CLK
 
 The tree builder clocks the top's memories about 0.7 ns before the
-registers around them, so skew counted with the memory clock pins misses
+registers around them, so skew counted with the memory clock pins missed
 0.8 ns at the slow corner (0.73 ns at the typical and 0.55 ns at the fast
-corner). The padding of the top's trees does not reach the memories' clock
-pins, and that is the next change.
+corner).
+
+Run 4 (commit 6f18dad)
+======================
+
+The post-tree padding now covers each top memory's clock pin, with four to
+six sg13g2_buf_4 stages. After one ECO round sign-off found one pin still
+over its capacitance limit, since the round's buffers moved other wires.
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place7179/X 350.5 fF (at most 300)
+
+The ECO stage now runs two rounds, each against sign-off's parasitics of the
+database before it. The second round inserted 16 buffers and one hold buffer
+and routed 79 nets again, and the whole sign-off then passed.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS faial_rake: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FIGURE clk_bb_skew_ns                           0.5222
+   FIGURE clk_bb_insertion_ns                      3.1357
+
+Flat timing, the clock figures, scan shift, the four-state reset run,
+TopMetal2 spacing and current density all pass on this database.
 
 The before-and-after figures of the top follow, at the slow corner.
 
-=======================================  ==============  ==============  ==============
-Figure                                   Run 1           Run 2           Run 3 with ECO
-=======================================  ==============  ==============  ==============
-router violations                        0               0               0
-setup, flow extraction                   -0.60 ns        -0.17 ns        +0.86 ns
-setup, sign-off extraction               not run         -0.345 ns       +0.531 ns
-hold, sign-off, all corners              not run         no miss         +0.072 ns
-capacitance and slew misses, sign-off    not run         15 pins         0
-cells left off the supplies              57              0               0
-skew with memories, flat                 not run         not run         1.025 ns
-GDS                                      merge failed    written         written
-=======================================  ==============  ==============  ==============
+=======================================  ============  ============  ==============  ==============
+Figure                                   Run 1         Run 2         Run 3 with ECO  Run 4, 2 ECOs
+=======================================  ============  ============  ==============  ==============
+router violations                        0             0             0               0
+setup, sign-off extraction               not run       -0.345 ns     +0.531 ns       +0.222 ns
+hold, sign-off, all corners              not run       no miss       +0.072 ns       +0.083 ns
+capacitance and slew misses, sign-off    not run       15 pins       0               0
+cells left off the supplies              57            0             0               0
+skew with memories, flat                 not run       not run       1.025 ns        0.522 ns
+clk_bb insertion, flat                   not run       not run       3.11 ns         3.14 ns
+GDS                                      merge failed  written       written         written
+=======================================  ============  ============  ==============  ==============
 
 Not run: the kit's extra DRC rules at the top, the strict antenna deck, and
 ``make signoff`` as one command from a clean checkout.
