@@ -22,7 +22,7 @@ include flow/top.mk
 ifeq ($(ABSTRACT_STAGE),3_place)
 $(ABSTRACT_STAMPS)/abstract.inputs: $(CLUSTER_STAMPS)/detail_place.done
 else
-$(ABSTRACT_STAMPS)/abstract.inputs: $(CLUSTER_STAMPS)/final.done
+$(ABSTRACT_STAMPS)/parasitics.inputs: $(CLUSTER_STAMPS)/final.done
 endif
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check own-check-tests signoff clean
@@ -317,11 +317,11 @@ TOP_SIGNOFF   := build/signoff/faial_rake
 .PHONY: signoff-rake_cluster signoff-faial_rake top-flat-timing top-clock-figures current-density-levels
 
 signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
-	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_rake_cluster.log
+	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) | tee build/signoff_rake_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
 
 signoff-faial_rake: $(TOP_STAMPS)/eco.done
-	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) --record | tee build/signoff_faial_rake.log
+	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) | tee build/signoff_faial_rake.log
 	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
 
 top-flat-timing:
@@ -339,8 +339,26 @@ current-density-levels:
 SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake scan-shift reset-four-state reset-four-state-netlist \
   top-flat-timing top-clock-figures tm2-spacing current-density-levels
 
+# Each step's wall time goes to build/signoff_steps.log
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; : > build/signoff_steps.log; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a build/signoff_steps.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 	@echo "make signoff: every step passed"
+
+# ------------------------------------------------------------------------------
+# Record
+# ------------------------------------------------------------------------------
+
+# Renews runs/signoff.csv from whole runs of both levels. It is run on
+# purpose after a change that moves the figures, and runs/runs.rst says why.
+.PHONY: record
+record: $(CLUSTER_STAMPS)/final.done $(TOP_STAMPS)/eco.done
+	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) --record | tee build/record_rake_cluster.log
+	@grep -q '^SIGNOFF PASS' build/record_rake_cluster.log
+	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) --record | tee build/record_faial_rake.log
+	@grep -q '^SIGNOFF PASS' build/record_faial_rake.log

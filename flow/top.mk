@@ -30,17 +30,28 @@ flow-force:
 # rake_cluster views
 # ------------------------------------------------------------------------------
 
-# The views are read from the partition's routed database, with its extracted
-# parasitics. CI builds the partition only to placement and sets
-# ABSTRACT_STAGE = 3_place, whose views carry estimated wires and no tree.
-# This file never builds the partition, whose stages belong to its own flow.
+# The views are read from the partition's routed database, with sign-off's
+# parasitics of each corner. CI builds the partition only to placement and
+# sets ABSTRACT_STAGE = 3_place, whose views carry estimated wires and no
+# tree. This file never builds the partition, whose stages belong to its own
+# flow.
 ABSTRACT_STAGE  ?= 6_final
+ABSTRACT_ROUTED := $(filter 6_final,$(ABSTRACT_STAGE))
 ABSTRACT_WORK   := $(TOP_ROOT)/build/rake_cluster_abstract
 ABSTRACT_STAMPS := $(ABSTRACT_WORK)/stamps
-ABSTRACT_SOURCE := $(TOP_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/$(ABSTRACT_STAGE).odb
-ABSTRACT_SPEF   := $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ABSTRACT_SOURCE:.odb=.spef))
 ABSTRACT_SDC    := $(TOP_ROOT)/constraints/rake_cluster/func.sdc
 ABSTRACT_VIEWS  := $(addprefix $(ABSTRACT_WORK)/rake_cluster,.lef _slow.lib _fast.lib _typ.lib)
+
+# Sign-off exports the routed partition and extracts it once a corner. The
+# views are written from that export, whose net names the parasitics follow.
+PARTITION_DATABASE   := $(TOP_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/$(ABSTRACT_STAGE).odb
+PARTITION_SIGNOFF    := $(ABSTRACT_WORK)/signoff
+PARTITION_PARASITICS := $(PARTITION_SIGNOFF)/parasitics
+ABSTRACT_SOURCE      := $(if $(ABSTRACT_ROUTED),$(PARTITION_SIGNOFF)/layout/final.odb,$(PARTITION_DATABASE))
+
+ABSTRACT_SPEF_slow = $(PARTITION_PARASITICS)/slow_1p08V_125C.spef
+ABSTRACT_SPEF_fast = $(PARTITION_PARASITICS)/fast_1p32V_m40C.spef
+ABSTRACT_SPEF_typ  = $(PARTITION_PARASITICS)/typ_1p20V_25C.spef
 
 PARTITION_MACROS := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" $(TOP_ROOT)/designs/rake_cluster.json)
 SRAM_LIBS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -52,16 +63,26 @@ ABSTRACT_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 ABSTRACT_LIBS_typ  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(PARTITION_MACROS),$(SRAM_LIBS)/$(macro)_typ_1p20V_25C.lib)
 
-ABSTRACT_INPUTS = $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) $(ABSTRACT_SDC) $(TOP_HOOKS)/partition_abstract.tcl
+$(ABSTRACT_STAMPS)/parasitics.inputs: flow-force
+	$(call top_stamp,$(PARTITION_DATABASE) $(TOP_ROOT)/signoff/rake_cluster.toml $(TOP_ROOT)/signoff/rake_cluster.limits.toml,$(ABSTRACT_SPEF_typ))
+
+$(ABSTRACT_STAMPS)/parasitics.done: $(ABSTRACT_STAMPS)/parasitics.inputs
+	cd $(TOP_ROOT) && signoff run signoff/rake_cluster.toml --only parasitics --out $(PARTITION_SIGNOFF) -j $(TOP_CORES)
+	@test -f $(ABSTRACT_SPEF_typ) || { echo "sign-off wrote no partition parasitics"; exit 1; }
+	@touch $@
+
+# The parasitics carry a date, so their stamp stands for them
+ABSTRACT_INPUTS = $(if $(ABSTRACT_ROUTED),$(ABSTRACT_STAMPS)/parasitics.inputs,$(ABSTRACT_SOURCE)) \
+  $(ABSTRACT_SDC) $(TOP_HOOKS)/partition_abstract.tcl
 
 # One openroad session a corner
 abstract_corner = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" \
-  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(if $(ABSTRACT_SPEF),ABSTRACT_SPEF=$(ABSTRACT_SPEF)) ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_DIR=$(ABSTRACT_WORK) \
-  PLATFORM_DIR=$(TOP_PLATFORM) $(2) \
+  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(if $(ABSTRACT_ROUTED),ABSTRACT_SPEF=$(ABSTRACT_SPEF_$(1))) \
+  ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_DIR=$(ABSTRACT_WORK) PLATFORM_DIR=$(TOP_PLATFORM) $(2) \
   openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_HOOKS)/partition_abstract.tcl \
   > $(ABSTRACT_WORK)/logs/abstract_$(1).log 2>&1 || { tail -20 $(ABSTRACT_WORK)/logs/abstract_$(1).log; exit 1; }
 
-$(ABSTRACT_STAMPS)/abstract.inputs: flow-force
+$(ABSTRACT_STAMPS)/abstract.inputs: $(if $(ABSTRACT_ROUTED),$(ABSTRACT_STAMPS)/parasitics.done) flow-force
 	$(call top_stamp,$(ABSTRACT_INPUTS),$(ABSTRACT_WORK)/rake_cluster_typ.lib)
 
 $(ABSTRACT_STAMPS)/abstract.done: $(ABSTRACT_STAMPS)/abstract.inputs

@@ -88,3 +88,14 @@ min    = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 17
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Four partitions at 52% utilization in a row, channels of 30 um and the
+# 423 um strip give 3,765 x 1,591 um. The bound allows 1% for site and
+# track rounding.
+[[goal]]
+figure = "die_area_um2"
+max    = 6051000

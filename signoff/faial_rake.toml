@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 # The hardened partition, by the views that the top flow writes from its
-# placed database, one corner a file
+# routed database and sign-off's parasitics, one corner a session
 [[macro]]
 name = "rake_cluster"
 lef  = "build/rake_cluster_abstract/rake_cluster.lef"

@@ -33,3 +33,14 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.05, 0.25]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Cells after scan insertion and the three history banks at 52% utilization
+# give a core of 1.003 mm2 and a die of 1.046 mm2. The bound allows 1% for
+# site and track rounding.
+[[goal]]
+figure = "die_area_um2"
+max    = 1057000

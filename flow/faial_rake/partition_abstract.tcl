@@ -1,6 +1,6 @@
 # ==============================================================================
 # partition_abstract.tcl
-# One corner's views of the placed finger-cluster partition
+# One corner's views of the finger-cluster partition
 # ==============================================================================
 
 # Each corner gets a session of its own. With several corners loaded, the
@@ -21,7 +21,7 @@ read_db $source
 # The driving cell would be counted into every arc of the model, so the
 # partition's functional SDC is read without it. Its scan controls stay free,
 # as in the partition flow, so that the model keeps the scan arcs too.
-set ::clock_tree_built [regexp {^[4-6]_} [file tail $source]]
+set ::clock_tree_built [expr {[info exists ::env(ABSTRACT_SPEF)] || [regexp {^[4-6]_} [file tail $source]]}]
 
 set sdc_in  [open $::env(ABSTRACT_SDC)]
 set sdc_out [open $::env(ABSTRACT_DIR)/rake_cluster_$corner.sdc w]
@@ -36,10 +36,15 @@ close $sdc_out
 read_sdc $::env(ABSTRACT_DIR)/rake_cluster_$corner.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# A routed source brings its extracted parasitics
+# A routed source comes with sign-off's parasitics of this corner
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)]} {
+  # Sign-off writes the parasitics with '|' between levels, and the flat
+  # net names of the tree hold a '/'. Read them as sign-off does.
+  set divider [lindex [exec grep -m1 DIVIDER $::env(ABSTRACT_SPEF)] 1]
+  sta::set_path_divider $divider
   read_spef $::env(ABSTRACT_SPEF)
+  sta::set_path_divider /
 } else {
   estimate_parasitics -placement
 }
