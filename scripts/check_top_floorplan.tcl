@@ -301,6 +301,68 @@ if {$crowded} {
 verdict layers [expr {![llength $wrong]}] \
   [expr {[llength $wrong] ? [join [lrange [lsort -unique $wrong] 0 9] ", "] : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supplies up to TopMetal2 with its pins, [llength $wide] TopMetal2 straps apart"}]
 
+# ------------------------------------------------------------------------------
+# Units as placed
+# ------------------------------------------------------------------------------
+
+# Centroids of each top unit's cells and of the partitions' sum pins, for
+# the floorplan description. They carry no verdict.
+set units {u_sample_in u_agc u_capture u_profile u_axi u_packet_ctrl u_clock u_combiner u_dfe}
+foreach unit $units {
+  set sum_x($unit) 0.0
+  set sum_y($unit) 0.0
+  set count($unit) 0
+}
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] /.] 0]
+  if {![info exists count($unit)]} continue
+  set box [$inst getBBox]
+  set sum_x($unit) [expr {$sum_x($unit) + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set sum_y($unit) [expr {$sum_y($unit) + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  incr count($unit)
+}
+foreach unit $units {
+  if {$count($unit)} {
+    puts [format "NOTE unit %-16s %6d cells, centroid %7.1f %7.1f um" $unit $count($unit) \
+      [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]]
+  }
+}
+
+set pins_x 0.0
+set pins_y 0.0
+set sum_pins 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    if {![string match sum_slot* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set pins_x [expr {$pins_x + [um $x]}]
+    set pins_y [expr {$pins_y + [um $y]}]
+    incr sum_pins
+  }
+}
+if {$sum_pins} {
+  puts [format "NOTE sums %20d partition pins, centroid %7.1f %7.1f um" $sum_pins \
+    [expr {$pins_x / $sum_pins}] [expr {$pins_y / $sum_pins}]]
+}
+
+foreach prefix {mac fec} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match ${prefix}_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $xs]} {
+    set px [lmap {x y} $xs {set x}]
+    set py [lmap {x y} $xs {set y}]
+    puts [format "NOTE pins %-16s x %.1f to %.1f um, y %.1f to %.1f um" ${prefix}_* \
+      [tcl::mathfunc::min {*}$px] [tcl::mathfunc::max {*}$px] [tcl::mathfunc::min {*}$py] [tcl::mathfunc::max {*}$py]]
+  }
+}
+
 if {$failures} {
   puts "$failures checks failed"
   exit 1
