@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -67,7 +67,6 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=rate12",
       "+test=delays",
       "+test=review",
       "+test=requests",
@@ -77,7 +76,8 @@
       "+test=registers",
       "+test=capture",
       "+test=agc",
-      "+test=profiles"
+      "+test=profiles",
+      "+test=capture_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,7 +30,7 @@ Port                   Dir    Bits   Clock     Edge       Use
 =====================  =====  =====  ========  =========  ==============================
 clk_bb                 in     1      source    north      datapath clock, 120 MHz
 clk_cfg                in     1      source    north      register clock, 60 MHz
-scan_clk               in     1      source    north      scan shift clock, 25 MHz
+scan_clk               in     1      source    north      scan clock, 25 MHz
 rst_bb_n               in     1      clk_bb    north      clk_bb domain reset, low
 rst_cfg_n              in     1      clk_cfg   north      clk_cfg domain reset, low
 test_mode              in     1      static    north      scan clocking and reset bypass
@@ -86,14 +86,16 @@ Clocks and modes
 clk_bb has a period of 8.333 ns. clk_cfg has a period of 16.666 ns, and its
 rising edges coincide with every second rising edge of clk_bb. Paths between
 the two are timed as synchronous paths. scan_clk has a period of 40 ns and is
-used in shift mode only.
+used in the test modes only.
 
 In the functional mode (``func``) test_mode and scan_en are 0. In the shift
 mode (``shift``) both are 1, scan_clk clocks every register of both domains,
 every clock gate is open, and each reset synchronizer output is replaced by
-its reset pin. The block has 12 scan chains, two in each partition and four
-at the top. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 3 are at
-the top, and chains 4 + 2c and 5 + 2c are in partition u_cluster\ *c*.
+its reset pin. In the capture mode (``capture``) test_mode is 1 and scan_en
+is 0, as the section Scan capture gives. The block has 12 scan chains, two in
+each partition and four at the top. Chain k runs from scan_in[k] to
+scan_out[k]. Chains 0 to 3 are at the top, and chains 4 + 2c and 5 + 2c are
+in partition u_cluster\ *c*.
 
 Sample word and chips
 =====================
@@ -405,6 +407,81 @@ lowers cfg_irq. A table write that was already performed stays. A packet in
 progress continues with the settings that it read at its start. From the
 third rising edge at which rst_cfg_n is sampled low until its reset ends,
 awready, wready and arready are 0.
+
+Scan capture
+============
+
+Mode
+----
+
+The capture mode is the cycle of a scan test between two shifts, in which
+every register takes its functional next value. test_mode stays at 1 for the
+whole test and changes only while rst_bb_n and rst_cfg_n are both low. A
+reset pin changes only while scan_clk is low. The capture mode differs from
+the functional mode as follows.
+
+==========================  ==========================  ==============================
+Item                        Functional mode             Capture mode
+==========================  ==========================  ==============================
+clock of both domains       clk_bb and clk_cfg          scan_clk
+regional and leaf gates     opened by their enables     open
+quiesce after a pin falls   third rising edge           at once, with no edge
+reset after a pin falls     fifth rising edge           at once, with no edge
+reset end after a pin       fifth rising edge           at once
+rises
+==========================  ==========================  ==============================
+
+clk_bb and clk_cfg have no effect in this mode. Every register of both
+domains takes every rising edge of scan_clk, so a cycle of either domain is
+one scan_clk cycle. scan_in is not used, and scan_out has no specified value.
+
+Resets
+------
+
+While its pin is low a domain is in reset and quiesced. The outcomes at the
+ports follow.
+
+=========  ===============================================================
+Pin        Outcome
+=========  ===============================================================
+rst_bb_n   From the fall of the pin until it rises, adc_gain is 32 and
+           fec_valid, fec_bit and fec_soft are 0. An access to a clk_bb
+           resource that is issued meanwhile is answered with SLVERR and
+           has no effect, and accesses to the clk_cfg registers are served.
+           Once the pin rises, STATUS, AGC_GAIN, FINGER_FLAGS and CAPTURE
+           read their reset values. The clk_cfg registers and the tables
+           keep their contents.
+rst_cfg_n  From the fall of the pin until it rises, awready, wready,
+           arready, bvalid, rvalid and cfg_irq are 0, and an access in
+           progress gets no response. Once the pin rises, the clk_cfg
+           registers read their reset values. The clk_bb domain runs on,
+           and the clk_bb registers and the tables keep their contents.
+=========  ===============================================================
+
+The cycle in which a pin rises is the domain's first cycle out of reset. An
+access offered in that cycle is served in the same number of cycles as in
+any later cycle.
+
+Register port and gain
+----------------------
+
+The register port serves accesses as the section Register port gives, with
+scan_clk as its clock. The clk_cfg registers, the clk_bb registers and the
+tables are read and written as in the functional mode. With
+CONTROL.agc_enable at 0 and no packet, adc_gain shows a value written to
+AGC_GAIN from the cycle in which the write is answered.
+
+The AGC follows the section Gain control in scan_clk cycles. Its first window
+starts in the cycle in which rst_bb_n rises.
+
+Packets
+-------
+
+The MAC holds mac_start and mac_stop at 0 in the capture mode, and
+fec_valid, fec_bit and fec_soft are then 0. A packet has no specified
+outcome in this mode, since the open leaf gates let the finger configuration
+and the DFE taps take their load inputs at every edge, not only during the
+packet-start load.
 
 Partition ``rake_cluster``
 ==========================

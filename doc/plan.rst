@@ -306,7 +306,7 @@ Partition
 ---------
 
 The partition's core follows from its measured area at 52% utilization,
-counting cells and macros over the core. The macros set the width, since the
+counting cells and macros over the core, as the flow measures it. The macros set the width, since the
 three banks (702.83 um) and the east channel of 190 um must fit side by side.
 The figures below come from the placement run of the three-finger partition
 (runs record "Partition placement, three fingers").
@@ -321,6 +321,10 @@ core width                           893.28 um
 core height                          1,122.66 um
 ===================================  ==============
 
+Counted over the core less the three banks, the standard cells fill 32.5% of
+the area (231,884 um2 of 714,041 um2). The banks and the channel east of
+them take the rest of the core.
+
 All partition pins are on the north edge: sample_in over the west half, the
 sums and the load bus over the east half, and the clock pin at the middle.
 The three history macros are stacked flush with the south and west core
@@ -334,16 +338,41 @@ Top
 
 The top is a rectangle about twice as wide as tall. The four partitions sit
 in a row along the south edge in orientation R0, 30 um apart against a limit
-of 40 um, with their pins facing north into a strip of about 420 um. The strip
-follows the data flow from west to east.
+of 40 um, with their pins facing north into a strip of about 420 um. The
+strip holds the top's logic and its five macros.
 
-- The ADC pins, the input register bank and the AGC, with the three capture
-  macros on the north edge facing south.
+- The ADC pins and the input register bank at the west end of the strip,
+  with the three capture macros on the north edge facing south.
 - The clock, reset, test and AXI pins at the middle of the north edge, with
   the scan muxes, the trunk root, the AXI block and the packet controller
   below them.
-- The profile and tap macros on the north edge facing south.
-- The combiner and DFE beside the MAC and FEC pins on the east edge.
+- The profile and tap macros on the north edge east of the middle, facing
+  south, with the AGC and the profile logic below them.
+- The combiner below the tables, at the centroid of the four partitions'
+  sum pins, and the DFE east of it, between the combiner and the MAC and FEC
+  pins on the east edge.
+
+No region holds them. The placer puts the combiner and the DFE where their
+wires are shortest. The 144 sum pins lie over the east half of each
+partition, so their centroid falls east of the die's middle, and the combiner
+settles there. The DFE reads the combined sum and the tap table and drives
+the fec outputs, so it lies between the combiner, the tables and the east
+edge. The
+table gives the centroids measured on the database of record by the
+floorplan check (``make top-check-floorplan``, NOTE lines), with x from the
+west edge and y from the south edge.
+
+=====================================  ===============  ===============
+Unit or pins                           x (um)           y (um)
+=====================================  ===============  ===============
+partition sum pins, 144                2,240.6          1,156.3
+u_combiner, 1,447 cells                2,420.9          1,233.3
+u_dfe, 7,139 cells                     2,970.4          1,336.7
+u_profile, 2,024 cells                 2,190.0          1,296.8
+u_packet_ctrl, 951 cells               1,882.6          1,373.7
+u_capture, 1,037 cells                 816.8            1,419.8
+mac and fec pins                       3,764.3          1,345 to 1,365
+=====================================  ===============  ===============
 
 The trunk with the four partition gates and the 96-bit sample bus run along
 the strip's south boundary.
@@ -431,9 +460,9 @@ Run                               Content
 ================================  ==========================================================
 faial_rake_tb test=workload       sustained 6-chip packet, 12 fingers, all taps nonzero,
                                   printing decisions per cycle and latency
-test=rate12                       12-chip packet on two clusters
 test=delays                       coarse delays 0, 1, 254 and 255, offsets 0 and 23
-test=review                       findings R1, R2 and R9 on the model's cases
+test=review                       12-chip packet on two clusters, then findings R1, R2 and
+                                  R9 on the model's cases
 test=requests                     mac_start and mac_stop outcomes, STATUS flags, cfg_irq
 test=reset_bb                     rst_bb_n alone mid-packet at minimum length, access and
                                   mac_start in the first cycle after
@@ -444,47 +473,74 @@ test=registers                    register map, strobes, W1C, SLVERR cases, clos
 test=capture                      arm, 256 words, SLVERR during capture, done flag
 test=agc                          gain steps, freeze during packets, manual gain
 test=profiles                     14 random link profiles with the bench's own model
+test=capture_mode                 scan capture on scan_clk with the functional clocks
+                                  running, both resets through their bypass, register and
+                                  table accesses, SLVERR under rst_bb_n, AGC windows from
+                                  the release
 rake_cluster_tb test=workload     model cases and random configurations
 test=delays                       base 0, 1, 254 and 255
 test=reset                        rst_n mid-stream, load in the first cycle after
 ================================  ==========================================================
 
+The sign-off bench check allows twelve runs a bench, so the 12-chip case
+opens test=review instead of running alone.
+
 Mutants and coverage
 --------------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` passes at both
-levels. At the top all 30 drawn mutants and all 20 control mutants are
-caught, and line and branch coverage are 99.5% and 98.8%. At the partition 29
-of 30 and 19 of 20 are caught, with full line and branch coverage. The two
-partition survivors change an output only in a cycle that the specification
-leaves undefined, so no bench written from it can catch them.
+levels (build/mut_capture at the top, build/mut_capture_cluster at the
+partition). At the top all 30 drawn mutants and all 20 control mutants are
+caught, and line and branch coverage are 99.5% (774 of 778) and 99.4% (338
+of 340). What is not reached is the default item of the register port's and
+the packet controller's state machines. At the partition 29 of 30 and 19 of
+20 are caught, with full line and branch coverage.
+
+A survivor stays listed only where the interface specification leaves every
+port's outcome open in every case that could show it. The partition's sums
+for reference word t follow the datapath rules only when the last load word
+came in cycle t - 2 or earlier, and its test_mode is specified as static
+only. The two partition survivors change a sum only outside that rule.
 
 =====================================  ==============================================================
 Survivor                               Why no output shows it
 =====================================  ==============================================================
-cluster_cfg weight_i never reset       A finger word writes enable and weights together, so a finger is
-                                       never enabled with a reset weight. The old weight can reach one
-                                       sum, four cycles after the enabling load, which the
-                                       specification excludes.
-bank 0 read enable stuck at 1          With base 0 the read data is never selected, and the kit model
-                                       returns the old row. The word shows once, in the first sum after
-                                       the base leaves 0, which the specification excludes.
+cluster_cfg weight_i never reset       A finger word writes enable and weights together, so after a
+                                       reset a finger stays disabled until the word that sets its
+                                       weight. The product stage runs one edge ahead of the enable,
+                                       so the old weight reaches only the sum in cycle t0 + 4 after a
+                                       load word in cycle t0. That is the sum of reference word
+                                       t0 - 4, which the rule excludes.
+bank 0 read enable stuck at 1          With a base of 0 the read data is never selected. A mode word
+                                       in cycle t0 that moves the base from 0 selects it from edge
+                                       t0 + 2, and the first word then taken is the output of the
+                                       read at edge t0 + 1, which only the mutant makes, on the row
+                                       under write. It reaches only the sum of reference word t0 - 1,
+                                       in cycle t0 + 7, while the rule starts at t0 + 2.
 =====================================  ==============================================================
 
-A second draw of mutants (seed 2) at the top also passes, with 28 of 30 and
-19 of 20 caught after the register, profile and clk_cfg reset runs were
-extended for its survivors. Three remain, and none changes a port in any
-case that the specification defines.
+A second draw of mutants (``--seed 2``, build/mut_capture_seed2) at the top
+also passes, with 29 of 30 and 19 of 20 caught and the same coverage.
+"rake_reset_sync pin inverted in the quiesce bypass" is now caught by
+test=capture_mode, which runs the register port with test_mode at 1 and
+scan_en at 0 as the interface specification's section Scan capture gives.
+Two remain, and neither changes a port in any case that the specification
+defines, in the functional or the capture mode.
 
 =====================================  ==============================================================
 Survivor (seed 2)                      Why no output shows it
 =====================================  ==============================================================
-rake_axi quiesce ignored when a        The write reaches only its address state before the reset at
-write starts                           the fifth edge clears it, and the readies stay 0 throughout.
-rake_reset_sync pin inverted in the    The term is selected only in test mode, where the benches do
-quiesce bypass                         not run the register port.
-rake_clock enable flop without reset   The packet controller holds every enable at 0 from the third
-                                       edge of a clk_bb reset, before the reset would clear the flop.
+rake_axi quiesce ignored when a        In the functional mode the write reaches only its address state
+write starts                           between the third and fifth edges of a clk_cfg reset. The
+                                       readies stay 0 under quiesce, no request leaves for clk_bb, and
+                                       the reset at the fifth edge clears the state. In the capture
+                                       mode quiesce and the reset follow the same pin level, so the
+                                       state is held in reset whenever the term would act.
+rake_clock enable flop without reset   In the functional mode the packet controller holds every enable
+                                       at 0 from the third edge of a clk_bb reset, so the flop holds 0
+                                       from the fourth, before the reset would clear it. In the
+                                       capture mode every gate is open by its test enable whatever the
+                                       flop holds.
 =====================================  ==============================================================
 
 Project checks

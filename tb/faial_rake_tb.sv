@@ -56,6 +56,18 @@ module faial_rake_tb;
   localparam int RESET_ACT_EDGE   = 5;
   localparam int RESET_END_EDGE   = 5;
   localparam int GAIN_LATENCY_MAX = 8;
+  localparam int GAIN_STEP_CYCLES = 4;
+
+  // ---------------------------------------------------------------------------
+  // Scan clock
+  // ---------------------------------------------------------------------------
+
+  // Register port inputs change in the high phase, reset pins in the low
+  // phase, and outputs are read 10 ns before the next rising edge.
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam real SCAN_DRIVE_NS  = 10.0;
+  localparam real SCAN_PIN_NS    = 25.0;
+  localparam real SCAN_SAMPLE_NS = 30.0;
 
   // ---------------------------------------------------------------------------
   // Bench limits
@@ -172,9 +184,8 @@ module faial_rake_tb;
   // clk_cfg toggles in the same step as each clk_bb rising edge, so that its
   // rising edges coincide with every second one of clk_bb.
   initial begin : clock_source
-    clk_bb   = 1'b0;
-    clk_cfg  = 1'b0;
-    scan_clk = 1'b0;
+    clk_bb  = 1'b0;
+    clk_cfg = 1'b0;
     wait (clocks_started);
     forever begin
       #(period_ns / 2.0);
@@ -183,6 +194,24 @@ module faial_rake_tb;
       clk_bb  = 1'b1;
       #(period_ns / 2.0);
       clk_bb  = 1'b0;
+    end
+  end
+
+  // scan_clk runs in the capture-mode run only
+  bit      scan_clock_on  = 0;
+  int      scan_cycle     = 0;
+  realtime scan_edge_time = 0.0;
+
+  initial begin : scan_clock_source
+    scan_clk = 1'b0;
+    wait (scan_clock_on);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_cycle     = scan_cycle + 1;
+      scan_edge_time = $realtime;
+      scan_clk       = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -207,6 +236,17 @@ module faial_rake_tb;
   // Waits for the first clk_cfg cycle that starts at or after clk_bb cycle target
   task automatic wait_cfg_cycle(input int target);
     do cfg_next(); while (cycle < target);
+  endtask
+
+  // Waits until offset after a rising edge of scan_clk, in this period while
+  // that point is still ahead, else in the next
+  task automatic scan_at(input real offset);
+    if (scan_cycle > 0 && $realtime - scan_edge_time < offset) begin
+      #(offset - ($realtime - scan_edge_time));
+    end else begin
+      @(posedge scan_clk);
+      #(offset);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -313,6 +353,9 @@ module faial_rake_tb;
   int cfg_reset_act   = -1;
   int cfg_reset_end   = -1;
 
+  // The capture-mode run drives both reset pins on scan_clk
+  bit reset_pins_direct = 0;
+
   logic [103:0] case_stimulus [0:CASE_CYCLES_MAX-1];
 
   task automatic drive_cycle();
@@ -330,8 +373,10 @@ module faial_rake_tb;
       play_until = play_until_queue.pop_front();
       play_base  = play_base_queue.pop_front();
     end
-    rst_bb_n  = !(now >= bb_reset_from && now < bb_reset_until);
-    rst_cfg_n = !(now >= cfg_reset_from && now < cfg_reset_until);
+    if (!reset_pins_direct) begin
+      rst_bb_n  = !(now >= bb_reset_from && now < bb_reset_until);
+      rst_cfg_n = !(now >= cfg_reset_from && now < cfg_reset_until);
+    end
     if (now >= play_from && now < play_until) begin
       line = case_stimulus[now - play_base];
     end else begin
@@ -1531,12 +1576,6 @@ module faial_rake_tb;
   // Tests of single cases
   // ---------------------------------------------------------------------------
 
-  task automatic test_rate12();
-    play_case("rate12");
-    $display("COVER R1 look-ahead taps in the 12-chip mode, every decision compared");
-    $display("COVER R5 first valid decision at s + 47 + Lmax = case cycle %0d", case_params[5]);
-  endtask
-
   task automatic test_delays();
     play_case("delays");
     $display("COVER R4 coarse delays 0, 1, 254 and 255 with every decision compared");
@@ -1544,6 +1583,10 @@ module faial_rake_tb;
   endtask
 
   task automatic test_review();
+    play_case("rate12");
+    $display("COVER R1 look-ahead taps in the 12-chip mode, every decision compared");
+    $display("COVER R5 first valid decision at s + 47 + Lmax = case cycle %0d", case_params[5]);
+    reset_both(12);
     play_case("review_r1");
     $display("COVER R1 look-ahead taps, both rates, all eight taps");
     reset_both(12);
@@ -2588,6 +2631,240 @@ module faial_rake_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test capture_mode
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] CAPTURE_MODE_CODE12  = 32'h00C3_5A96;
+  localparam logic [31:0] CAPTURE_MODE_PROFILE = 32'h8B0C_1D2E;
+  localparam logic [31:0] CAPTURE_MODE_TAP     = 32'h7E81_FF3C;
+
+  logic [GAIN_BITS-1:0] answer_gain   = '0;
+  int                   answer_cycles = 0;
+
+  // One register port access on scan_clk, offered from the caller's time.
+  // answer_cycles counts the rising edges until the response is seen, and
+  // answer_gain keeps adc_gain from that cycle.
+  task automatic scan_access(input bit write, input logic [12:0] address, input logic [31:0] data,
+                             output logic [1:0] response, output logic [31:0] read_data);
+    bit address_done;
+    bit data_done;
+    bit answered;
+    address_done  = 1'b0;
+    data_done     = !write;
+    answered      = 1'b0;
+    response      = RESPONSE_NONE;
+    read_data     = '0;
+    answer_cycles = 0;
+    if (write) begin
+      s_axi_awaddr   = address;
+      s_axi_wdata    = data;
+      s_axi_wstrb    = 4'hF;
+      s_axi_awvalid  = 1'b1;
+      s_axi_wvalid   = 1'b1;
+      axi_write_open = 1'b1;
+    end else begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+      axi_read_open = 1'b1;
+    end
+    for (int waited = 0; waited < AXI_TIMEOUT && !answered; waited++) begin
+      scan_at(SCAN_SAMPLE_NS);
+      if (write ? s_axi_bvalid : s_axi_rvalid) begin
+        if (!(address_done && data_done))
+          fail($sformatf("response before the address handshake of the access to %h", address));
+        answered      = 1'b1;
+        answer_cycles = waited;
+        response      = write ? s_axi_bresp : s_axi_rresp;
+        read_data     = s_axi_rdata;
+        answer_gain   = adc_gain;
+      end
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) address_done = 1'b1;
+      scan_at(SCAN_DRIVE_NS);
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_done) s_axi_wvalid = 1'b0;
+    end
+    if (!answered && write) fail($sformatf("write to %h has no response after %0d scan_clk cycles", address, AXI_TIMEOUT));
+    if (!answered && !write) fail($sformatf("read of %h has no response after %0d scan_clk cycles", address, AXI_TIMEOUT));
+    s_axi_awvalid  = 1'b0;
+    s_axi_wvalid   = 1'b0;
+    s_axi_arvalid  = 1'b0;
+    axi_write_open = 1'b0;
+    axi_read_open  = 1'b0;
+  endtask
+
+  task automatic scan_write(input logic [12:0] address, input logic [31:0] data, input logic [1:0] wanted,
+                            input string what);
+    logic [1:0]  response;
+    logic [31:0] unused;
+    scan_access(1'b1, address, data, response, unused);
+    if (response !== wanted)
+      fail($sformatf("%s: write of %h to %h answered %s, expected %s", what, data, address,
+                     response_text(response), response_text(wanted)));
+  endtask
+
+  task automatic scan_read(input logic [12:0] address, input logic [31:0] wanted, input logic [1:0] wanted_response,
+                           input string what);
+    logic [1:0]  response;
+    logic [31:0] data;
+    scan_access(1'b0, address, '0, response, data);
+    if (response !== wanted_response)
+      fail($sformatf("%s: read of %h answered %s, expected %s", what, address, response_text(response),
+                     response_text(wanted_response)));
+    else if (response == RESP_OKAY && data !== wanted)
+      fail($sformatf("%s: read of %h gave %h, expected %h", what, address, data, wanted));
+  endtask
+
+  // An access offered as a pin rises is served like the same access later
+  function automatic void check_answer_cycles(input int seen, input int steady, input string what);
+    if (seen != steady)
+      fail($sformatf("%s answered after %0d scan_clk edges, %0d in steady operation", what, seen, steady));
+  endfunction
+
+  // Reset pins change in the low phase of scan_clk
+  task automatic scan_pins(input bit bb_level, input bit cfg_level);
+    scan_at(SCAN_PIN_NS);
+    rst_bb_n  = bb_level;
+    rst_cfg_n = cfg_level;
+  endtask
+
+  function automatic void check_port_closed(input string what);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cfg_irq} !== 6'b0)
+      fail($sformatf("%s: awready %b wready %b arready %b bvalid %b rvalid %b cfg_irq %b, expected all 0", what,
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cfg_irq));
+  endfunction
+
+  function automatic void check_bb_outputs(input logic [GAIN_BITS-1:0] gain, input string what);
+    if (adc_gain !== gain) fail($sformatf("%s: adc_gain %0d, expected %0d", what, adc_gain, gain));
+    if ({fec_valid, fec_bit, fec_soft} !== '0)
+      fail($sformatf("%s: fec outputs %s, expected 0", what, fec_text({fec_valid, fec_bit, fec_soft})));
+  endfunction
+
+  task automatic test_capture_mode();
+    logic [12:0] profile_address;
+    logic [12:0] tap_address;
+    logic [1:0]  response;
+    logic [31:0] data;
+    int          first_write_cycles;
+    int          gain_read_cycles;
+    int          code_read_cycles;
+    int          released;
+    int          gain;
+    profile_address = table_address(profile_index(SILENT_LINK, 5));
+    tap_address     = table_address(tap_index(SILENT_LINK, 2));
+
+    // test_mode rises with both pins low, and the functional clocks keep running
+    reset_pins_direct = 1'b1;
+    rst_bb_n          = 1'b0;
+    rst_cfg_n         = 1'b0;
+    test_mode         = 1'b1;
+    scan_en           = 1'b0;
+    scan_clock_on     = 1'b1;
+    repeat (4) begin
+      scan_at(SCAN_SAMPLE_NS);
+      check_port_closed("both reset pins low");
+      check_bb_outputs(AGC_GAIN_RESET, "both reset pins low");
+    end
+
+    // Both domains serve an access offered as the pins rise
+    scan_pins(1'b1, 1'b1);
+    scan_access(1'b1, ADDRESS_AGC_GAIN, 32'd13, response, data);
+    if (response !== RESP_OKAY)
+      fail($sformatf("AGC_GAIN write offered as both pins rise answered %s", response_text(response)));
+    else if (answer_gain !== 6'd13)
+      fail($sformatf("adc_gain %0d in the cycle that answers the AGC_GAIN write, expected 13", answer_gain));
+    first_write_cycles = answer_cycles;
+
+    // Registers and tables on scan_clk
+    scan_read(ADDRESS_ID, DEVICE_ID, RESP_OKAY, "ID");
+    scan_write(ADDRESS_CODE12, CAPTURE_MODE_CODE12, RESP_OKAY, "CODE12");
+    scan_write(ADDRESS_IRQ_ENABLE, 32'hF, RESP_OKAY, "IRQ_ENABLE");
+    scan_write(profile_address, CAPTURE_MODE_PROFILE, RESP_OKAY, "profile entry");
+    scan_write(tap_address, CAPTURE_MODE_TAP, RESP_OKAY, "tap entry");
+    scan_write(ADDRESS_CAPTURE, 32'h1, RESP_OKAY, "CAPTURE arm");
+    scan_read(ADDRESS_CODE12, CAPTURE_MODE_CODE12 & register_mask(4), RESP_OKAY, "CODE12");
+    code_read_cycles = answer_cycles;
+    scan_read(ADDRESS_IRQ_ENABLE, 32'hF, RESP_OKAY, "IRQ_ENABLE");
+    scan_read(profile_address, CAPTURE_MODE_PROFILE, RESP_OKAY, "profile entry");
+    scan_read(tap_address, CAPTURE_MODE_TAP, RESP_OKAY, "tap entry");
+    scan_read(ADDRESS_STATUS, 32'h1 << STATUS_CAPTURE_ARMED, RESP_OKAY, "STATUS armed");
+    scan_read(ADDRESS_AGC_GAIN, 32'd13, RESP_OKAY, "AGC_GAIN");
+    gain_read_cycles = answer_cycles;
+    scan_write(ADDRESS_AGC_GAIN, 32'd13, RESP_OKAY, "AGC_GAIN again");
+    check_answer_cycles(first_write_cycles, answer_cycles, "the AGC_GAIN write offered as both pins rose");
+
+    // rst_bb_n alone resets the clk_bb domain before the next edge, and
+    // clk_bb accesses issued meanwhile fail with no effect
+    scan_pins(1'b0, 1'b1);
+    scan_at(SCAN_SAMPLE_NS);
+    check_bb_outputs(AGC_GAIN_RESET, "rst_bb_n low, before the next scan_clk edge");
+    scan_read(ADDRESS_AGC_GAIN, 32'h0, RESP_SLVERR, "AGC_GAIN with rst_bb_n low");
+    scan_write(profile_address, ~CAPTURE_MODE_PROFILE, RESP_SLVERR, "profile entry with rst_bb_n low");
+    scan_write(ADDRESS_CAPTURE, 32'h1, RESP_SLVERR, "CAPTURE arm with rst_bb_n low");
+    scan_read(ADDRESS_CODE12, CAPTURE_MODE_CODE12 & register_mask(4), RESP_OKAY, "CODE12 with rst_bb_n low");
+    check_bb_outputs(AGC_GAIN_RESET, "rst_bb_n low");
+    scan_pins(1'b1, 1'b1);
+    scan_read(ADDRESS_AGC_GAIN, 32'(AGC_GAIN_RESET), RESP_OKAY, "AGC_GAIN offered as rst_bb_n rises");
+    check_answer_cycles(answer_cycles, gain_read_cycles, "the AGC_GAIN read offered as rst_bb_n rose");
+    scan_read(ADDRESS_STATUS, 32'h0, RESP_OKAY, "STATUS after rst_bb_n");
+    scan_read(ADDRESS_CAPTURE, 32'h0, RESP_OKAY, "CAPTURE after rst_bb_n");
+    scan_read(ADDRESS_FINGER_FLAGS, 32'h0, RESP_OKAY, "FINGER_FLAGS after rst_bb_n");
+    scan_read(profile_address, CAPTURE_MODE_PROFILE, RESP_OKAY, "profile entry after rst_bb_n");
+    scan_read(ADDRESS_IRQ_ENABLE, 32'hF, RESP_OKAY, "IRQ_ENABLE after rst_bb_n");
+
+    // rst_cfg_n alone, falling during a table read, closes the port at once
+    // and leaves the clk_bb domain running
+    scan_write(ADDRESS_AGC_GAIN, 32'd21, RESP_OKAY, "AGC_GAIN before rst_cfg_n");
+    s_axi_araddr  = tap_address;
+    s_axi_arvalid = 1'b1;
+    axi_read_open = 1'b1;
+    for (int waited = 0; waited < AXI_TIMEOUT && !s_axi_arready; waited++) scan_at(SCAN_SAMPLE_NS);
+    if (!s_axi_arready) fail("the tap read before rst_cfg_n is never taken");
+    scan_at(SCAN_DRIVE_NS);
+    s_axi_arvalid = 1'b0;
+    repeat (2) scan_at(SCAN_DRIVE_NS);
+    scan_pins(1'b1, 1'b0);
+    scan_at(SCAN_SAMPLE_NS);
+    check_port_closed("rst_cfg_n low, before the next scan_clk edge");
+    repeat (4) begin
+      scan_at(SCAN_SAMPLE_NS);
+      check_port_closed("rst_cfg_n low");
+      check_bb_outputs(6'd21, "rst_cfg_n low");
+    end
+    axi_read_open = 1'b0;
+    scan_pins(1'b1, 1'b1);
+    scan_read(ADDRESS_CODE12, 32'h0, RESP_OKAY, "CODE12 offered as rst_cfg_n rises");
+    check_answer_cycles(answer_cycles, code_read_cycles, "the CODE12 read offered as rst_cfg_n rose");
+    scan_read(ADDRESS_IRQ_ENABLE, 32'h0, RESP_OKAY, "IRQ_ENABLE after rst_cfg_n");
+    scan_read(ADDRESS_AGC_THRESHOLD, AGC_THRESHOLD_RESET, RESP_OKAY, "AGC_THRESHOLD after rst_cfg_n");
+    scan_read(tap_address, CAPTURE_MODE_TAP, RESP_OKAY, "tap entry after rst_cfg_n");
+    scan_read(ADDRESS_AGC_GAIN, 32'd21, RESP_OKAY, "AGC_GAIN after rst_cfg_n");
+    check_bb_outputs(6'd21, "after rst_cfg_n");
+
+    // With all samples 0 the AGC raises the gain at the end of each window,
+    // and the first window starts in the cycle in which rst_bb_n rises
+    scan_write(ADDRESS_CONTROL, 32'h1, RESP_OKAY, "CONTROL agc_enable");
+    scan_pins(1'b0, 1'b1);
+    scan_pins(1'b1, 1'b1);
+    released = scan_cycle;
+    for (int offset = 0; offset < 2 * AGC_WINDOW + GAIN_STEP_CYCLES + 8; offset++) begin
+      scan_at(SCAN_SAMPLE_NS);
+      gain = int'(AGC_GAIN_RESET);
+      if (scan_cycle - released + 1 >= GAIN_STEP_CYCLES) gain += (scan_cycle - released + 1 - GAIN_STEP_CYCLES) / AGC_WINDOW;
+      if (adc_gain !== gain || {fec_valid, fec_bit, fec_soft} !== '0) begin
+        check_bb_outputs(gain, $sformatf("scan_clk cycle %0d after rst_bb_n rose", scan_cycle - released));
+        break;
+      end
+    end
+    $display("capture_mode: %0d scan_clk cycles with test_mode 1 and scan_en 0, register reads answered after %0d edges",
+             scan_cycle, code_read_cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -2642,19 +2919,19 @@ module faial_rake_tb;
     expect_quiet(cycle + 1, cycle + 8);
 
     case (test_name)
-      "workload":   test_workload();
-      "rate12":     test_rate12();
-      "delays":     test_delays();
-      "review":     test_review();
-      "requests":   test_requests();
-      "reset_bb":   test_reset_bb();
-      "reset_cfg":  test_reset_cfg();
-      "reset_both": test_reset_both();
-      "registers":  test_registers();
-      "capture":    test_capture();
-      "agc":        test_agc();
-      "profiles":   test_profiles();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "delays":       test_delays();
+      "review":       test_review();
+      "requests":     test_requests();
+      "reset_bb":     test_reset_bb();
+      "reset_cfg":    test_reset_cfg();
+      "reset_both":   test_reset_both();
+      "registers":    test_registers();
+      "capture":      test_capture();
+      "agc":          test_agc();
+      "profiles":     test_profiles();
+      "capture_mode": test_capture_mode();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycle(cycle + 8);
     foreach (fec_expect[at])
