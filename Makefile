@@ -305,6 +305,127 @@ flat-test: $(FLAT_WORK)/faial_rake_place.v
 	@echo "flat_timing failed every broken input as it should"
 
 # ------------------------------------------------------------------------------
+# Partition boundary and clock trunk
+# ------------------------------------------------------------------------------
+
+# Boundary paths of the top's sign-off outputs, once with the partition's
+# timing views, as sign-off times the top, and once flat
+BOUNDARY_WORK              := build/boundary
+BOUNDARY_CORNERS           := slow fast
+BOUNDARY_TOP_SIGNOFF       ?= $(TOP_SIGNOFF)
+BOUNDARY_PARTITION_SIGNOFF ?= $(FLAT_PARTITION_SIGNOFF)
+BOUNDARY_VIEWS             ?= $(ABSTRACT_WORK)
+
+BOUNDARY_ENV = FLOW_HOME=$(FLOW_HOME) BOUNDARY_VIEWS=$(BOUNDARY_VIEWS) \
+  BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_SIGNOFF)/layout/final.v \
+  BOUNDARY_TOP_PARASITICS=$(BOUNDARY_TOP_SIGNOFF)/parasitics \
+  BOUNDARY_PARTITION_NETLIST=$(BOUNDARY_PARTITION_SIGNOFF)/layout/final.v \
+  BOUNDARY_PARTITION_PARASITICS=$(BOUNDARY_PARTITION_SIGNOFF)/parasitics
+
+BOUNDARY_STA = sta -no_splash -threads 4 -exit scripts/boundary_timing.tcl
+
+# The top-only sessions of both corners run side by side, then the flat
+# ones, which also time the top-only worst paths flat. The comparison fails
+# if a session failed or left no paths.
+boundary_sessions = @mkdir -p $(1)/logs; failed=0; \
+  for step in top flat; do \
+    pids=""; \
+    for corner in $(BOUNDARY_CORNERS); do \
+      $(BOUNDARY_ENV) BOUNDARY_WORK=$(1) BOUNDARY_STEP=$$step BOUNDARY_CORNER=$$corner \
+        $(BOUNDARY_STA) > $(1)/logs/$${step}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || failed=1; done; \
+  done; \
+  grep -h -E '^(FAIL|BOUNDARY|Error)' $(1)/logs/*.log; \
+  BOUNDARY_WORK=$(1) BOUNDARY_STEP=compare BOUNDARY_CORNERS="$(BOUNDARY_CORNERS)" $(BOUNDARY_STA) \
+    | tee $(1)/boundary_timing.rpt; \
+  [ $${PIPESTATUS[0]} -eq 0 ] && [ $$failed -eq 0 ]
+
+.PHONY: boundary-timing boundary-timing-test clock-trunk-arrivals clock-trunk-arrivals-test
+
+boundary-timing:
+	$(call boundary_sessions,$(BOUNDARY_WORK))
+
+# The check must fail on a view without the setup arc of one sample pin, on
+# a view whose setup arc at that pin takes more than a period, on a view
+# without the sums' clock-to-output arcs, on missing partition parasitics
+# and on sessions that left no paths
+BOUNDARY_BROKEN = $(BOUNDARY_WORK)/broken
+
+boundary_broken = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_BROKEN)/$(1) BOUNDARY_CORNER=slow $(2) \
+  $(BOUNDARY_STA) > $(BOUNDARY_BROKEN)/$(1).log 2>&1
+
+boundary-timing-test:
+	rm -rf $(BOUNDARY_BROKEN)
+	mkdir -p $(addprefix $(BOUNDARY_BROKEN)/,missing_arc slow_arc no_outputs parasitics empty)
+	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
+	  $(BOUNDARY_BROKEN)/missing_arc/rake_cluster_slow.lib --pins 'sample_in\[34\]' --timing-type setup_rising
+	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
+	  $(BOUNDARY_BROKEN)/slow_arc/rake_cluster_slow.lib --pins 'sample_in\[34\]' --timing-type setup_rising --value 9.0
+	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
+	  $(BOUNDARY_BROKEN)/no_outputs/rake_cluster_slow.lib --pins '^sum_slot[01]\[' --timing-type rising_edge
+	@if $(call boundary_broken,missing_arc,BOUNDARY_STEP=top BOUNDARY_VIEWS=$(BOUNDARY_BROKEN)/missing_arc); then \
+	  echo "boundary_timing passed a view without one setup arc"; exit 1; \
+	fi
+	@grep -q '^FAIL boundary_pins_u_cluster0_sample .* 1 of 192 .*sample_in\[34\] (setup)' $(BOUNDARY_BROKEN)/missing_arc.log
+	@if $(call boundary_broken,slow_arc,BOUNDARY_STEP=top BOUNDARY_VIEWS=$(BOUNDARY_BROKEN)/slow_arc); then \
+	  echo "boundary_timing passed a negative setup slack"; exit 1; \
+	fi
+	@grep -q '^FAIL setup_slack_u_cluster0_sample .* -[0-9.]* ns through u_cluster0/sample_in\[34\]' $(BOUNDARY_BROKEN)/slow_arc.log
+	@if $(call boundary_broken,no_outputs,BOUNDARY_STEP=top BOUNDARY_VIEWS=$(BOUNDARY_BROKEN)/no_outputs); then \
+	  echo "boundary_timing passed a view without clock-to-output arcs"; exit 1; \
+	fi
+	@grep -q '^FAIL boundary_path_u_cluster0_sum_setup .*no setup path' $(BOUNDARY_BROKEN)/no_outputs.log
+	@grep -q '^FAIL boundary_path_u_cluster3_sum_hold .*no hold path' $(BOUNDARY_BROKEN)/no_outputs.log
+	@if $(call boundary_broken,parasitics,BOUNDARY_STEP=flat BOUNDARY_PARTITION_PARASITICS=$(BOUNDARY_BROKEN)/parasitics); then \
+	  echo "boundary_timing passed missing partition parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL boundary_timing flat slow: .*/parasitics/slow_1p08V_125C.spef is missing' $(BOUNDARY_BROKEN)/parasitics.log
+	@if $(call boundary_broken,empty,BOUNDARY_STEP=compare BOUNDARY_CORNERS=slow); then \
+	  echo "boundary_timing compared sessions that left no paths"; exit 1; \
+	fi
+	@grep -q '^FAIL session_top_slow .* is missing' $(BOUNDARY_BROKEN)/empty.log
+	@grep -q '^BOUNDARY compare slow FAIL' $(BOUNDARY_BROKEN)/empty.log
+	@echo "boundary_timing failed every broken input as it should"
+
+# The clk_bb trunk arrivals come from flat clock sessions of their own on
+# the top's sign-off outputs, with their logs and reports kept apart, and
+# make a table a mode
+TRUNK_WORK := build/trunk
+
+TRUNK_ENV = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics \
+  FLAT_REPORTS=$(TRUNK_WORK)/$${mode}_$${corner}
+
+.PHONY: clock-trunk-sessions
+
+clock-trunk-sessions:
+	$(call flat_sessions,clocks,trunk,$(TRUNK_ENV))
+
+clock-trunk-arrivals:
+	rm -rf $(TRUNK_WORK)
+	$(MAKE) --no-print-directory clock-trunk-sessions FLAT_WORK=$(TRUNK_WORK)
+	TRUNK_REPORTS=$(TRUNK_WORK) sta -no_splash -threads 4 -exit scripts/clock_trunk_arrivals.tcl | tee $(TRUNK_WORK)/trunk_arrivals.rst; \
+	  exit $${PIPESTATUS[0]}
+
+# The tables must fail on the last run's reports with one leaf buffer's
+# line left out and one session's report missing
+TRUNK_BROKEN = $(TRUNK_WORK)/broken
+
+clock-trunk-arrivals-test:
+	rm -rf $(TRUNK_BROKEN)
+	mkdir -p $(TRUNK_BROKEN)
+	cp -r $(addprefix $(TRUNK_WORK)/,func_slow func_typ func_fast shift_slow shift_typ) $(TRUNK_BROKEN)/
+	sed -i '/^leaf2\t/d' $(TRUNK_BROKEN)/func_typ/trunk_arrivals.tsv
+	! grep -q '^leaf2' $(TRUNK_BROKEN)/func_typ/trunk_arrivals.tsv
+	@if TRUNK_REPORTS=$(TRUNK_BROKEN) sta -no_splash -threads 4 -exit scripts/clock_trunk_arrivals.tcl > $(TRUNK_BROKEN).log 2>&1; then \
+	  echo "clock_trunk_arrivals passed incomplete reports"; exit 1; \
+	fi
+	@grep -q '^FAIL clock_trunk_arrivals no leaf2 in the func typ session' $(TRUNK_BROKEN).log
+	@grep -q '^FAIL clock_trunk_arrivals .*/shift_fast/trunk_arrivals.tsv is missing' $(TRUNK_BROKEN).log
+	@grep -q '^TRUNK FAIL' $(TRUNK_BROKEN).log
+	@echo "clock_trunk_arrivals failed the incomplete reports as it should"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -337,7 +458,7 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
 SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake scan-shift reset-four-state reset-four-state-netlist \
-  top-flat-timing top-clock-figures tm2-spacing current-density-levels
+  top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing current-density-levels
 
 # Each step's wall time goes to build/signoff_steps.log
 signoff:

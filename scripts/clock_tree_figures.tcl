@@ -30,15 +30,15 @@ foreach instance [all_registers -cells] {
   dict set registers $instance 1
 }
 
-# The walk follows the net from the root port through every cell that is no
+# The walk follows the net from a root pin through every cell that is no
 # register, so that the sinks of a tree are the same in both modes whatever
 # the case analysis selects at the root muxes. It notes whether the path
 # entered a clock gate on the way.
-proc tree_sinks {port} {
+proc tree_sinks {root} {
   global sink_pins registers gate_cells
   set found   {}
   set visited {}
-  set queue   [list [list [sta::get_port_pin [get_ports $port]] 0]]
+  set queue   [list [list $root 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry driver gated
@@ -86,7 +86,7 @@ foreach tree {clk_bb clk_cfg} {
   if {[get_ports -quiet $tree] eq ""} {
     continue
   }
-  set sinks [tree_sinks $tree]
+  set sinks [tree_sinks [sta::get_port_pin [get_ports $tree]]]
 
   # Skew compares nominal arrivals, the mean of early and late, so that the
   # 5% derates don't count as skew. Insertion takes the late arrival.
@@ -201,4 +201,154 @@ foreach tree {clk_bb clk_cfg} {
 
 if {[get_ports -quiet clk_bb] eq ""} {
   verdict clk_bb_figures 0 "cannot be computed: $design has no port clk_bb"
+}
+
+# ------------------------------------------------------------------------------
+# Trunk arrivals
+# ------------------------------------------------------------------------------
+
+# The top's clk_bb trunk by the names that its build gives it, in the order
+# of the table. Each point gets the late and the early arrival of whichever
+# clock the mode passes at the root mux, clk_bb or scan_clk.
+set trunk_points {
+  scan_mux    u_clock/u_bb_mux/u_mux/X
+  root        clk_bb_trunk_root_buffer/X
+  centre_west clk_bb_trunk_centre_west_buffer/X
+  centre_east clk_bb_trunk_centre_east_buffer/X
+  middle_west clk_bb_trunk_middle_west_buffer/X
+  middle_east clk_bb_trunk_middle_east_buffer/X
+  leaf0       clk_bb_trunk_leaf0_buffer/X
+  leaf1       clk_bb_trunk_leaf1_buffer/X
+  leaf2       clk_bb_trunk_leaf2_buffer/X
+  leaf3       clk_bb_trunk_leaf3_buffer/X
+}
+
+# Register groups below the regional gates, the ungated group buffers and
+# the clk_cfg pin
+set trunk_groups {
+  capture  {u_clock/g_region[4].u_gate/u_gate/GCLK}
+  detect   {u_clock/g_region[5].u_gate/u_gate/GCLK}
+  tables   {u_clock/g_region[6].u_gate/u_gate/GCLK}
+  ungated0 clk_bb_free0_buffer/X
+  ungated1 clk_bb_free1_buffer/X
+  ungated2 clk_bb_free2_buffer/X
+  ungated3 clk_bb_free3_buffer/X
+  clk_cfg  clk_cfg
+}
+
+# Arrival of the pin's active edge from the clock's edge, late and early
+proc edge_arrivals {pin edge} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    return {}
+  }
+  set start [[sta::find_clock [get_name [lindex $clocks 0]]] time $edge]
+  set late  [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![finite $late] || ![finite $early]} {
+    return {}
+  }
+  list [expr {$late - $start}] [expr {$early - $start}]
+}
+
+# Mean late and early arrival of the flip-flops among the sinks, memories
+# and clock gates left out as in the top's padding
+proc mean_arrivals {sinks} {
+  global rising_pins gate_cells
+  set late  {}
+  set early {}
+  foreach pin $sinks {
+    set instance [$pin instance]
+    if {[get_property [get_property $instance liberty_cell] is_memory]
+        || [get_property $instance ref_name] in $gate_cells} {
+      continue
+    }
+    set times [edge_arrivals $pin [expr {[dict exists $rising_pins $pin] ? "rise" : "fall"}]]
+    if {![llength $times]} {
+      return {}
+    }
+    lappend late  [lindex $times 0]
+    lappend early [lindex $times 1]
+  }
+  if {![llength $late]} {
+    return {}
+  }
+  list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+}
+
+if {[get_cells -quiet clk_bb_trunk_root_buffer] ne ""} {
+  set trunk_arrivals {}
+  set trunk_missing  {}
+
+  foreach {point name} $trunk_points {
+    set pin [get_pins -quiet $name]
+    set times [expr {$pin eq "" ? {} : [edge_arrivals $pin rise]}]
+    if {[llength $times]} {
+      dict set trunk_arrivals $point $times
+    } else {
+      lappend trunk_missing $name
+    }
+  }
+
+  # A partition's clock pin is hierarchical, so the arrival there is read
+  # at the loads of its net inside the copy, the latest late and the
+  # earliest early one
+  set clock_sinks [tree_sinks [sta::get_port_pin [get_ports clk_bb]]]
+  foreach copy $copies {
+    set late  {}
+    set early {}
+    set connected [[get_pins $copy/clk_bb] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set pin [$connected next]
+      if {[$pin is_leaf] && [$pin is_load] && [string match $copy/* [get_full_name $pin]]} {
+        lassign [edge_arrivals $pin rise] pin_late pin_early
+        if {$pin_late ne ""} {
+          lappend late $pin_late
+          lappend early $pin_early
+        }
+      }
+    }
+    $connected finish
+    if {[llength $late]} {
+      dict set trunk_arrivals pin_$copy [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+    } else {
+      lappend trunk_missing $copy/clk_bb
+    }
+
+    set inside {}
+    foreach pin [dict keys $clock_sinks] {
+      if {[string match $copy/* [get_full_name $pin]]} {
+        lappend inside $pin
+      }
+    }
+    set means [mean_arrivals $inside]
+    if {[llength $means]} {
+      dict set trunk_arrivals registers_$copy $means
+    } else {
+      lappend trunk_missing "registers of $copy"
+    }
+  }
+
+  foreach {group name} $trunk_groups {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    set means [expr {$pin eq "" ? {} : [mean_arrivals [dict keys [tree_sinks $pin]]]}]
+    if {[llength $means]} {
+      dict set trunk_arrivals $group $means
+    } else {
+      lappend trunk_missing "registers below $name"
+    }
+  }
+
+  set channel [open [file join $reports trunk_arrivals.tsv] w]
+  dict for {point times} $trunk_arrivals {
+    puts $channel [join [list $point {*}[lmap time $times {format %.4f $time}]] \t]
+    puts [format "TRUNK %-20s late %.4f early %.4f" $point {*}$times]
+  }
+  close $channel
+
+  verdict trunk_arrivals [expr {![llength $trunk_missing]}] \
+    "[dict size $trunk_arrivals] points[expr {[llength $trunk_missing] ? ", none at [join $trunk_missing {, }]" : ""}]"
 }
