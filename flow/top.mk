@@ -19,7 +19,7 @@ FLOW_TOOLS ?= { yosys -V; openroad -version; } 2>/dev/null
 # that share a stage can be made at once.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); $(FLOW_TOOLS); } | sha256sum > $@.$$$$; \
+	@{ sha256sum $(1); echo "$(3)"; $(FLOW_TOOLS); } | sha256sum > $@.$$$$; \
 	if [ -f $(2) ] && cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
@@ -113,7 +113,11 @@ TOP_RTL := $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json, sys; print(
 
 TOP_SDC = $(TOP_ROOT)/constraints/faial_rake/func.sdc $(TOP_HOOKS)/flow_constraints.tcl
 
-TOP_SYNTH_INPUTS = $(TOP_ROOT)/designs/faial_rake.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS)
+
+# Synthesis reads only the file and macro lists of the design description,
+# so its bench settings change no stage
+TOP_DESIGN_LISTS := $(shell python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['files'] + d['macros']))" $(TOP_ROOT)/designs/faial_rake.json)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
   $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl clock_gates.tcl tapcell.tcl pdn.tcl) \
@@ -126,7 +130,7 @@ TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floor
   $(TOP_HOOKS)/detail_place.tcl $(TOP_ROOT)/flow/common/detail_place.tcl
 
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT_STAMPS)/abstract.done flow-force
-	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb)
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,$(TOP_DESIGN_LISTS))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
