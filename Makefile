@@ -16,6 +16,7 @@ endif
 
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # The top's partition views come from the partition's routed database, or
 # from its placed one in CI

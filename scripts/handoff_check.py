@@ -1,0 +1,293 @@
+# ==============================================================================
+# handoff_check.py
+# Completeness and readability of the hand-off views
+# ==============================================================================
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+LEVELS  = ["rake_cluster", "faial_rake"]
+CORNERS = ["slow", "typ", "fast"]
+MODES   = ["func", "shift"]
+SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
+TIMEOUT = 900
+
+failures = []
+
+
+def verdict(passed, name, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {name:<32} {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def expected_files(level):
+    files = [f"gds/{level}.gds", f"lef/{level}.lef", f"verilog/{level}.v"]
+    files += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
+    files += [f"spef/{level}_{corner}.spef" for corner in CORNERS]
+    files += [f"sdc/{level}_{mode}.sdc" for mode in MODES]
+    return files
+
+
+def run_tool(command, script, log):
+    """Runs a Tcl script in sta or openroad: its output, or None and the reason."""
+    with open(log + ".tcl", "w") as handle:
+        handle.write(script)
+    try:
+        result = subprocess.run(command + [log + ".tcl"], capture_output=True, text=True,
+                                timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return None, f"timed out after {TIMEOUT} s"
+    with open(log, "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or "SCRIPT DONE" not in result.stdout:
+        return None, f"exit {result.returncode}, log {log}"
+    return result.stdout, ""
+
+
+def tcl_list(items):
+    return " ".join("{" + item + "}" for item in items)
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+def read_lef(path):
+    macro = {"name": None, "size": None, "pins": {}, "obstructions": collections.Counter()}
+    pin = None
+    layer = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro["name"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"use": "SIGNAL", "shapes": collections.Counter()}
+                macro["pins"][words[1]] = pin
+                section = "pin"
+            elif words[0] == "USE" and section == "pin":
+                pin["use"] = words[1]
+            elif words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON"):
+                if section == "pin":
+                    pin["shapes"][layer] += 1
+                elif section == "obs":
+                    macro["obstructions"][layer] += 1
+            elif words[0] == "END" and len(words) == 1 and section == "obs":
+                section = None
+    return macro
+
+
+def check_lef(level, path, die):
+    macro = read_lef(path)
+    verdict(macro["name"] == level, f"lef_{level}_macro", f"MACRO {macro['name']}")
+    for name, use in SUPPLY.items():
+        pin = macro["pins"].get(name)
+        present = pin is not None and pin["use"] == use and sum(pin["shapes"].values()) > 0
+        detail = f"USE {pin['use']}, {sum(pin['shapes'].values())} shapes" if pin else "missing"
+        verdict(present, f"lef_{level}_{name}", detail)
+    size = macro["size"]
+    same = size is not None and die is not None and all(abs(a - b) < 0.0005 for a, b in zip(size, die))
+    verdict(same, f"lef_{level}_size", f"SIZE {size}, database die {die}")
+
+    # What the abstract holds on each layer, in the order of its obstructions
+    layers = collections.OrderedDict((layer, collections.Counter()) for layer in macro["obstructions"])
+    for pin in macro["pins"].values():
+        kind = "supply" if pin["use"] in ("POWER", "GROUND") else "signal"
+        for layer, count in pin["shapes"].items():
+            entry = layers.setdefault(layer, collections.Counter())
+            entry[kind] += 1
+            entry[f"{kind} shapes"] += count
+    for layer, entry in layers.items():
+        print(f"NOTE lef {level:<12} {layer:<10} signal pins {entry['signal']:>3} ({entry['signal shapes']} shapes), "
+              f"supply pins {entry['supply']} ({entry['supply shapes']} shapes), "
+              f"obstructions {macro['obstructions'][layer]}")
+
+
+DIE_SCRIPT = """
+read_db {%s}
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set unit  [expr {double([$block getDbUnitsPerMicron])}]
+puts "DIE [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}]"
+puts {SCRIPT DONE}
+"""
+
+
+def database_die(level, path, work):
+    output, problem = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"],
+                               DIE_SCRIPT % path, os.path.join(work, f"die_{level}.log"))
+    match = re.search(r"^DIE (\S+) (\S+)$", output or "", re.M)
+    if match is None:
+        verdict(False, f"lef_{level}_die", problem or "no die in the log")
+        return None
+    return float(match.group(1)), float(match.group(2))
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+LIBERTY_SCRIPT = """
+set path {%s}
+read_liberty $path
+set library [get_name [lindex [get_libs *] 0]]
+set cells [lmap cell [get_lib_cells $library/*] { get_name $cell }]
+set names {}
+foreach cell [get_lib_cells $library/*] {
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_bus] || [$port is_bundle]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} { lappend names [get_name [$members next]] }
+      $members finish
+    } else {
+      lappend names [get_name $port]
+    }
+  }
+  $ports finish
+}
+puts "LIBRARY $library [llength $cells] [join $cells ,] [join $names ,]"
+puts {SCRIPT DONE}
+"""
+
+
+def check_liberty(level, corner, path, ports, work):
+    name = f"lib_{level}_{corner}"
+    output, problem = run_tool(["sta", "-no_splash", "-threads", "1", "-exit"], LIBERTY_SCRIPT % path,
+                               os.path.join(work, f"{name}.log"))
+    match = re.search(r"^LIBRARY (\S+) (\d+) (\S*) (\S*)$", output or "", re.M)
+    if match is None:
+        verdict(False, name, problem or "no library in the log")
+        return
+    library, count, cells, pins = match.groups()
+    supplies = sorted(set(pins.split(",")) & set(SUPPLY))
+    pins = set(pins.split(",")) - set(SUPPLY)
+    good = (library == f"{level}_{corner}" and count == "1" and cells == level
+            and ports is not None and pins == ports)
+    detail = f"library {library}, cells {cells}, {len(pins)} signal pins"
+    if ports is None:
+        detail += ", netlist ports unknown"
+    elif pins != ports:
+        detail += f" against {len(ports)} netlist ports, {len(pins ^ ports)} names differ"
+    else:
+        detail += " as the netlist's ports"
+    if supplies:
+        detail += f", supply pins {' '.join(supplies)}"
+    verdict(good, name, detail)
+
+
+# ------------------------------------------------------------------------------
+# SDC
+# ------------------------------------------------------------------------------
+
+SDC_SCRIPT = """
+foreach path {%s} {
+  read_liberty $path
+}
+read_verilog {%s}
+link_design %s
+puts "PORTS [join [lmap port [get_ports *] { get_full_name $port }] ,]"
+puts {SDC BEGIN}
+if {[catch { read_sdc {%s} } message]} {
+  puts "SDC ERROR $message"
+}
+puts {SDC END}
+puts "CLOCKS [llength [all_clocks]]"
+puts {SCRIPT DONE}
+"""
+
+# A stand-alone SDC reads no file and names no reference pin
+SOURCING = re.compile(r"(^|[;\[{])\s*(source|read_sdc|include)\b|/opt/signoff|at_mean_arrival|mean_clock_arrival"
+                      r"|-reference_pin", re.M)
+
+
+def check_sdc(level, mode, path, netlist, libraries, work):
+    with open(path) as handle:
+        text = "\n".join(line for line in handle.read().split("\n") if not line.lstrip().startswith("#"))
+    found = SOURCING.search(text)
+    verdict(found is None, f"sdc_{level}_{mode}_alone",
+            f"sources or calls '{found.group(0).strip()}'" if found else "sources no file")
+
+    script = SDC_SCRIPT % (tcl_list(libraries), netlist, level, path)
+    output, problem = run_tool(["sta", "-no_splash", "-threads", "1", "-exit"], script,
+                               os.path.join(work, f"sdc_{level}_{mode}.log"))
+    if output is None:
+        verdict(False, f"sdc_{level}_{mode}_loads", problem)
+        return None
+    body = output.split("SDC BEGIN", 1)[-1].split("SDC END", 1)[0]
+    problems = [line.strip() for line in body.split("\n") if re.search(r"\b(Error|Warning|ERROR|WARNING)\b", line)]
+    clocks = re.search(r"^CLOCKS (\d+)$", output, re.M)
+    loaded = not problems and clocks is not None and int(clocks.group(1)) > 0
+    detail = problems[0] if problems else f"{clocks.group(1) if clocks else 0} clocks, no error or warning"
+    verdict(loaded, f"sdc_{level}_{mode}_loads", detail)
+    ports = re.search(r"^PORTS (.*)$", output, re.M)
+    return set(ports.group(1).split(",")) if ports else None
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True, help="the hand-off folder")
+    parser.add_argument("--database", nargs="+", required=True, metavar="LEVEL=ODB")
+    parser.add_argument("--libraries", nargs="+", required=True,
+                        help="cell and memory Liberty files that the netlists need")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    databases = dict(item.split("=", 1) for item in args.database)
+    root = args.handoff
+
+    expected = [name for level in LEVELS for name in expected_files(level)]
+    for name in expected:
+        path = os.path.join(root, name)
+        size = os.path.getsize(path) if os.path.isfile(path) else -1
+        if size <= 0:
+            verdict(False, f"file_{name}", "missing" if size < 0 else "empty")
+    if not failures:
+        verdict(True, "files", f"all {len(expected)} present and not empty")
+
+    for level in LEVELS:
+        path = os.path.join(root, "lef", f"{level}.lef")
+        if os.path.isfile(path):
+            check_lef(level, path, database_die(level, databases[level], args.work))
+
+    for level in LEVELS:
+        netlist = os.path.join(root, "verilog", f"{level}.v")
+        libraries = list(args.libraries)
+        if level != LEVELS[0]:
+            libraries.append(os.path.join(root, "lib", f"{LEVELS[0]}_slow.lib"))
+        ports = None
+        for mode in MODES:
+            path = os.path.join(root, "sdc", f"{level}_{mode}.sdc")
+            if os.path.isfile(path) and os.path.isfile(netlist):
+                ports = check_sdc(level, mode, path, netlist, libraries, args.work) or ports
+        for corner in CORNERS:
+            path = os.path.join(root, "lib", f"{level}_{corner}.lib")
+            if os.path.isfile(path):
+                check_liberty(level, corner, path, ports, args.work)
+
+    count = len(failures)
+    print(f"handoff_check {'FAIL' if count else 'PASS'} {root}, {count} failures")
+    return 1 if count else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
