@@ -476,11 +476,14 @@ signoff:
 # Record
 # ------------------------------------------------------------------------------
 
-# Renews runs/signoff.csv from whole runs of both levels. It is run on
-# purpose after a change that moves the figures, and runs/runs.rst says why.
+# Renews runs/signoff.csv from whole runs of the levels named, both by
+# default. It is run on purpose after a change that moves the figures, and
+# runs/runs.rst says why.
+RECORD_LEVELS ?= $(LEVELS)
+
 .PHONY: record
-record: $(CLUSTER_STAMPS)/final.done $(TOP_STAMPS)/eco.done
-	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) --record | tee build/record_rake_cluster.log
-	@grep -q '^SIGNOFF PASS' build/record_rake_cluster.log
-	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) --record | tee build/record_faial_rake.log
-	@grep -q '^SIGNOFF PASS' build/record_faial_rake.log
+record: $(CLUSTER_STAMPS)/final.done $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_STAMPS)/eco.done)
+	for level in $(RECORD_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee build/record_$$level.log; \
+	  grep -q '^SIGNOFF PASS' build/record_$$level.log || exit 1; \
+	done
