@@ -232,43 +232,66 @@ is padded the same way to the mean of the top's clk_bb registers. Buffers are
 used for the padding, since delay cells would scale differently from the
 partitions' buffered trees across corners.
 
-The arrivals measured after padding follow, at the slow corner (late, with
-the 5% derate) and at the fast corner (early). They come from the clock tree
-stage of the top (4_clock_trunk.rpt, placement parasitics). Figures at the
-partition's registers add the partition's own mean insertion from its routed
-view, 1.302 ns at the slow corner and 0.631 ns at the fast corner.
+At the clock-tree stage of the clean rebuild of commit 6ad79be, the padding
+put 1 to 3 stages in front of the three top regional trees, 8 to 11 in front
+of the ungated groups, 4 to 6 in front of each top memory's clock pins and 17
+in front of the clk_cfg tree, against a target of 2.935 ns (slow, late).
 
-=====================================  ==========  ==========  =============
-Point                                  Slow (ns)   Fast (ns)   Padding
-=====================================  ==========  ==========  =============
-clk_bb scan mux output                 0.213       0.081
-trunk root buffer                      0.364       0.132
-H-tree centre buffers                  0.571       0.252
-middle repeaters                       0.776       0.368
-leaf buffers                           1.006       0.505
-partition clock pins                   1.492       0.732
-                                       to 1.565    to 0.784
-partition registers, mean              2.904
-capture region registers, mean         2.842                   2 stages
-detect region registers, mean          2.897                   1 stage
-tables region registers, mean          2.866                   2 stages
-ungated groups, mean                   2.842                   6 to 11
-                                       to 2.879                stages
-clk_cfg registers, mean                2.819                   15 stages
-=====================================  ==========  ==========  =============
+The arrivals below were measured on the routed top of the same run, flat
+across both levels with sign-off's parasitics of each corner, by ``make
+clock-trunk-arrivals``. The slow corner is given late and the fast corner
+early, both with the 5% derates, and the typical corner both ways. A range
+runs over the copies or groups, and the partition row gives each copy's own
+register mean. The functional mode's arrivals of clk_bb follow.
+
+==============================  ==============  ==============  ==============  ==============
+Point                           Slow late       Typ late        Typ early       Fast early
+==============================  ==============  ==============  ==============  ==============
+clk_bb scan mux output          0.213           0.134           0.121           0.080
+trunk root buffer               0.366           0.227           0.202           0.133
+H-tree centre buffers           0.519 to 0.521  0.324 to 0.325  0.290 to 0.291  0.194 to 0.195
+middle repeaters                0.713 to 0.718  0.453 to 0.456  0.406 to 0.409  0.277 to 0.279
+leaf buffers                    0.891 to 0.916  0.570 to 0.586  0.513 to 0.526  0.352 to 0.362
+partition clock pins            1.384 to 1.430  0.906 to 0.941  0.809 to 0.841  0.561 to 0.585
+partition registers, mean       2.750 to 2.796  1.791 to 1.825  1.617 to 1.648  1.129 to 1.153
+capture region registers, mean  2.812           1.786           1.613           1.103
+detect region registers, mean   2.753           1.777           1.604           1.109
+tables region registers, mean   2.728           1.759           1.588           1.096
+ungated groups, mean            2.634 to 2.839  1.676 to 1.798  1.512 to 1.623  1.042 to 1.117
+clk_cfg registers, mean         3.071           1.906           1.720           1.153
+==============================  ==============  ==============  ==============  ==============
+
+In the shift mode scan_clk takes the same trunk after the scan mux. Its
+arrivals follow.
+
+==============================  ==============  ==============  ==============  ==============
+Point                           Slow late       Typ late        Typ early       Fast early
+==============================  ==============  ==============  ==============  ==============
+clk_bb scan mux output          0.578           0.344           0.311           0.196
+trunk root buffer               0.731           0.436           0.391           0.248
+H-tree centre buffers           0.884 to 0.886  0.534 to 0.535  0.479 to 0.480  0.309 to 0.310
+middle repeaters                1.078 to 1.082  0.662 to 0.666  0.596 to 0.599  0.392 to 0.394
+leaf buffers                    1.256 to 1.280  0.780 to 0.795  0.702 to 0.716  0.467 to 0.477
+partition clock pins            1.748 to 1.795  1.116 to 1.151  0.999 to 1.030  0.676 to 0.700
+partition registers, mean       3.115 to 3.161  2.000 to 2.035  1.806 to 1.838  1.244 to 1.268
+capture region registers, mean  3.177           1.996           1.802           1.218
+detect region registers, mean   3.118           1.986           1.794           1.224
+tables region registers, mean   3.093           1.969           1.778           1.212
+ungated groups, mean            2.999 to 3.204  1.885 to 2.008  1.702 to 1.813  1.157 to 1.232
+clk_cfg registers, mean         3.301           2.037           1.838           1.231
+==============================  ==============  ==============  ==============  ==============
 
 The tree builder clocks the top's memories about 0.7 ns before the
-registers around them, so each memory's clock pin is padded to the same
-target, with four to six stages.
+registers around them, which is why each memory's clock pins are padded to
+the same target.
 
-Measured flat on the routed top of commit 6f18dad, with sign-off's
-parasitics of both levels, the latest clk_bb sink arrives at 3.14 ns at the
-slow corner (3.56 ns in the shift mode), and every clk_bb register and
-memory clock pin of both levels lies within 0.52 ns.
+In the same run the latest clk_bb sink arrives at 3.08 ns at the slow corner
+(3.45 ns in the shift mode), and every clk_bb register and memory clock pin
+of both levels lies within 0.50 ns (``make top-clock-figures``).
 
-The two middle partitions' pins arrive 70 ps after the outer ones, since
-their leaves also carry the capture and tables gates and the padding chains
-of two ungated groups.
+The four partition clock pins arrive within 46 ps of each other at the slow
+corner, although three leaves also carry a regional gate and the padding
+chains of an ungated group.
 
 Scan chains and clock branches
 ------------------------------

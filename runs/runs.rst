@@ -34,4 +34,12 @@ top_route_first (run 2)            c6b2474   faial_rake    6_final      -0.345  
 top_route_first (run 3)            782a6d7   faial_rake    6_final      -0.28     -1.29      +0.01     0         not run    n/a
 top_route_first (ECO, sign-off)    2962993   faial_rake    eco 6_final  +0.531    0.000      +0.072    0         0          261,811
 top_route_first (run 4, sign-off)  6f18dad   faial_rake    eco 6_final  +0.222    0.000      +0.083    0         0          264,699
+clean_rebuild (run 1)              141414f   rake_cluster  6_final      +1.271    0.000      +0.099    0         0          262,161
+clean_rebuild (run 2)              6ad79be   faial_rake    eco 6_final  +0.454    0.000      +0.062    0         0          263,596
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
+
+The top's record in runs/signoff.csv was renewed by ``make record
+RECORD_LEVELS=faial_rake`` on the database of clean_rebuild run 2, since
+the partition views written from sign-off's parasitics moved its setup slack
+from +0.222 to +0.454 ns and its excepted endpoints from 1,542 to 1,540
+(runs record "Clean rebuild and sign-off"). The partition's rows stayed.

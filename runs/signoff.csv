@@ -2,19 +2,19 @@ name,figure,value
 faial_rake,bench_cycles,941
 faial_rake,bench_decisions_per_cycle,2
 faial_rake,bench_latency_cycles,15
-faial_rake,cell_area_um2,264699
+faial_rake,cell_area_um2,263596
 faial_rake,core_area_um2,5.87397e+06
 faial_rake,die_area_um2,5.99097e+06
-faial_rake,excepted_endpoints,1542
+faial_rake,excepted_endpoints,1540
 faial_rake,exceptions,9
-faial_rake,hold_slack_ns,0.082693
+faial_rake,hold_slack_ns,0.061768
 faial_rake,max_delays_ns,64.999
 faial_rake,period_ns,8.333
-faial_rake,power_mw,211.323
-faial_rake,setup_slack_ns,0.222163
+faial_rake,power_mw,210.527
+faial_rake,setup_slack_ns,0.454111
 faial_rake,synth_cells,11722
-faial_rake,timed_endpoints,9123
-faial_rake,wire_length_um,1.45868e+06
+faial_rake,timed_endpoints,9122
+faial_rake,wire_length_um,1.46027e+06
 rake_cluster,bench_cycles,1675
 rake_cluster,cell_area_um2,262161
 rake_cluster,core_area_um2,1.00285e+06
