@@ -1,0 +1,523 @@
+.. ============================================================================
+.. integration.rst
+.. Integration datasheet of the Faial-RAKE block
+.. ============================================================================
+
+====================================
+Faial-RAKE integration datasheet
+====================================
+
+.. sectnum::
+
+Faial-RAKE is a hard block for the chip, the top level ``faial_rake`` with
+four copies of the partition ``rake_cluster``, in IHP SG13G2. This document
+gives what the chip needs to place, supply, clock, reset and test it. Port
+functions, cycles and registers are given in the Faial-RAKE interface
+specification, and the structure behind them in the Faial-RAKE
+specification.
+
+The figures come from the runs below, which the text names by their short
+names.
+
+=====================  ========================================================
+Short name             Run
+=====================  ========================================================
+database of record     routed top after its second ECO round, built by the
+                       clean rebuild (runs record "Clean rebuild and
+                       sign-off"), build/faial_rake/results/ihp-sg13g2/
+                       faial_rake/eco
+top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
+                       signoff`` on the database of record, folder
+                       build/signoff/faial_rake, SIGNOFF PASS
+partition sign-off     ``signoff run signoff/rake_cluster.toml`` of the same
+                       ``make signoff``, folder build/signoff/rake_cluster,
+                       SIGNOFF PASS
+pin tables             scripts/pin_table.py on the database of record
+floorplan report       2_floorplan_size.rpt of the top flow that built the
+                       database of record
+trunk report           the clock tree stage's log of the same flow, with
+                       placement parasitics
+trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
+                       signoff``, flat with sign-off's parasitics
+scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
+                       the routed netlists of both levels
+=====================  ========================================================
+
+Outline
+=======
+
+Die and partitions
+------------------
+
+The die measures 3,764.64 x 1,591.38 um, an area of 5,990,973 um2 against
+the outline goal of 6,051,000 um2 in the top's sign-off limits. The core
+measures 3,744.48 x 1,568.70 um and lies 10.08 um inside the west and east
+die edges and 11.34 um inside the south and north edges (top sign-off). The
+four partitions stand in a row on the south edge of the core, 30.24 um
+apart, and the strip of 423.36 um above them holds the top's logic and its
+five memories (floorplan report).
+
+Macros and pins
+---------------
+
+The macros, the signal pins by edge and the supply pins follow, as the pin
+tables give them. Each row of a pin table is one bus or one single pin.
+
+.. Start of the tables that scripts/pin_table.py generates, run as
+   openroad -python -no_splash -threads 1 -exit scripts/pin_table.py --odb build/faial_rake/results/ihp-sg13g2/faial_rake/eco/6_final.odb --update doc/integration.rst
+
+The block holds 9 macros, with lower-left corners measured from the south-west
+die corner.
+
+==================================  ===============================  ======  ==================  =================
+Instance                            Master                           Orient  Lower left (um)     Size (um)
+==================================  ===============================  ======  ==================  =================
+u_cluster0                          rake_cluster                     R0      10.08, 11.34        913.44 x 1,145.34
+u_cluster1                          rake_cluster                     R0      953.76, 11.34       913.44 x 1,145.34
+u_cluster2                          rake_cluster                     R0      1,897.44, 11.34     913.44 x 1,145.34
+u_cluster3                          rake_cluster                     R0      2,841.12, 11.34     913.44 x 1,145.34
+u_profile/u_profile_table/u_macro   RM_IHPSG13_1P_512x32_c2_bm_bist  R0      2,082.66, 1,388.70  416.64 x 191.34
+u_capture/g_bank[0].u_sram/u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  R0      10.50, 1,461.26     416.64 x 118.78
+u_capture/g_bank[1].u_sram/u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  R0      446.82, 1,461.26    416.64 x 118.78
+u_capture/g_bank[2].u_sram/u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  R0      883.62, 1,461.26    416.64 x 118.78
+u_profile/u_tap_table/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist  R0      2,518.98, 1,461.26  416.64 x 118.78
+==================================  ===============================  ======  ==================  =================
+
+The north edge holds 140 pins, each 0.20 um wide and 0.72 um deep, 0.96 um
+apart at the closest. Positions are in x from the west die edge, and a bus's
+range runs from bit 0 to its highest bit.
+
+==================  ===  ======  ====================
+Pin                 Dir  Layer   Position (um)
+==================  ===  ======  ====================
+rst_bb_n            in   Metal4  1,684.32
+rst_cfg_n           in   Metal4  1,685.28
+scan_en             in   Metal4  1,686.24
+scan_in[11:0]       in   Metal4  1,687.20 to 1,697.76
+scan_out[11:0]      out  Metal4  1,698.72 to 1,709.28
+test_mode           in   Metal4  1,710.24
+clk_bb              in   Metal4  1,884.96
+clk_cfg             in   Metal4  1,885.92
+scan_clk            in   Metal4  1,886.88
+cfg_irq             out  Metal4  1,978.08
+s_axi_araddr[12:0]  in   Metal4  1,979.04 to 1,990.56
+s_axi_arready       out  Metal4  1,991.52
+s_axi_arvalid       in   Metal4  1,992.48
+s_axi_awaddr[12:0]  in   Metal4  1,993.44 to 2,004.96
+s_axi_awready       out  Metal4  2,005.92
+s_axi_awvalid       in   Metal4  2,006.88
+s_axi_bready        in   Metal4  2,007.84
+s_axi_bresp[1:0]    out  Metal4  2,008.80 to 2,009.76
+s_axi_bvalid        out  Metal4  2,010.72
+s_axi_rdata[31:0]   out  Metal4  2,011.68 to 2,041.44
+s_axi_rready        in   Metal4  2,042.40
+s_axi_rresp[1:0]    out  Metal4  2,043.36 to 2,044.32
+s_axi_rvalid        out  Metal4  2,045.28
+s_axi_wdata[31:0]   in   Metal4  2,046.24 to 2,076.00
+s_axi_wready        out  Metal4  2,076.96
+s_axi_wstrb[3:0]    in   Metal4  2,077.92 to 2,080.80
+s_axi_wvalid        in   Metal4  2,081.76
+==================  ===  ======  ====================
+
+The east edge holds 24 pins, each 0.20 um wide and 0.72 um deep, 0.84 um apart
+at the closest. Positions are in y from the south die edge, and a bus's range
+runs from bit 0 to its highest bit.
+
+================  ===  ======  ====================
+Pin               Dir  Layer   Position (um)
+================  ===  ======  ====================
+fec_bit[1:0]      out  Metal3  1,345.26 to 1,346.10
+fec_soft[11:0]    out  Metal3  1,346.94 to 1,356.18
+fec_valid[1:0]    out  Metal3  1,357.02 to 1,357.86
+mac_link_id[4:0]  in   Metal3  1,358.70 to 1,362.06
+mac_rate          in   Metal3  1,362.90
+mac_start         in   Metal3  1,363.74
+mac_stop          in   Metal3  1,364.58
+================  ===  ======  ====================
+
+The south edge holds no signal pin.
+
+The west edge holds 102 pins, each 0.20 um wide and 0.72 um deep, 0.84 um
+apart at the closest. Positions are in y from the south die edge, and a bus's
+range runs from bit 0 to its highest bit.
+
+================  ===  ======  ====================
+Pin               Dir  Layer   Position (um)
+================  ===  ======  ====================
+adc_gain[5:0]     out  Metal3  1,283.10 to 1,287.30
+adc_sample[95:0]  in   Metal3  1,288.14 to 1,367.94
+================  ===  ======  ====================
+
+The supply pins follow, with centres and extents measured from the south-west
+die corner.
+
+===  =========  ==========  ======  ==========  ==========  ===================  ===================
+Net  Layer      Direction   Straps  Width (um)  Pitch (um)  Centres (um)         Extent (um)
+===  =========  ==========  ======  ==========  ==========  ===================  ===================
+VDD  TopMetal2  horizontal  26      10.00       60.00       y 61.34 to 1,561.34  x 10.08 to 3,754.56
+VSS  TopMetal2  horizontal  26      10.00       60.00       y 31.34 to 1,531.34  x 10.08 to 3,754.56
+===  =========  ==========  ======  ==========  ==========  ===================  ===================
+
+.. End of the tables that scripts/pin_table.py generates
+
+Supplies
+--------
+
+VDD and VSS enter the block only on TopMetal2. Their straps run east to west
+across the whole core, alternating between the nets, and end at the core
+edge on both sides. Below them the top's grid steps down through TopMetal1
+straps over the strip to the Metal1 rails, and the partitions' own
+TopMetal1 supply pins meet the TopMetal2 straps through vias alone.
+
+TopMetal2 is the top layer of the SG13G2 stack, so no chip layer passes above
+the block to reach the straps. The chip's grid joins each strap at its west
+and east ends, by continuing it on TopMetal2 at the same centre and width
+across the margin between the core edge and the die edge. A chip strap of
+more than 5 um width keeps 5 um to any parallel TopMetal2 line (rule
+TM2.bR), as the block's straps do.
+
+Routing over the block
+----------------------
+
+The block uses every routing layer over its whole die. Signals run on Metal2
+to Metal5 at both levels (wire lengths by layer, top and partition
+sign-off). The supplies use the Metal1 rails, Metal5 and TopMetal1 in the
+partitions' and memories' grids, TopMetal1 straps over the strip and the
+TopMetal2 straps over everything. With TopMetal2 as the stack's top layer,
+no layer is left free above the block, and the chip routes nothing over it.
+
+Keep-outs
+---------
+
+The chip treats the whole die of the block as a placement and routing
+blockage on every layer. The block's cells and memories lie inside its core,
+and the block sets no halo of its own. The chip sets its halo from its access
+to the pins.
+
+Each signal pin is a small rectangle that touches the die edge, on Metal4 on
+the north edge and on Metal3 on the west and east edges. Both run at right
+angles to their edge, in the preferred direction of the layer, and stand on
+every second track. The chip reaches each pin from outside the die on the
+pin's own layer without a turn, and keeps the approach to each pin group
+free of its own blockages on that layer.
+
+Clock plan
+==========
+
+Clock pins and trunks
+---------------------
+
+The three clock pins sit together at the middle of the north edge. Each
+tree's root is a ``rake_clock_mux``, a two-input mux that test_mode drives.
+clk_bb enters the functional input of ``u_clock/u_bb_mux`` and clk_cfg that
+of ``u_clock/u_cfg_mux``, while scan_clk enters the scan input of both. In
+the shift mode and the capture cycle scan_clk therefore takes both trunks.
+
+clk_bb runs as a planned trunk. Below its mux a sg13g2_buf_16 root buffer
+drives the drop to the south boundary of the strip, where two centre buffers
+drive the west and east halves of an H-tree. Each half passes a middle
+repeater to two leaf buffers, one above each partition, and each leaf drives
+its partition's regional gate, whose output is the partition's clk_bb pin.
+The capture, tables and detect gates hang on leaves 1, 2 and 3, and the top's
+ungated registers form one group a leaf, each behind a sg13g2_buf_8. The
+trees below the leaves are padded with sg13g2_buf_4 stages to the
+partitions' mean register arrival, which was 2.935 ns at the slow corner
+(trunk report).
+
+clk_cfg has its own tree below its mux, padded in the same way to the mean
+arrival of the top's clk_bb registers.
+
+Arrivals along the trunks
+-------------------------
+
+The tables give the arrival at each point of the trunk on the routed top, in
+ns from the edge at the clock pin (trunk arrivals). The slow corner is given
+late and the fast corner early, both with the 5% derates, and the typical
+corner both ways. A range runs over the copies or groups. The functional
+mode's arrivals of clk_bb follow.
+
+==============================  ==============  ==============  ==============  ==============
+Point                           Slow late       Typ late        Typ early       Fast early
+==============================  ==============  ==============  ==============  ==============
+clk_bb scan mux output          0.213           0.134           0.121           0.080
+trunk root buffer               0.366           0.227           0.202           0.133
+H-tree centre buffers           0.519 to 0.521  0.324 to 0.325  0.290 to 0.291  0.194 to 0.195
+middle repeaters                0.713 to 0.718  0.453 to 0.456  0.406 to 0.409  0.277 to 0.279
+leaf buffers                    0.891 to 0.916  0.570 to 0.586  0.513 to 0.526  0.352 to 0.362
+partition clock pins            1.384 to 1.430  0.906 to 0.941  0.809 to 0.841  0.561 to 0.585
+partition registers, mean       2.750 to 2.796  1.791 to 1.825  1.617 to 1.648  1.129 to 1.153
+capture region registers, mean  2.812           1.786           1.613           1.103
+detect region registers, mean   2.753           1.777           1.604           1.109
+tables region registers, mean   2.728           1.759           1.588           1.096
+ungated groups, mean            2.634 to 2.839  1.676 to 1.798  1.512 to 1.623  1.042 to 1.117
+clk_cfg registers, mean         3.071           1.906           1.720           1.153
+==============================  ==============  ==============  ==============  ==============
+
+In the shift mode scan_clk enters both muxes and takes the same trunk. Its
+arrivals follow.
+
+==============================  ==============  ==============  ==============  ==============
+Point                           Slow late       Typ late        Typ early       Fast early
+==============================  ==============  ==============  ==============  ==============
+clk_bb scan mux output          0.578           0.344           0.311           0.196
+trunk root buffer               0.731           0.436           0.391           0.248
+H-tree centre buffers           0.884 to 0.886  0.534 to 0.535  0.479 to 0.480  0.309 to 0.310
+middle repeaters                1.078 to 1.082  0.662 to 0.666  0.596 to 0.599  0.392 to 0.394
+leaf buffers                    1.256 to 1.280  0.780 to 0.795  0.702 to 0.716  0.467 to 0.477
+partition clock pins            1.748 to 1.795  1.116 to 1.151  0.999 to 1.030  0.676 to 0.700
+partition registers, mean       3.115 to 3.161  2.000 to 2.035  1.806 to 1.838  1.244 to 1.268
+capture region registers, mean  3.177           1.996           1.802           1.218
+detect region registers, mean   3.118           1.986           1.794           1.224
+tables region registers, mean   3.093           1.969           1.778           1.212
+ungated groups, mean            2.999 to 3.204  1.885 to 2.008  1.702 to 1.813  1.157 to 1.232
+clk_cfg registers, mean         3.301           2.037           1.838           1.231
+==============================  ==============  ==============  ==============  ==============
+
+Insertion delay for the neighbours
+----------------------------------
+
+The port budgets of the interface specification (section Top-level ports)
+are referred to the mean clock arrival at the block's registers. The chip's
+tree therefore clocks each neighbouring flop at that mean, counted from the
+same edge at the block's clock pin. The means follow, midway between early
+and late arrival over the top's own registers (top sign-off, clock arrival
+figures). The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
+
+=========  =====  ==============================  =========  =========  =========
+Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
+=========  =====  ==============================  =========  =========  =========
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.613      1.679      1.158
+clk_cfg    func   AXI master                      2.923      1.813      1.215
+scan_clk   shift  tester                          2.979      1.885      1.281
+=========  =====  ==============================  =========  =========  =========
+
+A neighbour clocked later than the mean spends the difference from the setup
+budget of the block's inputs and from the hold margin at its own inputs. One
+clocked earlier spends it from the setup budget of the block's outputs and
+from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
+block's own port registers lie within 0.121 ns of the clk_bb mean, 0.013 ns of
+the clk_cfg mean and 0.175 ns of the scan_clk mean at the slow corner, which
+sign-off has already counted (top sign-off, clock check).
+
+In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
+outside the block in each direction (functional-mode constraints). The chip
+holds scan_in still in that mode or drives it within that budget.
+
+Edge alignment of clk_bb and clk_cfg
+------------------------------------
+
+The functional-mode constraints create clk_bb with a period of 8.333 ns and
+clk_cfg with 16.666 ns at their pins, both rising at time 0. They set no
+clock groups, and the top sign-off declares the two clocks related. The block
+thus assumes that both come from one source and that each rising edge of
+clk_cfg coincides at its pin with every second rising edge of clk_bb.
+
+Paths between the domains are timed as synchronous paths of one clk_bb
+period, with the constraints' clock uncertainty of 0.25 ns for setup and
+0.05 ns for hold. An offset between the edges at the two pins adds to every
+such path and was not allowed for. The chip delivers the two edges aligned
+at the pins, and counts any offset against that uncertainty.
+
+scan_clk is unrelated to both. In the shift mode clk_bb and clk_cfg reach
+only the unselected inputs of the root muxes.
+
+Resets
+======
+
+Each domain has its own active-low, asynchronous reset pin, rst_bb_n for
+clk_bb and rst_cfg_n for clk_cfg, and the block synchronizes each one on its
+domain's clock. The sequence and the minimum lengths are given in the
+interface specification, section Resets. In short, the domain's clock runs
+while its pin is low, the domain quiesces at the third rising edge with the
+pin sampled low and resets its registers at the fifth, and its reset ends at
+the fifth rising edge with the pin sampled high. The minimum is 4 cycles of
+the domain's own clock, 33.3 ns for rst_bb_n and 66.7 ns for rst_cfg_n.
+
+The chip may assert and release the two pins in any order and needs no
+timing relation between a pin and its clock. Inside the block each pin is
+bounded to its synchronizer by one period of its clock in the functional mode
+and by one scan_clk period in the shift mode, with no hold check
+(functional-mode and shift-mode constraints).
+
+The table gives what each reset alone does at the ports.
+
+=========  =================================================================
+Reset      Effect at the ports
+=========  =================================================================
+rst_bb_n   A packet in progress ends with no further decision, and fec_valid
+           is 0 from the fifth edge with the pin sampled low. adc_gain
+           returns to its reset value. mac_* inputs are ignored until the
+           reset ends. An AXI access to a table, the capture buffer or a
+           clk_bb register is answered with SLVERR and has no effect. The
+           tables, the capture buffer and the clk_cfg registers keep their
+           contents.
+rst_cfg_n  The AXI port returns to idle with no response to an access in
+           progress, and awready, wready and arready are 0 from the third
+           edge with the pin sampled low until the reset ends. cfg_irq
+           falls. A packet in progress continues with the settings that it
+           read at its start.
+=========  =================================================================
+
+After power-up, an AXI master that starts before the clk_bb reset has ended
+sees SLVERR on every clk_bb resource until it does.
+
+Test
+====
+
+Modes
+-----
+
+Two pins set the mode. The table gives the settings and what they do.
+
+=========  =========  =======  ==========================  =====================  ========================
+Mode       test_mode  scan_en  Clock at every register     Clock gates            Reset synchronizers
+=========  =========  =======  ==========================  =====================  ========================
+func       0          0        clk_bb or clk_cfg           follow their enables   in use
+shift      1          1        scan_clk                    open                   bypassed by the pins
+capture    1          0        scan_clk                    open                   bypassed by the pins
+=========  =========  =======  ==========================  =====================  ========================
+
+Each root mux is a plain two-input mux, so test_mode changes only while the
+clocks at both of its inputs are low or stopped.
+
+The shift clock is scan_clk with a period of 40 ns. In the shift mode every
+input other than the clocks and resets, and every output, has a budget of
+16 ns on scan_clk (shift-mode constraints). The tester holds rst_bb_n and rst_cfg_n high throughout the shift.
+
+Scan chains
+-----------
+
+The block has twelve chains, which shift in parallel. The table gives each
+chain's ports, its number of flops, and the units that it passes in order
+from scan_in, each with its count (scan-shift run). Chains 4 to 11 pass
+only through their partition, and the two chains of each partition are alike.
+
+=====  ===========  ============  =====  ==========  ========================================
+Chain  Scan in      Scan out      Flops  Level       Units from scan_in, with flops
+=====  ===========  ============  =====  ==========  ========================================
+0      scan_in[0]   scan_out[0]   407    top         u_sample_in 96, u_profile 134,
+                                                     u_reset_bb 6, u_axi 165, u_reset_cfg 6
+1      scan_in[1]   scan_out[1]   407    top         u_profile 244, u_packet_ctrl 153,
+                                                     u_dfe 10
+2      scan_in[2]   scan_out[2]   407    top         u_dfe 407
+3      scan_in[3]   scan_out[3]   404    top         u_clock 7, u_capture 112, u_agc 54,
+                                                     u_combiner 78, u_dfe 153
+4      scan_in[4]   scan_out[4]   700    u_cluster0  u_delay 392, u_window 184, u_cfg 88,
+                                                     u_sum 36
+5      scan_in[5]   scan_out[5]   699    u_cluster0  g_finger[1] 216, g_finger[2] 216,
+                                                     u_cfg 51, g_finger[0] 216
+6      scan_in[6]   scan_out[6]   700    u_cluster1  as chain 4
+7      scan_in[7]   scan_out[7]   699    u_cluster1  as chain 5
+8      scan_in[8]   scan_out[8]   700    u_cluster2  as chain 4
+9      scan_in[9]   scan_out[9]   699    u_cluster2  as chain 5
+10     scan_in[10]  scan_out[10]  700    u_cluster3  as chain 4
+11     scan_in[11]  scan_out[11]  699    u_cluster3  as chain 5
+=====  ===========  ============  =====  ==========  ========================================
+
+The chains hold all 7,221 scan flops of the block and no flop without scan.
+The units of a chain interleave, since the chains follow placement, and the
+chain report of the scan-shift run (chains.rpt) lists every flop by its
+position, 0 being the flop behind scan_in. A random stream passed each chain
+with a delay of exactly its length.
+
+Capture cycle
+-------------
+
+In the capture cycle test_mode stays 1 and scan_en is 0, so every register
+of both domains takes its functional input on the scan_clk edge. The
+regional and leaf clock gates stay open through their test enables whatever
+their enables hold. The reset synchronizers stay bypassed, so a reset pin
+taken low resets its domain's registers at once, without the synchronizer's
+delay. The interface specification gives the capture cycle in full.
+
+Power
+=====
+
+Workload power
+--------------
+
+Sign-off measured the power of the workload run ``test=workload`` in the
+functional mode at the typical corner. The top's figure counts each
+partition as a macro of 48.81 mW, the total of the partition's own run. The
+table gives each level's power by part (top and partition sign-off).
+
+=====================  ==============  ================
+Part                   faial_rake      rake_cluster
+                       (mW)            (mW)
+=====================  ==============  ================
+clock network          5.50            10.72
+sequential             4.83            10.36
+combinational          4.60            6.15
+macros                 195.59          21.58
+total                  210.53          48.81
+=====================  ==============  ================
+
+The top's macros are the four partitions and its five memories, which take
+0.33 mW together (top sign-off, power instance table). Leakage is below
+0.005 mW at each level.
+
+IR drop
+-------
+
+The static IR drop limit of 3% is shared as 1.5% for each level, since the
+drops add. The table gives the worst drop of each level and net, with ideal
+supplies over the level's supply pins (top and partition sign-off).
+
+=============  ====  ================  =================================
+Level          Net   Drop              Worst at
+=============  ====  ================  =================================
+rake_cluster   VDD   0.194%, 2.33 mV   clkbuf_1_1_0_clk_bb
+rake_cluster   VSS   0.125%, 1.50 mV   clkbuf_2_1_0_clk_bb_regs
+faial_rake     VDD   0.135%, 1.62 mV   clk_bb_trunk_leaf1_buffer
+faial_rake     VSS   0.110%, 1.32 mV   clk_pad_region4_buffer_18253
+=============  ====  ================  =================================
+
+Supply from the chip
+--------------------
+
+The chip's grid delivers VDD at 1.2 V, within the range of the sign-off
+corners, to the 26 VDD straps and takes VSS from the 26 VSS straps, joined at
+their west and east ends. At the workload the block draws 175 mA, its total
+power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
+the drop in the chip's grid and along the straps comes on top of the figures
+above.
+
+Assumptions and open points
+===========================
+
+The block was signed off alone. The points below were not run or not
+checked, and the chip's own checks cover those at its boundary.
+
+- The top's sign-off DRC leaves out the kit's extra rules, as a release of
+  over 10,000 cells does. Their own run is in the runs record "Top DRC with
+  the kit's extra rules". The partition's DRC runs them.
+- The kit's stricter antenna deck was not run. The antenna figures of both
+  levels come from the router's check of the routed wires, and at the top
+  it passed over the partitions' inputs, whose view lacks ANTENNAGATEAREA.
+- Metal density was not checked at either level.
+- DRC across the block's edge with the chip's cells, wires and straps was not
+  run. The TopMetal2 spacing check ran on the block's GDS alone.
+- The IR runs held each TopMetal2 strap at the ideal supply along its whole
+  length. The drop along the straps when the chip feeds them at their ends
+  was not computed.
+- The power activity comes from a run without cell delays, so glitch power is
+  left out. Only the workload at the typical corner was measured.
+- The offset between clk_bb and clk_cfg that the domain crossings tolerate
+  was not measured.
+- The capture cycle has no constraints of its own and was not timed as a
+  mode. No test patterns were generated and no fault coverage measured.
+- The equivalence checks of both levels held scan_en at 0 and left out the
+  scan outputs, scan_out[3:0] at the top and both of the partition's. The
+  scan-shift run covers the chains instead.
+- The hand-off views (``make handoff``) carry one stand-alone SDC per mode
+  and level, whose reference latency is the slow corner's. A session at
+  another corner sets that corner's figure from the table in the file's
+  comment.
+- The top's flow GDS holds the shapes of the 44 standard cells that both
+  levels use twice, once from the kit's cell library and once from the
+  partition's GDS. The geometry is the same, and that GDS is the one signed
+  off.
+- Some mutants survive at both levels. None changes a port in a case that the
+  interface specification defines (Faial-RAKE specification, section Mutants
+  and coverage).
