@@ -495,7 +495,6 @@ checked, and the chip's own checks cover those at its boundary.
 - The kit's stricter antenna deck was not run. The antenna figures of both
   levels come from the router's check of the routed wires, and at the top
   it passed over the partitions' inputs, whose view lacks ANTENNAGATEAREA.
-- Metal density was not checked at either level.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs held each TopMetal2 strap at the ideal supply along its whole
@@ -509,7 +508,9 @@ checked, and the chip's own checks cover those at its boundary.
   mode. No test patterns were generated and no fault coverage measured.
 - The equivalence checks of both levels held scan_en at 0 and left out the
   scan outputs, scan_out[3:0] at the top and both of the partition's. The
-  scan-shift run covers the chains instead.
+  scan-shift run covers the chains instead. At the top, 29 of 6,282 compare
+  points rest on 20,000 random cycles, not on a proof.
+- Metal density was checked at neither level.
 - The hand-off views (``make handoff``) carry one stand-alone SDC per mode
   and level, whose reference latency is the slow corner's. A session at
   another corner sets that corner's figure from the table in the file's
