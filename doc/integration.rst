@@ -490,8 +490,10 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. Their own run is in the runs record "Top DRC with
-  the kit's extra rules". The partition's DRC runs them.
+  over 10,000 cells does. Run on their own on the previous top database,
+  they found no marker (runs record "Top DRC with the kit's extra rules").
+  The released top was not checked with them. The partition's DRC runs
+  them.
 - The kit's stricter antenna deck was not run. The antenna figures of both
   levels come from the router's check of the routed wires, and at the top
   it passed over the partitions' inputs, whose view lacks ANTENNAGATEAREA.

@@ -36,6 +36,7 @@ top_route_first (ECO, sign-off)    2962993   faial_rake    eco 6_final  +0.531  
 top_route_first (run 4, sign-off)  6f18dad   faial_rake    eco 6_final  +0.222    0.000      +0.083    0         0          264,699
 clean_rebuild (run 1)              141414f   rake_cluster  6_final      +1.271    0.000      +0.099    0         0          262,161
 clean_rebuild (run 2)              6ad79be   faial_rake    eco 6_final  +0.454    0.000      +0.062    0         0          263,596
+top_drc_extra                      6f18dad   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
