@@ -14,9 +14,3 @@ export ECO_SLEW_MARGIN  = 40
 # With those margins the repair still chose sg13g2_buf_1 for bus branches of
 # over 1 mm, which routed to 361 fF against a limit of 300 fF
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
-
-# Nets whose gates a stricter reading of the kit's antenna deck fails, with
-# cumulative ratios of 271 and 320 on Metal3 against 200, at two repair
-# buffers below the first capture memory (runs record "Top DRC with the
-# kit's extra rules")
-export ECO_ANTENNA_NETS = u_capture/net7887 u_capture/net7884

@@ -60,37 +60,6 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Antenna diodes on the nets that the kit's stricter antenna reading fails,
-# one beside each cell input that the net drives. Memory pins are left to
-# the memory's own antenna data. The router's check and the kit's
-# deck both pass these nets, since they count a driver that only a higher
-# metal joins to the gate.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-foreach name $::env(ECO_ANTENNA_NETS) {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 732 "No net $name for antenna diodes."
-  }
-  set loads {}
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $diode_master} {
-      incr diodes
-    } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend loads $iterm
-    }
-  }
-  if {$diodes} continue
-  foreach iterm $loads {
-    set load [$iterm getInst]
-    set diode [odb::dbInst_create $block $diode_master "[$load getName]_[[$iterm getMTerm] getName]_strict_antenna"]
-    $diode setLocation {*}[$load getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-  }
-  utl::info FLW 733 "$name: [llength $loads] antenna diodes."
-}
-
 detailed_placement
 check_placement -verbose
 global_connect
