@@ -494,9 +494,13 @@ checked, and the chip's own checks cover those at its boundary.
   they found no marker (runs record "Top DRC with the kit's extra rules").
   The released top was not checked with them. The partition's DRC runs
   them.
-- The kit's stricter antenna deck was not run. The antenna figures of both
-  levels come from the router's check of the routed wires, and at the top
-  it passed over the partitions' inputs, whose view lacks ANTENNAGATEAREA.
+- The antenna figures of both levels come from the router's check and the
+  kit's deck. At the top the router's check passed over the partitions'
+  inputs, whose view lacks ANTENNAGATEAREA. A stricter reading of the kit's
+  deck, which gives no credit to a driver that only a higher metal joins,
+  finds two gates of the top at cumulative ratios of 271 and 320 against
+  200, and none in the partition (runs record "Top DRC with the kit's extra
+  rules").
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs held each TopMetal2 strap at the ideal supply along its whole
