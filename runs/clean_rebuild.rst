@@ -84,6 +84,26 @@ equalled run 2's in every digit (rtl_simulation_s aside).
 ``make handoff`` then built the hand-off views from the same databases in
 169 s, and ``make handoff-check`` passed on them.
 
+Runs 4 and 5
+============
+
+Run 4 (commit 300196f) carried a targeted antenna ECO, and its top missed
+the record by 0.33 ns of setup (runs record "Top DRC with the kit's extra
+rules"). Run 5 (commit 2233cfb) followed the revert. It rebuilt both ECO
+rounds of the top, which routed again the same 629 nets as run 2, and gave
+SIGNOFF PASS at both levels with the records compared.
+
+.. code-block:: text
+
+   15:16:55 PASS  record       16 of 16 items passed, 0 s
+   15:16:56 SIGNOFF PASS rake_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   15:39:41 PASS  record       18 of 18 items passed, 0 s
+   15:39:41 SIGNOFF PASS faial_rake: 31 passed; not applicable: frozen, rebuilt, faults
+   15:49:49 make signoff: every step passed
+
+Every recorded figure of run 5 equals runs/signoff.csv in every digit, and
+``make handoff`` and ``make handoff-check`` passed after it (114 s).
+
 Figures against the record
 ==========================
 
