@@ -35,13 +35,13 @@ CLUSTER_GLOBAL_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_RESUL
   $(addprefix $(FLOW_ROOT)/flow/rake_cluster/,pins.tcl global_place.tcl)
 
 CLUSTER_DETAIL_PLACE_INPUTS = $(CLUSTER_RESULTS)/3_3_place_gp.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(CLUSTER_CONFIG) \
-  $(FLOW_ROOT)/flow/common/detail_place.tcl
+  $(addprefix $(FLOW_ROOT)/flow/common/,resize.tcl detail_place.tcl)
 
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_RESULTS)/3_place.sdc $(CLUSTER_CONFIG) \
   $(FLOW_ROOT)/flow/common/post_cts.tcl $(CLUSTER_SDC)
 
 CLUSTER_GLOBAL_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_CONFIG) \
-  $(FLOW_ROOT)/flow/rake_cluster/global_route.tcl $(FLOW_ROOT)/flow/common/fastroute.tcl
+  $(FLOW_ROOT)/flow/rake_cluster/global_route.tcl $(addprefix $(FLOW_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl)
 
 # The tools' versions count as inputs too
 FLOW_TOOLS = { yosys -V; openroad -version; } 2>/dev/null

@@ -71,12 +71,19 @@ $(ABSTRACT_STAMPS)/parasitics.done: $(ABSTRACT_STAMPS)/parasitics.inputs
 	@test -f $(ABSTRACT_SPEF_typ) || { echo "sign-off wrote no partition parasitics"; exit 1; }
 	@touch $@
 
+# The views read setup at the transition that the top's constraints allow
+# at a partition input, which both modes give alike
+ABSTRACT_TOP_SDCS        := $(addprefix $(TOP_ROOT)/constraints/faial_rake/,func.sdc shift.sdc)
+ABSTRACT_TRANSITIONS     := $(sort $(shell sed -n 's/^set partition_input_transition *//p' $(ABSTRACT_TOP_SDCS)))
+ABSTRACT_INPUT_TRANSITION = $(if $(filter 1,$(words $(ABSTRACT_TRANSITIONS))),$(ABSTRACT_TRANSITIONS),$(error \
+  the top's modes give partition input transitions '$(ABSTRACT_TRANSITIONS)' rather than one))
+
 # The parasitics carry a date, so their stamp stands for them
 ABSTRACT_INPUTS = $(if $(ABSTRACT_ROUTED),$(ABSTRACT_STAMPS)/parasitics.inputs,$(ABSTRACT_SOURCE)) \
-  $(ABSTRACT_SDC) $(TOP_HOOKS)/partition_abstract.tcl
+  $(ABSTRACT_SDC) $(ABSTRACT_TOP_SDCS) $(TOP_HOOKS)/partition_abstract.tcl
 
 # One openroad session a corner
-abstract_corner = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" \
+abstract_corner = ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(ABSTRACT_LIBS_$(1))" ABSTRACT_INPUT_TRANSITION=$(ABSTRACT_INPUT_TRANSITION) \
   ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(if $(ABSTRACT_ROUTED),ABSTRACT_SPEF=$(ABSTRACT_SPEF_$(1))) \
   ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_DIR=$(ABSTRACT_WORK) PLATFORM_DIR=$(TOP_PLATFORM) $(2) \
   openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_HOOKS)/partition_abstract.tcl \
@@ -127,7 +134,7 @@ TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorp
   $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl)
 
 TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-  $(TOP_HOOKS)/detail_place.tcl $(TOP_ROOT)/flow/common/detail_place.tcl
+  $(TOP_HOOKS)/detail_place.tcl $(addprefix $(TOP_ROOT)/flow/common/,resize.tcl detail_place.tcl)
 
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT_STAMPS)/abstract.done flow-force
 	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,$(TOP_DESIGN_LISTS))
@@ -162,7 +169,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CON
   $(ABSTRACT_WORK)/rake_cluster_slow.clock
 
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
-  $(TOP_HOOKS)/global_route.tcl $(TOP_ROOT)/flow/common/fastroute.tcl
+  $(TOP_HOOKS)/global_route.tcl $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl)
 
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/detail_place.done flow-force
 	$(call top_stamp,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb)

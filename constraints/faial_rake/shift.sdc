@@ -37,6 +37,17 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # ------------------------------------------------------------------------------
+# Partition inputs
+# ------------------------------------------------------------------------------
+
+# The partition's timing views read setup at this edge on every input pin,
+# so a slower edge at a partition pin would leave them optimistic
+set partition_input_transition 0.35
+set partition_inputs [get_pins -of_objects [get_cells u_cluster*] -filter "direction == input"]
+
+set_max_transition $partition_input_transition $partition_inputs
+
+# ------------------------------------------------------------------------------
 # Port budgets on scan_clk
 # ------------------------------------------------------------------------------
 

@@ -112,6 +112,7 @@ export IO_PLACER_V = Metal4
 
 export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export PRE_RESIZE_TCL        = $(COMMON_HOOKS)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/detail_place.tcl
 
 # Regional clock gates by instance name, placed on the trunk by script
@@ -120,6 +121,10 @@ export REGIONAL_GATES = u_clock/*
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT   = 100
+
+# Repair splits nets longer than this, so that no repair buffer drives a
+# long lower-metal wire to a lone gate
+export REPAIR_MAX_WIRE_LENGTH = 400
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -158,6 +163,11 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/global_route_antennas.tcl
+
+# Antenna repair aims 30% below the rule's ratio, since a stricter reading
+# than the kit's deck counts a gate on a long lower wire over it
+export ANTENNA_RATIO_MARGIN = 30
 export PARTITION_DIODE      = sg13g2_antennanp
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 

@@ -56,7 +56,8 @@ global_route -start_incremental
 # Repair buffers are placed by estimate and then routed longer, so the
 # weakest buffers are left out
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(ECO_DONT_USE)]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -100,12 +101,11 @@ global_route -end_incremental
 # Route and fill
 # ------------------------------------------------------------------------------
 
-# Rerouted long nets can break the antenna rule again, so repair and routing
-# alternate until the check is clean
+# Rerouted long nets can break the antenna rule again, so repair with the
+# global route's ratio margin and routing alternate until repair adds nothing
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+for {set round 0} {$round < 3 && [repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

@@ -53,6 +53,17 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 set_clock_latency -source 0 [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Input edges
+# ------------------------------------------------------------------------------
+
+# Setup is read at the slowest edge that the top's constraints allow at a
+# partition pin and hold at an ideal edge, so that neither check reads
+# better than the pin's real edge would give
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -max $::env(ABSTRACT_INPUT_TRANSITION) $data_inputs
+set_input_transition -min 0.0 $data_inputs
+
+# ------------------------------------------------------------------------------
 # Clock arrival
 # ------------------------------------------------------------------------------
 
@@ -66,8 +77,80 @@ report_clock_latency
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name rake_cluster_$corner -cell_name rake_cluster \
-  $::env(ABSTRACT_DIR)/rake_cluster_$corner.lib
+set view $::env(ABSTRACT_DIR)/rake_cluster_$corner.lib
+write_timing_model -library_name rake_cluster_$corner -cell_name rake_cluster $view
+
+# ------------------------------------------------------------------------------
+# Derates in the check arcs
+# ------------------------------------------------------------------------------
+
+# The model is written without the SDC's derates, and the top derates only
+# its delay arcs. Each input's setup and hold values therefore grow by the
+# slack that the derates cost the input's worst path inside the partition.
+proc input_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    set values {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend values [get_property $port $property]
+    }
+    dict set slacks [get_name $port] $values
+  }
+  return $slacks
+}
+
+set derated [input_slacks $data_inputs]
+unset_timing_derate
+set plain [input_slacks $data_inputs]
+
+proc derate_cost {pin check edge} {
+  global derated plain
+  if {![dict exists $derated $pin]} {
+    return 0.0
+  }
+  set index [expr {($check eq "hold" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
+  set with    [lindex [dict get $derated $pin] $index]
+  set without [lindex [dict get $plain $pin] $index]
+  if {![string is double -strict $with] || ![string is double -strict $without]
+      || abs($with) > 1e6 || abs($without) > 1e6} {
+    return 0.0
+  }
+  return [expr {max(0.0, $without - $with)}]
+}
+
+set file  [open $view]
+set lines [split [read $file] "\n"]
+close $file
+
+set pin     ""
+set check   ""
+set edge    ""
+set patched 0
+set largest 0.0
+set output  {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    set pin $name
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_(rising|falling)} $line -> type]} {
+    set check $type
+  } elseif {[regexp {timing_type} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> which]} {
+    set edge $which
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    set cost [derate_cost $pin $check $edge]
+    set line [format "%s%.5f%s" $head [expr {$value + $cost}] $tail]
+    set largest [expr {max($largest, $cost)}]
+    incr patched
+  }
+  lappend output $line
+}
+
+set file [open $view w]
+puts -nonewline $file [join $output "\n"]
+close $file
+utl::info FLW 932 [format "%d check values of the %s view carry the derates, the largest by %.3f ns." $patched $corner $largest]
 
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)

@@ -86,11 +86,16 @@ export IO_PLACER_V = Metal4
 
 export PRE_IO_PLACEMENT_TCL  = $(HOOKS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export PRE_RESIZE_TCL        = $(COMMON_HOOKS)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_HOOKS)/detail_place.tcl
 
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT   = 100
+
+# Repair splits nets longer than this, so that no repair buffer drives a
+# long lower-metal wire to a lone gate
+export REPAIR_MAX_WIRE_LENGTH = 400
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -111,6 +116,11 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/global_route_antennas.tcl
+
+# Antenna repair aims 30% below the rule's ratio, since a stricter reading
+# than the kit's deck counts a gate on a long lower wire over it
+export ANTENNA_RATIO_MARGIN = 30
 
 # Routed parasitics exceed the global route's estimate on the long channel
 # nets, so repair leaves margin in slew and hold. A margin of 0.05 ns left
