@@ -124,7 +124,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
   $(addprefix $(TOP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl)
+  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl) $(TOP_ROOT)/flow/common/spare_cells.tcl
 
 TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
   $(TOP_HOOKS)/detail_place.tcl $(TOP_ROOT)/flow/common/detail_place.tcl

@@ -121,6 +121,14 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT   = 100
 
+# Spare cells for metal-only ECOs, one cluster of the mix in each cell of a
+# grid of columns by rows over the rows' extent. The flop is the master that
+# scan insertion uses.
+export SPARE_GRID  = 7 2
+export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 \
+                     xor2 sg13g2_xor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1 \
+                     inv sg13g2_inv_1 buf2 sg13g2_buf_2 buf8 sg13g2_buf_8 flop sg13g2_sdfrbpq_1
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -150,3 +150,10 @@ source [file dirname [info script]]/clock_gates.tcl
 
 # Buffers added since the grid was built have no supply nets yet
 global_connect
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spares go in after the chains are stitched, so that they stay off them
+source [file dirname [info script]]/../common/spare_cells.tcl

@@ -86,3 +86,10 @@ foreach port [get_ports {scan_out[*]}] {
 
 # Buffers added since the grid was built have no supply nets yet
 global_connect
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spares go in after the chains are stitched, so that they stay off them
+source [file dirname [info script]]/../common/spare_cells.tcl
