@@ -254,8 +254,9 @@ TOP_CHECK_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_top_floorpl
 top-check-floorplan: $(TOP_STAMPS)/detail_place.done
 	$(TOP_CHECK_RUN) RUN_LOG_NAME_STEM=check_top_floorplan
 
-# The check must fail on a copy with a wide channel, a memory facing north
-# and a MAC pin on the north edge
+# The check must fail on a copy with a wide channel, a memory facing north,
+# a MAC pin on the north edge and its spare cells deleted but one, which is
+# out of its grid cell
 .PHONY: top-check-floorplan-test
 top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	rm -rf $(TOP_WORK)/broken
@@ -267,6 +268,8 @@ top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	@grep -q '^FAIL channels' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL memories .*faces north' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL pins .*mac_start on north' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL spare_cells .* in 1 of 14 clusters' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL spare_spread .*1 outside .*spare_r0_c0_nand2' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@echo "check_top_floorplan failed the broken copy as it should"
 
 .PHONY: top-early

@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # The copy in CHECK_RESULTS turns bank 2 to R0, so that it faces away from
-# the fingers, and moves sum_slot0[0] to the south edge. The floorplan check
-# must fail on both.
+# the fingers, moves sum_slot0[0] to the south edge and deletes the spare
+# cells but one, which moves into the next grid cell east. The floorplan
+# check must fail on all four.
 read_db $::env(CHECK_SOURCE)/3_place.odb
 
 set block [ord::get_db_block]
@@ -30,6 +31,8 @@ set height [$box getDY]
 set x      [$box xMin]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $width}] [expr {[$die yMin] + $height}]
+
+source [file join [file dirname [info script]] break_spares.tcl]
 
 file mkdir $::env(CHECK_RESULTS)
 write_db $::env(CHECK_RESULTS)/3_place.odb

@@ -5,8 +5,9 @@
 
 # The copy in CHECK_RESULTS widens the channel west of the third partition
 # beyond its limit, mirrors the second capture memory so that its pins face
-# north, and moves mac_start to the north edge. check_top_floorplan must fail
-# on all three.
+# north, moves mac_start to the north edge and deletes the spare cells but
+# one, which moves into the next grid cell east. check_top_floorplan must
+# fail on all five.
 read_db $::env(CHECK_SOURCE)/3_place.odb
 
 set block [ord::get_db_block]
@@ -44,6 +45,8 @@ set height [$box getDY]
 set x      [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $height}] [$die yMax]
+
+source [file join [file dirname [info script]] break_spares.tcl]
 
 file mkdir $::env(CHECK_RESULTS)
 write_db $::env(CHECK_RESULTS)/3_place.odb

@@ -256,19 +256,36 @@ verdict pins [expr {![llength $misplaced]}] \
 # Scan
 # ------------------------------------------------------------------------------
 
+# A spare flop, by its name and its clock tied off, stays off the chains
+proc spare_flop {inst} {
+  set clock [$inst findITerm CLK]
+  if {![regexp {^spare_r[0-9]+_c[0-9]+_} [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
-  if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+  if {[spare_flop $inst]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
     lappend plain [get_full_name $cell]
   } else {
     dict set scan_flops [$inst getName] 0
   }
 }
 verdict scan_flops [expr {[dict size $scan_flops] && ![llength $plain]}] \
-  "[dict size $scan_flops] scan flops, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+  "[dict size $scan_flops] scan flops, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}], $spare_flops spare flops apart"
 
 # The chain through a net: the scan input it reaches across buffers, or the
 # scan output port it ends on
@@ -336,6 +353,12 @@ foreach chain $chains {
 }
 verdict scan_chains $chains_whole \
   "[join [lmap chain $chains {format "%s %d flops to %s" {*}[lrange $chain 0 2]}] ", "], $visited of [dict size $scan_flops] flops on a chain"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_spares.tcl]
 
 # ------------------------------------------------------------------------------
 # Layers

@@ -302,6 +302,12 @@ verdict layers [expr {![llength $wrong]}] \
   [expr {[llength $wrong] ? [join [lrange [lsort -unique $wrong] 0 9] ", "] : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supplies up to TopMetal2 with its pins, [llength $wide] TopMetal2 straps apart"}]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_spares.tcl]
+
+# ------------------------------------------------------------------------------
 # Units as placed
 # ------------------------------------------------------------------------------
 
