@@ -131,7 +131,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
   $(addprefix $(TOP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl)
+  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl) $(TOP_ROOT)/flow/common/spare_cells.tcl
 
 TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
   $(TOP_HOOKS)/detail_place.tcl $(addprefix $(TOP_ROOT)/flow/common/,resize.tcl detail_place.tcl)
@@ -261,8 +261,9 @@ TOP_CHECK_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_top_floorpl
 top-check-floorplan: $(TOP_STAMPS)/detail_place.done
 	$(TOP_CHECK_RUN) RUN_LOG_NAME_STEM=check_top_floorplan
 
-# The check must fail on a copy with a wide channel, a memory facing north
-# and a MAC pin on the north edge
+# The check must fail on a copy with a wide channel, a memory facing north,
+# a MAC pin on the north edge and its spare cells deleted but one, which is
+# out of its grid cell
 .PHONY: top-check-floorplan-test
 top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	rm -rf $(TOP_WORK)/broken
@@ -274,6 +275,8 @@ top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	@grep -q '^FAIL channels' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL memories .*faces north' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL pins .*mac_start on north' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL spare_cells .* in 1 of 14 clusters' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL spare_spread .*1 outside .*spare_r0_c0_nand2' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@echo "check_top_floorplan failed the broken copy as it should"
 
 .PHONY: top-early
