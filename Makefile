@@ -189,10 +189,11 @@ top-scan-shift-place: $(TOP_STAMPS)/detail_place.done $(CLUSTER_STAMPS)/final.do
 scan-shift: cluster-scan-shift top-scan-shift
 
 # The check must fail on copies of the partition with a chain rerouted past
-# 49 flops, a chain's scan data tied low and one flop's scan enable tied low
+# 49 flops, a chain's scan data tied low, one flop's scan enable tied low and
+# a spare flop's clock on the design's clock
 scan-shift-test: $(CLUSTER_STAMPS)/final.done
 	rm -rf $(SCAN_WORK)/broken
-	for fault in reroute tie enable; do \
+	for fault in reroute tie enable spare; do \
 	  $(SCAN_SHIFT) break $(CLUSTER_RESULTS)/6_final.v --fault $$fault --out $(SCAN_WORK)/broken/$$fault.v || exit 1; \
 	  if $(SCAN_SHIFT) check $(SCAN_WORK)/broken/$$fault.v --work $(SCAN_WORK)/broken/$$fault > $(SCAN_WORK)/broken/$$fault.log; then \
 	    cat $(SCAN_WORK)/broken/$$fault.log; echo "scan_shift passed the $$fault copy"; exit 1; \
@@ -203,6 +204,7 @@ scan-shift-test: $(CLUSTER_STAMPS)/final.done
 	@grep -q '^FAIL chain 0 .*reaches the constant' $(SCAN_WORK)/broken/tie.log
 	@grep -q '^PASS coverage' $(SCAN_WORK)/broken/enable.log
 	@grep -q '^FAIL chain 1 .*mismatches' $(SCAN_WORK)/broken/enable.log
+	@grep -q '^FAIL coverage .* 1 on no chain, first spare_r0_c0_flop, 15 spare flops apart' $(SCAN_WORK)/broken/spare.log
 	@echo "scan_shift failed the broken copies as it should"
 
 # ------------------------------------------------------------------------------

@@ -30,6 +30,13 @@ foreach instance [all_registers -cells] {
   dict set registers $instance 1
 }
 
+# Spare flops, their clocks tied off, reach no tree and are counted apart
+set spare_flops 0
+foreach instance [all_registers -edge_triggered -cells] {
+  incr spare_flops [spare_flop $instance]
+}
+puts "NOTE $spare_flops spare flops apart, their clocks tied"
+
 # The walk follows the net from a root pin through every cell that is no
 # register, so that the sinks of a tree are the same in both modes whatever
 # the case analysis selects at the root muxes. It notes whether the path

@@ -271,23 +271,44 @@ foreach check $checks {
   }
 }
 
+# A spare flop is one of the spare cells by its name, with its clock pin on
+# a tie cell. It has no clock by design.
+proc spare_flop {instance} {
+  set name  [get_full_name $instance]
+  set clock [get_pins -quiet $name/CLK]
+  if {![regexp {(^|/)spare_r[0-9]+_c[0-9]+_[^/]+$} $name] || $clock eq ""} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock]] {
+    if {[sta::pin_direction $pin] eq "output"
+        && [get_property [$pin instance] ref_name] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {"timing" in $checks} {
   # OpenSTA also lists an endpoint whose only check is a set_max_delay from
   # an unclocked port, such as a reset synchronizer's first stage, so an
   # endpoint with a finite setup slack counts as constrained
   set unconstrained {}
+  set spare_endpoints 0
   foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach endpoint [lrange $finding 1 end] {
-      set slack [get_property [find_pin $endpoint] slack_max]
+      set pin   [find_pin $endpoint]
+      set slack [get_property $pin slack_max]
       if {[finite $slack]} {
         puts [format "NOTE %s is timed by an exception alone, setup slack %.4f ns" $endpoint $slack]
+      } elseif {![$pin is_top_level_port] && [spare_flop [$pin instance]]} {
+        incr spare_endpoints
       } else {
         lappend unconstrained $endpoint
       }
     }
   }
   verdict endpoints_constrained [expr {![llength $unconstrained]}] \
-    "[llength $unconstrained] unconstrained endpoints[expr {[llength $unconstrained] ? ", first [lindex $unconstrained 0]" : ""}]"
+    "[llength $unconstrained] unconstrained endpoints[expr {[llength $unconstrained] ? ", first [lindex $unconstrained 0]" : ""}], $spare_endpoints of spare flops apart"
 
   # Slack, with recovery, removal and clock gating checks
   set sta_recovery_removal_checks_enabled 1

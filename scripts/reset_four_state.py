@@ -97,6 +97,24 @@ def find_gates(modules, top):
     return found
 
 
+# Spare flops by their name, with the clock pin on a tie cell or a constant.
+# The bench judges outputs and gates, which their floating outputs never
+# reach, so they are only counted.
+SPARE_CELL = re.compile(r"^\s*[A-Za-z_]\w*\s+\\?(spare_r\d+_c\d+_\w+)\s*\((.*?)\);", re.M | re.S)
+TIE_CELL   = re.compile(r"^\s*sg13g2_tie(?:lo|hi)\s+\S+\s*\((.*?)\);", re.M | re.S)
+
+
+def pin_net(pins, pin):
+    match = re.search(rf"\.{pin}\s*\(\s*([^\s)]+)\s*\)", pins)
+    return match.group(1) if match else None
+
+
+def spare_flops(body):
+    tied = {pin_net(match.group(1), pin) for match in TIE_CELL.finditer(body) for pin in ("L_LO", "L_HI")}
+    return [name for name, pins in SPARE_CELL.findall(body)
+            if (clock := pin_net(pins, "CLK")) is not None and (clock in tied or clock.startswith("1'b"))]
+
+
 def has_port(body, direction, port):
     return re.search(rf"^\s*{direction}\b[^;]*[\s\]]{port}\s*;", body, re.M) is not None
 
@@ -178,6 +196,8 @@ else:
             stop(f"gate cell u_clock/g_region[{region}].u_gate/u_gate not found in {top_netlist}")
     print(f"reset_four_state: top {top_netlist}")
     print(f"reset_four_state: partition {partition_netlist}")
+    print(f"reset_four_state: spare flops apart, clocks tied: {len(spare_flops(top_body))} in the top, "
+          f"{len(spare_flops(read_modules(partition_netlist)['rake_cluster']))} in each partition")
 
 with open(work / "reset_gate_probes.svh", "w") as probe_file:
     for region in range(REGIONS):

@@ -17,6 +17,7 @@ BENCH = os.path.join(ROOT, "tb", "scan_shift_tb.sv")
 CORNER = "typ_1p20V_25C"
 TOP_MODULE = "faial_rake"
 SHIFT_TIMEOUT = 3600
+SPARE_NAME = re.compile(r"spare_r[0-9]+_c[0-9]+_\w+")
 
 
 class CheckError(Exception):
@@ -618,17 +619,33 @@ def trace_chains(design, kinds):
     return chains
 
 
+# A spare flop is one of the spare cells by its name, with its clock on a
+# constant or a tie cell. Such flops are kept off the chains on purpose.
+def spare_flops(design, kinds):
+    tied = {design.find(net) for net in design.constants.values()}
+    for leaf in design.leaves:
+        kind = kinds.get(leaf.cell)
+        if kind and not kind.inputs():
+            tied.update(design.find(leaf.pins[pin]) for pin in kind.outputs() if pin in leaf.pins)
+    return {leaf.path for leaf in design.leaves
+            if kinds.get(leaf.cell) and kinds[leaf.cell].is_flop()
+            and SPARE_NAME.fullmatch(leaf.path.rsplit("/", 1)[-1])
+            and "CLK" in leaf.pins and design.find(leaf.pins["CLK"]) in tied}
+
+
 def coverage(design, kinds, chains):
     owners = {}
     for chain in chains:
         for path in chain.flops:
             owners.setdefault(path, []).append(chain.index)
-    scan = [leaf.path for leaf in design.leaves if kinds.get(leaf.cell) and kinds[leaf.cell].is_scan_flop()]
-    plain = [leaf.path for leaf in design.leaves
-             if kinds.get(leaf.cell) and kinds[leaf.cell].is_flop() and not kinds[leaf.cell].is_scan_flop()]
+    spares = spare_flops(design, kinds)
+    flops = [leaf for leaf in design.leaves
+             if kinds.get(leaf.cell) and kinds[leaf.cell].is_flop() and leaf.path not in spares]
+    scan = [leaf.path for leaf in flops if kinds[leaf.cell].is_scan_flop()]
+    plain = [leaf.path for leaf in flops if not kinds[leaf.cell].is_scan_flop()]
     unchained = [path for path in scan if path not in owners]
     shared = [path for path, owner in owners.items() if len(owner) > 1]
-    return scan, unchained, shared, plain
+    return scan, unchained, shared, plain, spares
 
 
 # -----------------------------------------------------------------------------
@@ -738,7 +755,7 @@ def check(arguments):
     design = Design(modules, {**ports, **modules}, top)
 
     chains = trace_chains(design, kinds)
-    scan, unchained, shared, plain = coverage(design, kinds, chains)
+    scan, unchained, shared, plain, spares = coverage(design, kinds, chains)
     with open(os.path.join(arguments.work, "chains.rpt"), "w") as handle:
         for chain in chains:
             handle.write("%s %d flops%s\n" % (chain.name(), len(chain.flops), " inverted" if chain.inverted else ""))
@@ -764,9 +781,9 @@ def check(arguments):
     if plain:
         coverage_faults.append("%d flops without scan, first %s" % (len(plain), ", ".join(plain[:3])))
     failures += bool(coverage_faults)
-    print("%s coverage  %d scan flops, %d on chains%s" % (
+    print("%s coverage  %d scan flops, %d on chains%s, %d spare flops apart" % (
         "FAIL" if coverage_faults else "PASS", len(scan), sum(len(chain.flops) for chain in chains),
-        "".join(", " + fault for fault in coverage_faults)))
+        "".join(", " + fault for fault in coverage_faults), len(spares)))
     print("     %s of %s, %d cycles at 40 ns, models and trace %.0f s, compile %.0f s, shift %.0f s" % (
         top, " + ".join(arguments.netlist), cycles, prepared - started, compile_time, shift_time))
     return 1 if failures else 0
@@ -780,7 +797,8 @@ def check(arguments):
 # earlier, which leaves the flops between on no chain. tie holds the SCD pin
 # of the eleventh flop of chain 0 low, which stops the trace. enable ties the
 # SCE pin of the middle flop of chain 1 low, which keeps the trace whole and
-# makes only the shift fail.
+# makes only the shift fail. spare puts the first spare flop's clock on the
+# clock of chain 0's first flop, which makes it a design flop on no chain.
 def break_netlist(arguments):
     modules, text = read_netlist(arguments.netlist)
     if len(modules) != 1:
@@ -824,9 +842,15 @@ def break_netlist(arguments):
     elif arguments.fault == "tie":
         victim = flops[names[10]]
         pin, replacement = "SCD", "1'b0"
-    else:
+    elif arguments.fault == "enable":
         victim = flops[names[len(names) // 2]]
         pin, replacement = "SCE", "1'b0"
+    else:
+        spares = sorted(name for name in flops if SPARE_NAME.fullmatch(name))
+        if not spares:
+            raise CheckError("%s holds no spare flop" % arguments.netlist)
+        victim = flops[spares[0]]
+        pin, replacement = "CLK", flops[names[0]].pins["CLK"][0]
     if replacement.startswith("\\"):
         replacement += " "
 
@@ -863,7 +887,7 @@ def main():
     damage = commands.add_parser("break")
     damage.add_argument("netlist")
     damage.add_argument("--out", required=True)
-    damage.add_argument("--fault", choices=["reroute", "tie", "enable"], required=True)
+    damage.add_argument("--fault", choices=["reroute", "tie", "enable", "spare"], required=True)
     damage.add_argument("--liberty", default=liberty)
 
     arguments = parser.parse_args()
