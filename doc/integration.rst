@@ -483,6 +483,53 @@ power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
 the drop in the chip's grid and along the straps comes on top of the figures
 above.
 
+Spare cells
+===========
+
+Both levels carry spare cells for a metal-only ECO. They stand in small
+clusters, one in each cell of a grid over the level's rows, so that at the
+top they lie in the strip and never beside the partitions. The rows
+themselves keep them out of the macros' halos. A cluster holds one cell of
+each type below and a tie-low and a tie-high cell that hold its inputs, and
+its outputs are open.
+
+The table gives the types, their cells and their counts at each level, with
+the grid of clusters (placed databases of both levels).
+
+=================================  ================  ================  ================
+Type                               Cell              rake_cluster      faial_rake
+=================================  ================  ================  ================
+two-input NAND                     sg13g2_nand2_1    16                14
+two-input NOR                      sg13g2_nor2_1     16                14
+two-input AND                      sg13g2_and2_1     16                14
+two-input OR                       sg13g2_or2_1      16                14
+two-input XOR                      sg13g2_xor2_1     16                14
+AND-OR-invert, 2-1                 sg13g2_a21oi_1    16                14
+OR-AND-invert, 2-1                 sg13g2_o21ai_1    16                14
+two-input mux                      sg13g2_mux2_1     16                14
+inverter                           sg13g2_inv_1      16                14
+buffer                             sg13g2_buf_2      16                14
+strong buffer                      sg13g2_buf_8      16                14
+scan flop                          sg13g2_sdfrbpq_1  16                14
+spare cells                                          192               168
+ties, low and high                 sg13g2_tielo,     32                28
+                                   sg13g2_tiehi
+grid, columns by rows                                4 by 4            7 by 2
+grid cell (um)                                       223.32 x 280.67   534.92 x 206.01
+=================================  ================  ================  ================
+
+With four partitions the block holds 936 spare cells. Each cell is named
+spare_r<row>_c<column>_<type>, row 0 being the south row of the grid and
+column 0 the west column, and a cluster's tie nets are
+spare_r<row>_c<column>_low and spare_r<row>_c<column>_high.
+
+The gates' inputs are tied low. A spare flop has its clock, data, scan data
+and scan enable low and its reset high, so it is on no clock tree and on no
+scan chain, and the chain figures of section Scan chains leave it out. The
+gates, the ties and the tie nets are marked dont-touch, so that repair
+leaves them as placed. The flops carry no such mark, since the clock tree
+builder stops on one.
+
 Assumptions and open points
 ===========================
 
