@@ -35,12 +35,47 @@ if {$stopped} {
   finding "$sdc_name stopped: $reason"
 }
 
+# A spare flop's clock pin is on a tie cell by design, so it leaves the
+# list of unclocked pins, by its name and its tie alike
+proc spare_clock {pin} {
+  global block
+  if {![regexp {^(spare_r[0-9]+_c[0-9]+_[^/]+)/CLK$} $pin -> name]
+      || [set inst [$block findInst $name]] eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 set messages [string trim [utl::redirectStringEnd]]
-if {$messages ne ""} {
-  finding "$sdc_name: [join [lrange [split $messages "\n"] 0 9] {; }]"
+
+set lines        {}
+set spare_clocks 0
+foreach line [split $messages "\n"] {
+  if {[spare_clock [string trim $line]]} {
+    incr spare_clocks
+  } else {
+    lappend lines $line
+  }
 }
+set messages {}
+foreach line $lines {
+  if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count]} {
+    if {$count == $spare_clocks} continue
+    set line [regsub {[0-9]+ unclocked} $line "[expr {$count - $spare_clocks}] unclocked"]
+  }
+  lappend messages $line
+}
+if {[llength $messages]} {
+  finding "$sdc_name: [join [lrange $messages 0 9] {; }]"
+}
+puts "NOTE $spare_clocks spare flop clock pins tied off by design"
 
 # ------------------------------------------------------------------------------
 # Macros
