@@ -123,6 +123,29 @@ foreach {type name} $::env(SPARE_CELLS) {
   lappend spare_masters $type $master
 }
 
+# A tie cell drives at most eight pins, the Liberty fanout limit, so a
+# cluster takes as many ties of each kind as its pins need
+set tie_fanout 8
+set low_pins   0
+set high_pins  0
+foreach {type master} $spare_masters {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    if {[$mterm getName] in {RESET_B SET_B}} {
+      incr high_pins
+    } else {
+      incr low_pins
+    }
+  }
+}
+set tie_masters {}
+for {set index 0} {$index < ($low_pins + $tie_fanout - 1) / $tie_fanout} {incr index} {
+  lappend tie_masters tielo_$index $tie_low
+}
+for {set index 0} {$index < ($high_pins + $tie_fanout - 1) / $tie_fanout} {incr index} {
+  lappend tie_masters tiehi_$index $tie_high
+}
+
 set cell_width  [expr {($rows_x1 - $rows_x0) / $grid_columns}]
 set cell_height [expr {($rows_y1 - $rows_y0) / $grid_rows}]
 set placed      [dict create]
@@ -143,7 +166,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set spots    {}
     set saved    $::spare_taken
     set complete 1
-    foreach {type master} [list tielo $tie_low tiehi $tie_high {*}$spare_masters] {
+    foreach {type master} [list {*}$tie_masters {*}$spare_masters] {
       set width [$master getWidth]
       set spot  [spare_spot $rows $box $width $centre_x $centre_y]
       if {$spot eq ""} {
@@ -160,16 +183,26 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
       continue
     }
 
-    set low_net  [odb::dbNet_create $::spare_block ${prefix}_low]
-    set high_net [odb::dbNet_create $::spare_block ${prefix}_high]
-    lappend tie_nets $low_net $high_net
+    set low_nets  {}
+    set high_nets {}
+    foreach {type master} $tie_masters {
+      set net [odb::dbNet_create $::spare_block ${prefix}_[string map {tielo low tiehi high} $type]]
+      lappend tie_nets $net
+      if {[string match tielo* $type]} {
+        lappend low_nets $net
+      } else {
+        lappend high_nets $net
+      }
+    }
+    set low_count  0
+    set high_count 0
     foreach {type master spot} $spots {
       lassign $spot x y orient
       set inst [odb::dbInst_create $::spare_block $master ${prefix}_$type]
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      dict incr placed $type
+      dict incr placed [regsub {_[0-9]+$} $type ""]
       if {[$master findMTerm CLK] eq "NULL"} {
         lappend protected $inst
       }
@@ -179,12 +212,14 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
       # its reset high, which keeps it off every clock tree, off the scan
       # chains and out of the gated share of clk_bb.
       foreach iterm [$inst getITerms] {
-        if {$type eq "tielo" && [$iterm isOutputSignal]} {
-          $iterm connect $low_net
-        } elseif {$type eq "tiehi" && [$iterm isOutputSignal]} {
-          $iterm connect $high_net
+        if {[string match tie* $type] && [$iterm isOutputSignal]} {
+          $iterm connect [$::spare_block findNet ${prefix}_[string map {tielo low tiehi high} $type]]
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+          $iterm connect [lindex $high_nets [expr {$high_count / $tie_fanout}]]
+          incr high_count
         } elseif {[$iterm isInputSignal]} {
-          $iterm connect [expr {[[$iterm getMTerm] getName] in {RESET_B SET_B} ? $high_net : $low_net}]
+          $iterm connect [lindex $low_nets [expr {$low_count / $tie_fanout}]]
+          incr low_count
         }
       }
     }
