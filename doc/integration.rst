@@ -490,8 +490,9 @@ Both levels carry spare cells for a metal-only ECO. They stand in small
 clusters, one in each cell of a grid over the level's rows, so that at the
 top they lie in the strip and never beside the partitions. The rows
 themselves keep them out of the macros' halos. A cluster holds one cell of
-each type below and a tie-low and a tie-high cell that hold its inputs, and
-its outputs are open.
+each type below with the tie cells that hold its inputs, and its outputs
+are open. A tie cell drives at most eight pins, the cells' fanout limit, so a
+cluster takes four tie-low cells and one tie-high cell.
 
 The table gives the types, their cells and their counts at each level, with
 the grid of clusters (placed databases of both levels).
@@ -512,16 +513,17 @@ buffer                             sg13g2_buf_2      16                14
 strong buffer                      sg13g2_buf_8      16                14
 scan flop                          sg13g2_sdfrbpq_1  16                14
 spare cells                                          192               168
-ties, low and high                 sg13g2_tielo,     32                28
-                                   sg13g2_tiehi
+tie-low cells                      sg13g2_tielo      64                56
+tie-high cells                     sg13g2_tiehi      16                14
 grid, columns by rows                                4 by 4            7 by 2
 grid cell (um)                                       223.32 x 280.67   534.92 x 206.01
 =================================  ================  ================  ================
 
 With four partitions the block holds 936 spare cells. Each cell is named
 spare_r<row>_c<column>_<type>, row 0 being the south row of the grid and
-column 0 the west column, and a cluster's tie nets are
-spare_r<row>_c<column>_low and spare_r<row>_c<column>_high.
+column 0 the west column. A cluster's ties are
+spare_r<row>_c<column>_tielo_<n> and spare_r<row>_c<column>_tiehi_0, and
+their nets spare_r<row>_c<column>_low_<n> and spare_r<row>_c<column>_high_0.
 
 The gates' inputs are tied low. A spare flop has its clock, data, scan data
 and scan enable low and its reset high, so it is on no clock tree and on no
