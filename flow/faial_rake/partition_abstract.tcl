@@ -87,6 +87,8 @@ write_timing_model -library_name rake_cluster_$corner -cell_name rake_cluster $v
 # The model is written without the SDC's derates, and the top derates only
 # its delay arcs. Each input's setup and hold values therefore grow by the
 # slack that the derates cost the input's worst path inside the partition.
+# The timer takes a transition limit on ports and clocks only, so the top's
+# limit at the partition inputs goes into the view as each pin's own.
 proc input_slacks {ports} {
   set slacks [dict create]
   foreach port $ports {
@@ -126,12 +128,18 @@ set pin     ""
 set check   ""
 set edge    ""
 set patched 0
+set limited 0
 set largest 0.0
 set output  {}
 foreach line $lines {
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
     set pin $name
     set check ""
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $derated $pin]
+            && $pin ni {VDD VSS}} {
+    lappend output $line "${indent}max_transition : $::env(ABSTRACT_INPUT_TRANSITION);"
+    incr limited
+    continue
   } elseif {[regexp {timing_type : (setup|hold)_(rising|falling)} $line -> type]} {
     set check $type
   } elseif {[regexp {timing_type} $line]} {
@@ -151,6 +159,7 @@ set file [open $view w]
 puts -nonewline $file [join $output "\n"]
 close $file
 utl::info FLW 932 [format "%d check values of the %s view carry the derates, the largest by %.3f ns." $patched $corner $largest]
+utl::info FLW 933 "$limited input pins of the $corner view take a transition limit of $::env(ABSTRACT_INPUT_TRANSITION) ns."
 
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
