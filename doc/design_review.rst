@@ -76,3 +76,35 @@ S5     The preamble capture has no trigger tied to the        serious   An AXI w
        packet, and its region closes during the capture.                W(s+287) after the next mac_start with its region open
                                                                         until the last row is written.
 =====  =====================================================  ========  ===========================================================  ======================================================
+
+Findings on release 1.0
+=======================
+
+A reading of release 1.0 as the chip's integration would read its hand-off
+found the faults below. Release 1.1 fixes them on the same RTL, and each is
+covered by a check that ``make signoff``, ``make handoff-check`` or
+``make test`` runs, or by a recorded run.
+
+=====  =====================================================  ========  ===========================================================  ======================================================
+Item   Failing case                                           Severity  Fix                                                          Covered by
+=====  =====================================================  ========  ===========================================================  ======================================================
+H1     A logic fix after tape-out needs new cells, and        serious   Both levels place clusters of spare gates and scan flops on  floorplan checks (spare_cells, spare_spread) and their
+       neither level has a spare cell, so no metal-only                 a grid after global placement, inputs tied, outputs open.    break tests in ``make test``
+       ECO is possible.
+H2     The partition's views read input setup up to 0.47 ns   serious   The views read setup at the top's transition limit of        ``make boundary-timing`` in ``make signoff``, failing
+       better than flat timing at the slow corner, so a                 0.35 ns on every input pin, which they carry as the pins'    a view over 10 ps better than flat at any pin group,
+       top path into a partition could pass sign-off and                limit, and hold at an ideal edge, and their check arcs       copy, corner and check, and its break test with a view
+       fail on silicon.                                                 include the 5% derates.                                      50 ps optimistic at one pin
+H3     Two gates of the top, below capture memory 0, stand    serious   Repair splits nets over 400 um, and antenna repair runs      ``make antenna-strict`` in ``make signoff`` at both
+       alone on Metal3 wires of 0.74 mm from repair                     again after global routing and after the ECO's reroute with  levels, failing above a ratio of 220, and its test
+       buffers, at antenna ratios of 271 and 320 against                a ratio margin of 30%.
+       200, which the kit's deck passes.
+H4     The kit's extra rules ran only on an earlier top,      minor     Both were run on the 1.1 databases of record.                runs record "Release 1.1 rebuild", sections Extra DRC
+       and metal density was never checked.                                                                                         and Metal density
+H5     The hand-off SDC carries the slow corner's             minor     One SDC per mode and corner, each with that corner's         ``make handoff-check`` and its test
+       reference latency only, so a tool that reads it                  latency.
+       at the fast corner times hold at the slow arrival.
+H6     The hand-off GDS defines 44 standard cells twice,      minor     The merged GDS keeps the kit's definition of each cell       ``make handoff-check`` and its test
+       once from the kit and once from the partition's                  only.
+       GDS, which a chip's merge may reject.
+=====  =====================================================  ========  ===========================================================  ======================================================
