@@ -41,6 +41,10 @@ trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
                        signoff``, flat with sign-off's parasitics
 scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
+density run            ``make density DENSITY_LEVELS=rake_cluster``, the
+                       drc check with the kit's density deck on the
+                       partition's routed GDS, folder
+                       build/signoff/density_rake_cluster
 =====================  ========================================================
 
 Outline
@@ -483,6 +487,71 @@ power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
 the drop in the chip's grid and along the straps comes on top of the figures
 above.
 
+Layout density
+==============
+
+The kit's density deck measures each layer over the whole die and in every
+window of 800 x 800 um on a grid of 400 um, and each metal plate wider than
+35 um for its slits (density run). The block holds no metal fill, so it
+breaks the minimum rules, and the chip's fill must raise each layer to them.
+Fill cannot lower a density, so the block itself must keep every layer below
+each maximum.
+
+.. Start of the tables that scripts/density_table.py generates, run as
+   python3 scripts/density_table.py build/signoff/density_rake_cluster --update doc/integration.rst
+
+The table gives the density rules of rake_cluster over its die of 1,046,199
+um2 (run build/signoff/density_rake_cluster). 12 of 37 rules are broken, none
+over a maximum.
+
+=========  =========  ===================  ==========  ==============  ========  =======
+Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
+=========  =========  ===================  ==========  ==============  ========  =======
+AFil.g     Activ      die                  min 35.00%  31.32%          1         31.323%
+AFil.g1    Activ      die                  max 55.00%  31.32%          0
+AFil.g2    Activ      800 x 800            min 25.00%  31.32%          0
+AFil.g3    Activ      800 x 800            max 65.00%  31.32%          0
+GFil.g     GatPoly    die                  min 15.00%  18.79%          0
+M1.j       Metal1     die                  min 35.00%  25.72%          1         25.717%
+M1.k       Metal1     die                  max 60.00%  25.72%          0
+M2.j       Metal2     die                  min 35.00%  18.13%          1         18.134%
+M2.k       Metal2     die                  max 60.00%  18.13%          0
+M3.j       Metal3     die                  min 35.00%  18.91%          1         18.910%
+M3.k       Metal3     die                  max 60.00%  18.91%          0
+M4.j       Metal4     die                  min 35.00%  14.80%          1         14.804%
+M4.k       Metal4     die                  max 60.00%  14.80%          0
+M5.j       Metal5     die                  min 35.00%  6.43%           1         6.432%
+M5.k       Metal5     die                  max 60.00%  6.43%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  25.72%          0
+M1Fil.k    Metal1     800 x 800            max 75.00%  25.72%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  18.13%          3         15.940%
+M2Fil.k    Metal2     800 x 800            max 75.00%  18.13%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  18.91%          3         15.425%
+M3Fil.k    Metal3     800 x 800            max 75.00%  18.91%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  14.80%          3         9.311%
+M4Fil.k    Metal4     800 x 800            max 75.00%  14.80%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.43%           3         3.913%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.43%           0
+TM1.c      TopMetal1  die                  min 25.00%  5.67%           1         5.669%
+TM1.d      TopMetal1  die                  max 70.00%  5.67%           0
+TM2.c      TopMetal2  die                  min 25.00%  0.00%           1         0.000%
+TM2.d      TopMetal2  die                  max 70.00%  0.00%           0
+LBE.i      LBE        die                  max 20.00%  0.00%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.72%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.13%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.91%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.80%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.43%           0
+Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.67%           0
+Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   0.00%           0
+=========  =========  ===================  ==========  ==============  ========  =======
+
+.. End of the tables that scripts/density_table.py generates
+
+No rule of the partition is broken over a maximum, and no wide plate lacks
+its slits. The densest layers against their maxima are Activ at 31.32% of
+55% and Metal1 at 25.72% of 60%. GatPoly meets its minimum without fill.
+
 Assumptions and open points
 ===========================
 
@@ -516,7 +585,12 @@ checked, and the chip's own checks cover those at its boundary.
   scan outputs, scan_out[3:0] at the top and both of the partition's. The
   scan-shift run covers the chains instead. At the top, 29 of 6,282 compare
   points rest on 20,000 random cycles, not on a proof.
-- Metal density was checked at neither level.
+- Metal density was checked on the partition alone. The top's density run
+  has not been made, and it judges the partitions inside the top's own
+  windows.
+- On a die that holds one density window along each side, as the
+  partition's does, the kit's deck checks the windows at three corners and
+  leaves out the one at the south-west corner.
 - The hand-off views (``make handoff``) carry one stand-alone SDC per mode
   and level, whose reference latency is the slow corner's. A session at
   another corner sets that corner's figure from the table in the file's
