@@ -3,10 +3,8 @@
 # Extra DRC rules and metal density runs of both levels
 # ==============================================================================
 
-# Both targets run the drc check alone, on copies of the levels' sign-off
-# configurations that build/ holds. Each copy keeps its level's file name,
-# and with it the level's name in the run. They judge the databases that
-# build/ holds and rebuild nothing.
+# Each copy keeps its level's file name, and with it the level's name in the
+# run. The targets rebuild nothing and judge the databases that build/ holds.
 VARIANT_WORK  := build/signoff_variants
 VARIANT_CORES := 4
 
