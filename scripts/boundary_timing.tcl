@@ -3,33 +3,11 @@
 # Partition boundary slack, top-only view against flat
 # ==============================================================================
 
-proc setting {name args} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {![llength $args]} {
-    error "$name is not set"
-  }
-  return [lindex $args 0]
-}
-
-set failures 0
-
-proc verdict {name passed detail} {
-  global failures
-  puts [format "%s %-40s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc fail {message} {
   puts "FAIL boundary_timing $message"
   exit 1
-}
-
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e3}
 }
 
 set step [setting BOUNDARY_STEP]
@@ -290,18 +268,8 @@ if {$step eq "compare"} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-# The memories' fast view is characterised at -55 C, the cells' at -40 C
-set corners {
-  slow {cells slow_1p08V_125C memories slow_1p08V_125C}
-  typ  {cells typ_1p20V_25C   memories typ_1p20V_25C}
-  fast {cells fast_1p32V_m40C memories fast_1p32V_m55C}
-}
-set corner [setting BOUNDARY_CORNER]
-if {![dict exists $corners $corner]} {
-  error "BOUNDARY_CORNER is $corner, not one of [dict keys $corners]"
-}
-set cell_corner   [dict get $corners $corner cells]
-set memory_corner [dict get $corners $corner memories]
+set corner      [setting BOUNDARY_CORNER]
+set cell_corner [dict get [corner_names $corner] cells]
 
 set output [paths_file $step $corner]
 file mkdir $work
@@ -328,39 +296,13 @@ foreach file $files {
 # Libraries and netlists
 # ------------------------------------------------------------------------------
 
-set memories {}
-foreach netlist $netlists {
-  set channel [open $netlist]
-  foreach name [regexp -all -inline {\mRM_IHPSG13_\w+} [read $channel]] {
-    dict set memories $name 1
-  }
-  close $channel
-}
-
-set cell_library   [file join [setting FLOW_HOME] platforms ihp-sg13g2 lib]
-set memory_library [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref sg13g2_sram lib]
-
-read_liberty [file join $cell_library sg13g2_stdcell_$cell_corner.lib]
-foreach name [dict keys $memories] {
-  read_liberty [file join $memory_library ${name}_$memory_corner.lib]
-}
+read_libraries $corner $netlists
 if {$step eq "top"} {
   read_liberty $view
 }
+read_netlists $netlists $top
 
-# The partition's netlist comes last, so that its module replaces any
-# empty definition that the top's netlist may carry
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design $top
-
-set copies {}
-foreach instance [get_cells *] {
-  if {[get_property $instance ref_name] eq $partition} {
-    lappend copies [get_full_name $instance]
-  }
-}
+set copies [partition_copies $partition]
 if {![llength $copies]} {
   fail "$step $corner: $top holds no instance of $partition"
 }
@@ -370,61 +312,16 @@ puts "SESSION $top view $step corner $corner, partition copies [join $copies {, 
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
-# Sign-off reads these files into OpenROAD's database under the divider
-# that they name. Against a Verilog netlist, whose flat names keep their
-# '/' escaped, they match only under the default divider, as in the flat
-# timing. The annotation check below fails if a loaded net is left out.
-read_spef $top_spef
 if {$step eq "flat"} {
-  foreach copy $copies {
-    read_spef -path $copy $partition_spef
-  }
+  read_parasitics $top_spef $partition_spef $copies
+} else {
+  read_parasitics $top_spef "" {}
 }
 
 set clock_tree_built 1
 read_sdc [file join $root constraints $top func.sdc]
 
-# ------------------------------------------------------------------------------
-# Annotation
-# ------------------------------------------------------------------------------
-
-proc find_pin {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-    set pin [sta::get_port_pin [get_ports $name]]
-  }
-  if {$pin eq ""} {
-    error "$name is no pin or port"
-  }
-  return $pin
-}
-
-# Drivers with no load, such as tie cells and unused memory outputs, are
-# left out
-proc loaded {pin} {
-  set connected [$pin connected_pin_iterator]
-  set found 0
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-      set found 1
-      break
-    }
-  }
-  $connected finish
-  return $found
-}
-
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set unannotated {}
-foreach line [split $annotation \n] {
-  if {[regexp {^\s+(\S+)\s*$} $line -> name] && [loaded [find_pin $name]]} {
-    lappend unannotated $name
-  }
-}
+set unannotated [lmap pin [unannotated_drivers] {get_full_name $pin}]
 verdict parasitics_annotated [expr {![llength $unannotated]}] \
   "[llength $unannotated] loaded drivers without full parasitics[expr {[llength $unannotated] ? ", first [lindex $unannotated 0]" : ""}]"
 

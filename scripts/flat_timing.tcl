@@ -3,56 +3,23 @@
 # Flat timing through the partitions' own netlists
 # ==============================================================================
 
-proc setting {name args} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {![llength $args]} {
-    error "$name is not set"
-  }
-  return [lindex $args 0]
-}
+source [file join [file dirname [info script]] timing_session.tcl]
 
-set failures 0
-set dry_run  [setting FLAT_DRY_RUN 0]
-set remark   [expr {$dry_run ? " (dry run, not a sign-off figure)" : ""}]
-
-proc verdict {name passed detail} {
-  global failures
-  puts [format "%s %-40s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
+set dry_run [setting FLAT_DRY_RUN 0]
+set remark  [expr {$dry_run ? " (dry run, not a sign-off figure)" : ""}]
 
 proc figure {name value} {
   global remark
   puts [format "FIGURE %-40s %.4f%s" $name $value $remark]
 }
 
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e3}
-}
-
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
-# The memories' fast view is characterised at -55 C, the cells' at -40 C
-set corners {
-  slow {cells slow_1p08V_125C memories slow_1p08V_125C}
-  typ  {cells typ_1p20V_25C   memories typ_1p20V_25C}
-  fast {cells fast_1p32V_m40C memories fast_1p32V_m55C}
-}
-set corner [setting FLAT_CORNER]
-if {![dict exists $corners $corner]} {
-  error "FLAT_CORNER is $corner, not one of [dict keys $corners]"
-}
-set cell_corner   [dict get $corners $corner cells]
-set memory_corner [dict get $corners $corner memories]
+set corner      [setting FLAT_CORNER]
+set cell_corner [dict get [corner_names $corner] cells]
 
-# The partition's netlist comes last, so that its module replaces any empty
-# definition that the top's netlist may carry
 set top_netlist [setting FLAT_TOP_NETLIST ""]
 set netlists    {}
 if {$top_netlist ne ""} {
@@ -64,46 +31,20 @@ foreach netlist $netlists {
     error "netlist $netlist is missing"
   }
 }
-
-# Memories the netlists instantiate
-set memories {}
-foreach netlist $netlists {
-  set channel [open $netlist]
-  foreach name [regexp -all -inline {\mRM_IHPSG13_\w+} [read $channel]] {
-    dict set memories $name 1
-  }
-  close $channel
-}
-
-set cell_library   [file join [setting FLOW_HOME] platforms ihp-sg13g2 lib]
-set memory_library [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref sg13g2_sram lib]
-
-read_liberty [file join $cell_library sg13g2_stdcell_$cell_corner.lib]
-foreach name [dict keys $memories] {
-  read_liberty [file join $memory_library ${name}_$memory_corner.lib]
-}
+read_libraries $corner $netlists
 
 # ------------------------------------------------------------------------------
 # Netlists
 # ------------------------------------------------------------------------------
 
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-
 set partition [setting FLAT_PARTITION rake_cluster]
 set top       [setting FLAT_TOP faial_rake]
 set design    [expr {$top_netlist eq "" ? $partition : $top}]
-link_design $design
+read_netlists $netlists $design
 
-# Partition copies
 set copies {}
 if {$design eq $top} {
-  foreach instance [get_cells *] {
-    if {[get_property $instance ref_name] eq $partition} {
-      lappend copies [get_full_name $instance]
-    }
-  }
+  set copies [partition_copies $partition]
   if {![llength $copies]} {
     error "$top holds no instance of $partition"
   }
@@ -131,16 +72,15 @@ if {$design eq $partition} {
   read_spef $partition_spef
 } else {
   set top_parasitics [setting FLAT_TOP_PARASITICS ""]
+  set top_spef       ""
   if {$top_parasitics ne ""} {
-    read_spef [parasitics_file $top_parasitics]
+    set top_spef [parasitics_file $top_parasitics]
   } elseif {$dry_run} {
     puts "DRY RUN: no parasitics for the nets of $top, so no figure of this run is a sign-off figure"
   } else {
     error "FLAT_TOP_PARASITICS is not set, and only a dry run (FLAT_DRY_RUN=1) may go without"
   }
-  foreach copy $copies {
-    read_spef -path $copy $partition_spef
-  }
+  read_parasitics $top_spef $partition_spef $copies
 }
 
 # ------------------------------------------------------------------------------
@@ -172,35 +112,8 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
 # Annotation
 # ------------------------------------------------------------------------------
 
-proc find_pin {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-    set pin [sta::get_port_pin [get_ports $name]]
-  }
-  if {$pin eq ""} {
-    error "$name is no pin or port"
-  }
-  return $pin
-}
-
 proc inside {name copy} {
   string match "$copy/*" $name
-}
-
-# Drivers with no load, such as the tree's dummy loads and unused memory
-# outputs, are left out
-proc loaded {pin} {
-  set connected [$pin connected_pin_iterator]
-  set found 0
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-      set found 1
-      break
-    }
-  }
-  $connected finish
-  return $found
 }
 
 # A dry run excuses the top's nets and the partition nets that cross the
@@ -226,21 +139,9 @@ proc excused {pin} {
   return 1
 }
 
-# Unannotated drivers
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
 set unannotated {}
 set excused_count 0
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
-    continue
-  }
-  set pin [find_pin $name]
-  if {![loaded $pin]} {
-    continue
-  }
+foreach pin [unannotated_drivers] {
   if {$dry_run && [excused $pin]} {
     incr excused_count
     continue
