@@ -310,9 +310,10 @@ flat-test: $(FLAT_WORK)/faial_rake_place.v
 # ------------------------------------------------------------------------------
 
 # Boundary paths of the top's sign-off outputs, once with the partition's
-# timing views, as sign-off times the top, and once flat
+# timing views, as sign-off times the top, and once flat. The check fails
+# where a view reads more than 10 ps better than flat at a pin.
 BOUNDARY_WORK              := build/boundary
-BOUNDARY_CORNERS           := slow fast
+BOUNDARY_CORNERS           := slow typ fast
 BOUNDARY_TOP_SIGNOFF       ?= $(TOP_SIGNOFF)
 BOUNDARY_PARTITION_SIGNOFF ?= $(FLAT_PARTITION_SIGNOFF)
 BOUNDARY_VIEWS             ?= $(ABSTRACT_WORK)
@@ -325,9 +326,9 @@ BOUNDARY_ENV = FLOW_HOME=$(FLOW_HOME) BOUNDARY_VIEWS=$(BOUNDARY_VIEWS) \
 
 BOUNDARY_STA = sta -no_splash -threads 4 -exit scripts/boundary_timing.tcl
 
-# The top-only sessions of both corners run side by side, then the flat
-# ones, which also time the top-only worst paths flat. The comparison fails
-# if a session failed or left no paths.
+# The top-only sessions of the three corners run side by side, 12 threads
+# in all, then the flat ones, which also time the top-only worst paths
+# flat. The comparison fails if a session failed or left no paths.
 boundary_sessions = @mkdir -p $(1)/logs; failed=0; \
   for step in top flat; do \
     pids=""; \

@@ -20,9 +20,11 @@ if {$step ni {top flat compare}} {
 
 # Partition pins of each group and the direction data crosses them
 set groups {
-  sample {in  {sample_in*}}
-  load   {in  {load_valid load_addr* load_data*}}
-  sum    {out {sum_slot0* sum_slot1*}}
+  sample   {in  {sample_in*}}
+  load     {in  {load_valid load_addr* load_data*}}
+  sum      {out {sum_slot0* sum_slot1*}}
+  scan_in  {in  {scan_in*}}
+  scan_out {out {scan_out*}}
 }
 
 set partition rake_cluster
@@ -38,15 +40,19 @@ proc paths_file {step corner} {
 # Comparison
 # ------------------------------------------------------------------------------
 
-# The comparison reads the sessions' paths and needs no design
+# The comparison reads the sessions' paths and pin slacks and needs no
+# design. A view fails at a pin where it reads more than 10 ps better than
+# flat.
 if {$step eq "compare"} {
 
-  set threshold 0.050
-  set corners   [setting BOUNDARY_CORNERS]
+  set limit   0.010
+  set corners [setting BOUNDARY_CORNERS]
 
-  # Key points by corner, view, group, copy, side and kind of path
-  set paths {}
-  set order {}
+  # Worst paths by corner, view, group, copy, side and kind of path, pin
+  # slacks by corner, view, group, copy and side
+  set paths  {}
+  set slacks {}
+  set order  {}
   foreach corner $corners {
     foreach view {top flat} {
       set file [paths_file $view $corner]
@@ -67,6 +73,11 @@ if {$step eq "compare"} {
             lassign $line -> group copy side kind points
             dict set paths [list $corner $view $group $copy $side $kind] $points
           }
+          pin {
+            lassign $line -> group copy name setup hold
+            dict set slacks [list $corner $view $group $copy setup] $name $setup
+            dict set slacks [list $corner $view $group $copy hold] $name $hold
+          }
           status {
             set status [lindex $line 1]
           }
@@ -78,7 +89,168 @@ if {$step eq "compare"} {
     }
   }
 
-  # Contribution of each key point to the slack, by direction and side. A
+  proc slack_text {value} {
+    if {![finite $value]} {
+      return none
+    }
+    format %.3f $value
+  }
+
+  proc signed {value} {
+    format %+.3f [expr {abs($value) < 0.0005 ? 0.0 : $value}]
+  }
+
+  proc median {values} {
+    set sorted [lsort -real $values]
+    set middle [expr {[llength $sorted] / 2}]
+    if {[llength $sorted] % 2} {
+      return [lindex $sorted $middle]
+    }
+    expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}
+  }
+
+  # Simple reStructuredText table
+  proc table_lines {widths header rows} {
+    set rule   [join [lmap width $widths {string repeat = $width}] "  "]
+    set format [join [lmap width $widths {format %%-%ds $width}] "  "]
+    set lines  [list $rule [string trimright [format $format {*}$header]] $rule]
+    foreach row $rows {
+      lappend lines [string trimright [format $format {*}$row]]
+    }
+    lappend lines $rule
+  }
+
+  # Pessimism is the flat slack less the view's, pin by pin. A pin that
+  # only one view times fails, since it cannot be compared.
+  set rows      {}
+  set summary   {}
+  set pin_lines [list [join {corner check group copy pin view_ns flat_ns pessimism_ns result} \t]]
+  set details   {}
+  foreach corner $corners {
+    if {![dict exists $order $corner]} continue
+    foreach side {setup hold} {
+      foreach {group entry} $groups {
+        foreach copy [dict get $order $corner] {
+          set worst {}
+          foreach view {top flat} {
+            set key [list $corner $view $group $copy $side worst]
+            dict set worst $view [expr {[dict exists $paths $key] ? [dict get $paths $key slack] : ""}]
+            if {[dict get $worst $view] eq ""} {
+              verdict path_${corner}_${view}_${copy}_${group}_$side 0 "the $view view has no $side path for this group"
+            } elseif {[dict get $worst $view] < 0} {
+              verdict slack_${corner}_${view}_${copy}_${group}_$side 0 [format "%.4f ns" [dict get $worst $view]]
+            }
+          }
+
+          set view_pins {}
+          set flat_pins {}
+          foreach {view variable} {top view_pins flat flat_pins} {
+            set key [list $corner $view $group $copy $side]
+            if {[dict exists $slacks $key]} {
+              set $variable [dict get $slacks $key]
+            }
+          }
+          set names [lsort -dictionary -unique [concat [dict keys $view_pins] [dict keys $flat_pins]]]
+
+          set margins   {}
+          set least     {}
+          set over      0
+          set one_sided {}
+          foreach name $names {
+            set view_slack [expr {[dict exists $view_pins $name] ? [dict get $view_pins $name] : "none"}]
+            set flat_slack [expr {[dict exists $flat_pins $name] ? [dict get $flat_pins $name] : "none"}]
+            if {![finite $view_slack] || ![finite $flat_slack]} {
+              lappend one_sided "$name (view [slack_text $view_slack], flat [slack_text $flat_slack])"
+              continue
+            }
+            set margin [expr {$flat_slack - $view_slack}]
+            lappend margins $margin
+            dict lappend summary [list $corner $side $group] $margin
+            lappend pin_lines [join [list $corner $side $group $copy $name [format %.4f $view_slack] \
+              [format %.4f $flat_slack] [format %.4f $margin] [expr {$margin < -$limit ? "FAIL" : "pass"}]] \t]
+            if {![llength $least] || $margin < [lindex $least 0]} {
+              set least [list $margin $name $view_slack $flat_slack]
+            }
+            if {$margin < -$limit} {
+              incr over
+            }
+          }
+
+          if {[llength $one_sided]} {
+            verdict pin_slack_${corner}_${side}_${copy}_$group 0 \
+              "[llength $one_sided] of [llength $names] pins timed in one view only, first [lindex $one_sided 0]"
+          }
+          if {$over} {
+            lassign $least margin name view_slack flat_slack
+            verdict view_optimism_${corner}_${side}_${copy}_$group 0 [format \
+              "%s %s %s %s: view better than flat by %.3f ns at %s (view %.3f, flat %.3f), %d of %d pins over %.3f ns" \
+              $group $copy $corner $side [expr {-$margin}] $name $view_slack $flat_slack $over [llength $margins] $limit]
+          }
+
+          set cells [list $corner $side $group $copy [llength $margins] \
+            [slack_text [dict get $worst top]] [slack_text [dict get $worst flat]]]
+          if {[finite [dict get $worst top]] && [finite [dict get $worst flat]]} {
+            set difference [expr {[dict get $worst top] - [dict get $worst flat]}]
+            lappend cells [signed $difference]
+            if {$difference > $limit} {
+              lappend details [list $corner $group $copy $side $difference]
+            }
+          } else {
+            lappend cells -
+          }
+          if {[llength $margins]} {
+            lappend cells [signed [tcl::mathfunc::max {*}$margins]] [signed [median $margins]] \
+              [signed [lindex $least 0]]
+          } else {
+            lappend cells - - -
+          }
+          lappend cells [expr {$over || [llength $one_sided] || ![llength $margins] ? "FAIL" : "pass"}]
+          lappend rows $cells
+        }
+      }
+    }
+  }
+
+  # Tables
+  puts ""
+  puts "Boundary paths of the func mode, slack in ns. View is the top timed with the partition's"
+  puts "views as sign-off times it, flat the top timed through the partition's netlist. The"
+  puts "difference is view less flat for the group's worst path. Pessimism is flat less view at"
+  puts "each pin of the group, worst, typical (median) and least, and a row fails where the least"
+  puts [format "is below %.3f ns." [expr {-$limit}]]
+  puts ""
+  set widths {6 5 8 10 4 7 7 10 7 7 7 6}
+  set header {Corner Check Group Copy Pins View Flat Difference Most Typical Least Result}
+  puts [join [table_lines $widths $header $rows] \n]
+
+  set datasheet {}
+  foreach corner $corners {
+    foreach side {setup hold} {
+      foreach {group entry} $groups {
+        set key [list $corner $side $group]
+        if {![dict exists $summary $key]} continue
+        set margins [dict get $summary $key]
+        lappend datasheet [list $corner $side $group [llength $margins] \
+          [signed [tcl::mathfunc::max {*}$margins]] [signed [median $margins]] \
+          [signed [tcl::mathfunc::min {*}$margins]]]
+      }
+    }
+  }
+  set pessimism [table_lines {6 5 8 4 9 7 7} {Corner Check Group Pins Most Typical Least} $datasheet]
+  puts ""
+  puts "Pessimism of the views over the pins of all copies, in ns, flat slack less view slack:"
+  puts ""
+  puts [join $pessimism \n]
+
+  file mkdir $work
+  foreach {name lines} [list boundary_pessimism.rst $pessimism boundary_pins.tsv $pin_lines] {
+    set channel [open [file join $work $name] w]
+    puts $channel [join $lines \n]
+    close $channel
+  }
+
+  # Causes of a worst path that the view reads better than flat. The
+  # contribution of each key point to the slack, by direction and side. A
   # slack is the sum of these terms and the capture edge. For data into a
   # copy the view folds the partition's tree, input path and flop into its
   # check arc, for data out of it into its clock-to-output arc.
@@ -128,65 +300,14 @@ if {$step eq "compare"} {
     return $value
   }
 
-  proc slack_text {value} {
-    if {$value eq ""} {
-      return none
-    }
-    format %.3f $value
-  }
-
-  proc signed {value} {
-    format %+.3f [expr {abs($value) < 0.0005 ? 0.0 : $value}]
-  }
-
-  # Table
-  set details {}
-  set format  "%-6s  %-6s  %-10s  %9s  %9s  %9s  %9s  %9s  %9s"
-  puts ""
-  puts "Boundary paths, func mode, worst slack in ns, difference top-only view minus flat"
-  puts ""
-  puts [format $format corner group copy "setup top" "flat" "diff" "hold top" "flat" "diff"]
-  foreach corner $corners {
-    if {![dict exists $order $corner]} continue
-    foreach copy [dict get $order $corner] {
-      foreach {group entry} $groups {
-        set cells [list $corner $group $copy]
-        foreach side {setup hold} {
-          set top_key  [list $corner top $group $copy $side worst]
-          set flat_key [list $corner flat $group $copy $side worst]
-          set top_slack  [expr {[dict exists $paths $top_key] ? [dict get $paths $top_key slack] : ""}]
-          set flat_slack [expr {[dict exists $paths $flat_key] ? [dict get $paths $flat_key slack] : ""}]
-          foreach {view value} [list top $top_slack flat $flat_slack] {
-            if {$value eq ""} {
-              verdict path_${corner}_${view}_${copy}_${group}_$side 0 "the $view view has no $side path for this group"
-            } elseif {$value < 0} {
-              verdict slack_${corner}_${view}_${copy}_${group}_$side 0 [format "%.4f ns" $value]
-            }
-          }
-          if {$top_slack ne "" && $flat_slack ne ""} {
-            set difference [expr {$top_slack - $flat_slack}]
-            lappend cells [slack_text $top_slack] [slack_text $flat_slack] [signed $difference]
-            if {abs($difference) > $threshold} {
-              lappend details [list $corner $group $copy $side $difference]
-            }
-          } else {
-            lappend cells [slack_text $top_slack] [slack_text $flat_slack] -
-          }
-        }
-        puts [format $format {*}$cells]
-      }
-    }
-  }
-
-  # Causes
   if {[llength $details]} {
     puts ""
-    puts [format "Rows whose difference exceeds %.3f ns, with each path's key points in ns: launch clock" $threshold]
-    puts "at the start register, data and its transition at the top pin next to the boundary, data"
-    puts "arrival at the end, clock at the partition's clock pin driver, capture clock at the end, check"
-    puts "(setup or hold time, the view's arc at its pin), uncertainty with CRPR, and slack. Same is the"
-    puts "flat path through the top-only view's partition pin and top register, nominal that path"
-    puts "without derates, given for data into a copy."
+    puts [format "Rows whose difference exceeds %+.3f ns, with each path's key points in ns: launch clock" $limit]
+    puts "at the start register or data at the start port, data and its transition at the top pin"
+    puts "next to the boundary, data arrival at the end, clock at the partition's clock pin driver,"
+    puts "capture clock at the end, check (setup or hold time, the view's arc at its pin), uncertainty"
+    puts "with CRPR, and slack. Same is the flat path through the top-only view's partition pin and top"
+    puts "register or port, nominal that path without derates, given for data into a copy."
   }
 
   set key_format "  %-8s %7s %9s %11s %8s %10s %8s %7s %12s %7s"
@@ -332,8 +453,13 @@ verdict parasitics_annotated [expr {![llength $unannotated]}] \
 # Each leaf pin through which a path enters or leaves a copy, with the
 # partition pin that it stands for. At the top that is the view's own pin,
 # in the flat view every pin inside the copy on the partition pin's net.
-set boundary {}
-set entries  {}
+# A partition pin's slack is the worst at its witnesses, the view's pin at
+# the top and flat the loads beyond the boundary, inside the copy for data
+# into it and outside for data out of it, which only paths through the pin
+# reach.
+set boundary  {}
+set entries   {}
+set witnesses {}
 foreach copy $copies {
   foreach {group entry} $groups {
     lassign $entry direction patterns
@@ -349,43 +475,52 @@ foreach copy $copies {
       set name [get_full_name $pin]
       if {[$pin is_leaf]} {
         dict set entries $copy $name $name
+        dict set witnesses $name [list $pin]
         continue
       }
+      set far {}
       set connected [$pin connected_pin_iterator]
       while {[$connected has_next]} {
         set other [$connected next]
-        if {[$other is_leaf] && [string match $copy/* [get_full_name $other]]} {
+        set inside [string match $copy/* [get_full_name $other]]
+        if {[$other is_leaf] && $inside} {
           dict set entries $copy [get_full_name $other] $name
+        }
+        if {([$other is_leaf] || [$other is_top_level_port]) && [$other is_load] && $inside == ($direction eq "in")} {
+          lappend far $other
         }
       }
       $connected finish
+      dict set witnesses $name $far
     }
   }
 }
 
-# Every pin of a group carries a setup and a hold check, seen at the view's
-# pin or at the leaf pins inside the copy
+# Every pin of a group carries a setup and a hold check
+set channel [open $output w]
+puts $channel [list session $step $corner $copies]
+
 foreach copy $copies {
   foreach {group entry} $groups {
     set untimed {}
     set pins [dict get $boundary $copy $group]
     foreach pin $pins {
-      set name [get_full_name $pin]
-      set witnesses [lmap {leaf crossed} [dict get $entries $copy] {
-        if {$crossed ne $name} continue
-        find_pin $leaf
-      }]
-      foreach property {slack_max slack_min} {
-        set timed 0
-        foreach witness $witnesses {
-          if {[finite [get_property $witness $property]]} {
-            set timed 1
-          }
-        }
-        if {!$timed} {
-          lappend untimed "$name ([expr {$property eq "slack_max" ? "setup" : "hold"}])"
+      set name  [get_full_name $pin]
+      set slack {}
+      foreach property {slack_max slack_min} side {setup hold} {
+        set values [lmap witness [dict get $witnesses $name] {
+          set value [get_property $witness $property]
+          if {![finite $value]} continue
+          set value
+        }]
+        if {[llength $values]} {
+          lappend slack [format %.4f [tcl::mathfunc::min {*}$values]]
+        } else {
+          lappend slack none
+          lappend untimed "$name ($side)"
         }
       }
+      puts $channel [list pin $group $copy [string range $name [string length $copy/] end] {*}$slack]
     }
     verdict boundary_pins_${copy}_$group [expr {![llength $untimed]}] \
       "[llength $untimed] of [expr {2 * [llength $pins]}] pin checks without a timed path[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
@@ -495,18 +630,25 @@ proc key_points {end copy direction side} {
   set captures  [expr {$direction eq "in"}]
   set pin_limit [expr {($side eq "setup") == $captures ? "min" : "max"}]
 
-  if {![regexp {^\S+ \S+ \S+ \S+ ([v^])} $start_tag -> mark]} {
-    error "no launch edge in the tag of [get_full_name $start_pin]"
+  # A path from a port starts at its input delay
+  set limit [expr {$side eq "setup" ? "max" : "min"}]
+  if {[$start_pin is_top_level_port]} {
+    set start_name [get_full_name $start_pin]
+    set launch     [lindex $times 0]
+  } else {
+    if {![regexp {^\S+ \S+ \S+ \S+ ([v^])} $start_tag -> mark]} {
+      error "no launch edge in the tag of [get_full_name $start_pin]"
+    }
+    set launch_pin [clock_pin $start_pin]
+    set start_name [get_full_name $launch_pin]
+    set launch     [get_property $launch_pin arrival_${limit}_[expr {$mark eq "^" ? "rise" : "fall"}]]
   }
-  set launch_pin [clock_pin $start_pin]
-  set limit      [expr {$side eq "setup" ? "max" : "min"}]
-  set edge       [expr {$mark eq "^" ? "rise" : "fall"}]
 
   set near_pin [lindex $names $near]
 
   dict create \
-    start      [get_full_name $launch_pin] \
-    launch     [get_property $launch_pin arrival_${limit}_$edge] \
+    start      $start_name \
+    launch     $launch \
     boundary   [dict get $entries $copy [lindex $names $cross]] \
     near_pin   $near_pin \
     near       [lindex $times $near] \
@@ -524,9 +666,6 @@ proc key_points {end copy direction side} {
 # Worst path of each group and copy. The top-only view ends or starts at
 # the view's pins, the flat view runs through the copy's hierarchical pins
 # from register to register.
-set channel [open $output w]
-puts $channel [list session $step $corner $copies]
-
 foreach copy $copies {
   foreach {group entry} $groups {
     lassign $entry direction
