@@ -350,16 +350,28 @@ boundary-timing:
 
 # The check must fail on a view without the setup arc of one sample pin, on
 # a view whose setup arc at that pin takes more than a period, on a view
-# without the sums' clock-to-output arcs, on missing partition parasitics
-# and on sessions that left no paths
+# without the sums' clock-to-output arcs, on missing partition parasitics,
+# on sessions that left no paths, and on a view whose check arc is 50 ps
+# optimistic at one pin
 BOUNDARY_BROKEN = $(BOUNDARY_WORK)/broken
 
 boundary_broken = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_BROKEN)/$(1) BOUNDARY_CORNER=slow $(2) \
   $(BOUNDARY_STA) > $(BOUNDARY_BROKEN)/$(1).log 2>&1
 
+# The optimistic arc goes on the passing input pin and check that read
+# closest to flat at the slow corner, so that the shift shows against any
+# pessimism the view has elsewhere. The clean sessions only choose that
+# pin, and their verdicts are the check's own.
+BOUNDARY_OPTIMISTIC = $(BOUNDARY_BROKEN)/optimistic
+BOUNDARY_SHIFT      = 0.050
+
+boundary_optimistic = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY_CORNER=slow \
+  BOUNDARY_CORNERS=slow BOUNDARY_STEP=$(2) $(3) $(BOUNDARY_STA) > $(BOUNDARY_OPTIMISTIC)/$(1)_$(2).log 2>&1
+
 boundary-timing-test:
 	rm -rf $(BOUNDARY_BROKEN)
 	mkdir -p $(addprefix $(BOUNDARY_BROKEN)/,missing_arc slow_arc no_outputs parasitics empty)
+	mkdir -p $(addprefix $(BOUNDARY_OPTIMISTIC)/,clean views broken)
 	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
 	  $(BOUNDARY_BROKEN)/missing_arc/rake_cluster_slow.lib --pins 'sample_in\[34\]' --timing-type setup_rising
 	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
@@ -388,6 +400,25 @@ boundary-timing-test:
 	fi
 	@grep -q '^FAIL session_top_slow .* is missing' $(BOUNDARY_BROKEN)/empty.log
 	@grep -q '^BOUNDARY compare slow FAIL' $(BOUNDARY_BROKEN)/empty.log
+	$(call boundary_optimistic,clean,top) || true
+	$(call boundary_optimistic,clean,flat) || true
+	$(call boundary_optimistic,clean,compare) || true
+	awk -F '\t' '$$3 ~ /^(sample|load|scan_in)$$/ && $$9 == "pass" { print $$8, $$2, $$3, $$4, $$5 }' \
+	  $(BOUNDARY_OPTIMISTIC)/clean/boundary_pins.tsv | sort -g | head -1 > $(BOUNDARY_OPTIMISTIC)/chosen.txt
+	@read pessimism check group copy pin < $(BOUNDARY_OPTIMISTIC)/chosen.txt && test -n "$$pin" || \
+	  { echo "boundary_timing left no passing input pin to break"; exit 1; }; \
+	echo "breaking $$pin, $$group pins of $$copy, slow $$check, pessimism $$pessimism ns"; \
+	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
+	  $(BOUNDARY_OPTIMISTIC)/views/rake_cluster_slow.lib --pins "^$$(sed 's/[][]/\\&/g' <<< "$$pin")$$" \
+	  --timing-type $${check}_rising --shift -$(BOUNDARY_SHIFT) || exit 1; \
+	cp $(BOUNDARY_OPTIMISTIC)/clean/flat_slow.paths $(BOUNDARY_OPTIMISTIC)/broken/; \
+	$(call boundary_optimistic,broken,top,BOUNDARY_VIEWS=$(BOUNDARY_OPTIMISTIC)/views); \
+	if $(call boundary_optimistic,broken,compare); then \
+	  echo "boundary_timing passed a view 50 ps optimistic at $$pin"; exit 1; \
+	fi; \
+	grep -F "FAIL view_optimism_slow_$${check}_$${copy}_$$group" $(BOUNDARY_OPTIMISTIC)/broken_compare.log \
+	  | grep -F "$$group $$copy slow $$check: view better than flat by" | grep -qF " at $$pin (" || \
+	  { echo "boundary_timing named no $$group pin of $$copy at slow $$check"; exit 1; }
 	@echo "boundary_timing failed every broken input as it should"
 
 # The clk_bb trunk arrivals come from flat clock sessions of their own on

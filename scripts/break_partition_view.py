@@ -34,8 +34,11 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--pins", required=True, help="regular expression on the pin name")
     parser.add_argument("--timing-type", required=True)
-    parser.add_argument("--value", type=float,
+    change = parser.add_mutually_exclusive_group()
+    change.add_argument("--value", type=float,
                         help="set every table value of the arcs instead of removing them")
+    change.add_argument("--shift", type=float,
+                        help="add this many ns to every table value of the arcs instead of removing them")
     options = parser.parse_args()
 
     with open(options.source) as source:
@@ -56,19 +59,30 @@ def main():
     if not edits:
         sys.exit("no %s arc on a pin matching %s" % (options.timing_type, options.pins))
 
+    if options.value is not None:
+        def changed(match):
+            return "%.5f" % options.value
+        action = "set to %.5f" % options.value
+    elif options.shift is not None:
+        def changed(match):
+            return "%.5f" % (float(match.group(0)) + options.shift)
+        action = "shifted by %+.5f ns" % options.shift
+    else:
+        changed = None
+        action = "removed"
+
     # Edits run back to front, so that earlier offsets stay valid
     for first, last, pin in reversed(edits):
-        if options.value is None:
+        if changed is None:
             replacement = ""
         else:
             replacement = re.sub(r'values\s*\([^)]*\)', lambda table: re.sub(
-                r"-?[0-9.]+(?:[eE]-?[0-9]+)?", "%.5f" % options.value, table.group(0)), text[first:last])
+                r"-?[0-9.]+(?:[eE][-+]?[0-9]+)?", changed, table.group(0)), text[first:last])
         text = text[:first] + replacement + text[last:]
 
     with open(options.target, "w") as target:
         target.write(text)
     pins = sorted({pin for _, _, pin in edits})
-    action = "removed" if options.value is None else "set to %.5f" % options.value
     print("%s arcs %s on %d pins: %s" % (options.timing_type, action, len(pins), ", ".join(pins)))
 
 
