@@ -363,7 +363,6 @@ boundary_broken = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_BROKEN)/$(1) BOUNDARY
 # pessimism the view has elsewhere. The clean sessions only choose that
 # pin, and their verdicts are the check's own.
 BOUNDARY_OPTIMISTIC = $(BOUNDARY_BROKEN)/optimistic
-BOUNDARY_SHIFT      = 0.050
 
 boundary_optimistic = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY_CORNER=slow \
   BOUNDARY_CORNERS=slow BOUNDARY_STEP=$(2) $(3) $(BOUNDARY_STA) > $(BOUNDARY_OPTIMISTIC)/$(1)_$(2).log 2>&1
@@ -410,7 +409,7 @@ boundary-timing-test:
 	echo "breaking $$pin, $$group pins of $$copy, slow $$check, pessimism $$pessimism ns"; \
 	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
 	  $(BOUNDARY_OPTIMISTIC)/views/rake_cluster_slow.lib --pins "^$$(sed 's/[][]/\\&/g' <<< "$$pin")$$" \
-	  --timing-type $${check}_rising --shift -$(BOUNDARY_SHIFT) || exit 1; \
+	  --timing-type $${check}_rising --shift -0.050 || exit 1; \
 	cp $(BOUNDARY_OPTIMISTIC)/clean/flat_slow.paths $(BOUNDARY_OPTIMISTIC)/broken/; \
 	$(call boundary_optimistic,broken,top,BOUNDARY_VIEWS=$(BOUNDARY_OPTIMISTIC)/views); \
 	if $(call boundary_optimistic,broken,compare); then \

@@ -216,7 +216,7 @@ if {$step eq "compare"} {
   puts "Boundary paths of the func mode, slack in ns. View is the top timed with the partition's"
   puts "views as sign-off times it, flat the top timed through the partition's netlist. The"
   puts "difference is view less flat for the group's worst path. Pessimism is flat less view at"
-  puts "each pin of the group, worst, typical (median) and least, and a row fails where the least"
+  puts "each pin of the group, most, typical (median) and least, and a row fails where the least"
   puts [format "is below %.3f ns." [expr {-$limit}]]
   puts ""
   set widths {6 5 8 10 4 7 7 10 7 7 7 6}
@@ -236,7 +236,7 @@ if {$step eq "compare"} {
       }
     }
   }
-  set pessimism [table_lines {6 5 8 4 9 7 7} {Corner Check Group Pins Most Typical Least} $datasheet]
+  set pessimism [table_lines {6 5 8 4 7 7 7} {Corner Check Group Pins Most Typical Least} $datasheet]
   puts ""
   puts "Pessimism of the views over the pins of all copies, in ns, flat slack less view slack:"
   puts ""
