@@ -17,6 +17,7 @@ endif
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/antenna.mk
 
 # The top's partition views come from the partition's routed database, or
 # from its placed one in CI
