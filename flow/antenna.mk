@@ -71,14 +71,14 @@ antenna-strict-test:
 	fi
 	@cat $(ANTENNA_TEST)/bad.log
 	@grep -q '^FAIL antenna_strict antenna_test: 2 gates over 220 of 3 over 200, worst 495.8 on Metal3, ' $(ANTENNA_TEST)/bad.log
-	@grep -q '^gate 495.8 on Metal3 at (0.500, 0.250) um, gate_alone$$' $(ANTENNA_TEST)/bad.log
-	@grep -q '^gate 372.7 on Metal3 at (0.500, 40.250) um, gate_metal4_diode$$' $(ANTENNA_TEST)/bad.log
-	@grep -q '^gate 209.7 on Metal3 at (0.500, 20.250) um, gate_marginal$$' $(ANTENNA_TEST)/bad.log
+	@grep -q '^gate 495.8 on Metal3 at (0.500, 0.250) um, gate_alone, net net_alone$$' $(ANTENNA_TEST)/bad.log
+	@grep -q '^gate 372.7 on Metal3 at (0.500, 40.250) um, gate_metal4_diode, net net_metal4_diode$$' $(ANTENNA_TEST)/bad.log
+	@grep -q '^gate 209.7 on Metal3 at (0.500, 20.250) um, gate_marginal, net net_marginal$$' $(ANTENNA_TEST)/bad.log
 	@test $$(grep -c '^gate ' $(ANTENNA_TEST)/bad.log) -eq 3
 	@$(call antenna_test,marginal,marginal) || { \
 	  cat $(ANTENNA_TEST)/marginal.log; echo "antenna_strict failed a gate within the allowance"; exit 1; }
 	@grep -q '^PASS antenna_strict antenna_test: 0 gates over 220 of 1 over 200, worst 209.7 on Metal3, ' $(ANTENNA_TEST)/marginal.log
-	@grep -q '^gate 209.7 on Metal3 at (0.500, 20.250) um, gate_marginal$$' $(ANTENNA_TEST)/marginal.log
+	@grep -q '^gate 209.7 on Metal3 at (0.500, 20.250) um, gate_marginal, net net_marginal$$' $(ANTENNA_TEST)/marginal.log
 	@test $$(grep -c '^gate ' $(ANTENNA_TEST)/marginal.log) -eq 1
 	@! $(call antenna_test,missing,missing)
 	@grep -q '^FAIL antenna_strict antenna_test: layout .*/missing.gds not found' $(ANTENNA_TEST)/missing.log

@@ -37,7 +37,7 @@ EDITS = [
     ("script_dir = ...",       r"^ *script_dir = .*",               "script_dir = '{deck_dir}'"),
 ]
 
-# Rule category, its cumulative ratio and each layer's own part
+# Layer, cumulative ratio, own part
 METAL_STEPS = [
     ("Metal1",    "m1_ratio",   "m1_ratio"),
     ("Metal2",    "sum_m1_m2",  "m2_ratio"),
@@ -57,9 +57,15 @@ VIA_STEPS = [
 ]
 OTHER_RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
 
-# The flow's GDS names instances and nets in property 1
+# Instance and net names of the flow's GDS, and the layers traced from a
+# gate to its net's wires, at most so many shapes
 NAME_PROPERTY = 1
-GATE_LAYER    = "GatPoly.drawing"
+TRACE_LAYERS  = ["GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
+                 "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+TRACE_SHAPES  = 200000
+
+# Largest gap in um between the transistors of one cell input
+INPUT_REACH = 5.0
 
 
 def kit_root():
@@ -100,6 +106,7 @@ if not os.path.isfile(arguments.gds):
 if not os.path.isfile(arguments.kit_deck):
     fail(f"kit deck {arguments.kit_deck} not found")
 
+# Recipe's edits
 deck_dir = os.path.dirname(os.path.abspath(arguments.kit_deck))
 with open(arguments.kit_deck) as source:
     lines = source.read().split("\n")
@@ -132,6 +139,7 @@ print(f"deck      {deck}, {len(EDITS)} edits to {arguments.kit_deck}")
 # KLayout run
 # ------------------------------------------------------------------------------
 
+# Deck run
 start = time.time()
 if not arguments.reuse_report:
     if os.path.exists(report):
@@ -161,6 +169,7 @@ seconds = time.time() - start
 if not os.path.isfile(report):
     fail(f"no report {report}")
 
+# Report
 database = rdb.ReportDatabase()
 try:
     database.load(report)
@@ -185,8 +194,7 @@ def category_limit(name):
     return float(match.group(1))
 
 
-# Rule name, its kind, its steps and its place among them. The rules that
-# credit a diode must stay empty in the strict copy.
+# Rules that credit a diode must stay empty in the strict copy
 rules = {}
 for plain, credited, steps in (("Ant.b", "Ant.e", METAL_STEPS), ("Ant.d", "Ant.f", VIA_STEPS)):
     for order, (layer, _, _) in enumerate(steps):
@@ -198,6 +206,7 @@ for rule in OTHER_RULES:
         fail(f"report lacks rule {rule}")
     rules[rule] = ("other", None, None, None)
 
+# Limit behind the allowance
 metal_limit = rules["Ant.b_Metal1"][3]
 if metal_limit != LISTED_RATIO:
     fail(f"the kit's Ant.b limit is {metal_limit:g}, not {LISTED_RATIO:g}, so the allowance no longer holds")
@@ -206,7 +215,7 @@ if metal_limit != LISTED_RATIO:
 # Layout and placements
 # ------------------------------------------------------------------------------
 
-# Read only for markers, since the top's GDS takes a while
+# Layout, read only for markers
 layout = kdb.Layout()
 if items:
     try:
@@ -231,17 +240,18 @@ def layer_numbers(layer_map):
 if not os.path.isfile(arguments.layer_map):
     fail(f"layer map {arguments.layer_map} not found")
 numbers = layer_numbers(arguments.layer_map)
-if GATE_LAYER not in numbers:
-    fail(f"{GATE_LAYER} missing from {arguments.layer_map}")
-gate_layer = layout.find_layer(*numbers[GATE_LAYER])
+for name in TRACE_LAYERS:
+    if f"{name}.drawing" not in numbers:
+        fail(f"{name}.drawing missing from {arguments.layer_map}")
+gate_layer = layout.find_layer(*numbers["GatPoly.drawing"])
 if items and gate_layer is None:
-    fail(f"no {GATE_LAYER} in {arguments.gds}")
+    fail(f"layout {arguments.gds} has no GatPoly")
 
 placement_memo = {}
 
 
+# Transformations of a cell into the top, in um
 def placements(cell):
-    """Every placement of a cell in the top, in um"""
     if cell.cell_index() == top.cell_index():
         return [kdb.DCplxTrans()]
     if cell.cell_index() not in placement_memo:
@@ -254,16 +264,51 @@ def placements(cell):
     return placement_memo[cell.cell_index()]
 
 
-def instance_at(box):
-    """Instance path of the GatPoly under a marker's middle"""
-    middle = kdb.DBox(box.center(), box.center()).enlarged(layout.dbu)
-    shapes = kdb.RecursiveShapeIterator(layout, top, gate_layer, middle.to_itype(layout.dbu), False)
-    while not shapes.at_end():
-        names = [element.inst().property(NAME_PROPERTY) for element in shapes.path()]
-        if names and None not in names:
-            return "/".join(str(name) for name in names)
+def path_names(path):
+    return [str(element.inst().property(NAME_PROPERTY)) for element in path
+            if element.inst().property(NAME_PROPERTY) is not None]
+
+
+# Gate poly, contact, then each metal and the via above it
+tracing = kdb.NetTracerConnectivity()
+for name in TRACE_LAYERS:
+    tracing.symbol(name, "{}/{}".format(*numbers[f"{name}.drawing"]))
+tracing.connection("GatPoly", "Cont", "Metal1")
+for lower, cut, upper in zip(TRACE_LAYERS[2::2], TRACE_LAYERS[3::2], TRACE_LAYERS[4::2]):
+    tracing.connection(lower, cut, upper)
+
+
+# The instance is the one whose GatPoly lies under the marker's middle, and
+# the net is named by the wires traced from that poly, those of the highest
+# cell first. A driver's diffusion ends the trace.
+def gate_names(box):
+    middle = kdb.DBox(box.center(), box.center()).to_itype(layout.dbu)
+    shapes = kdb.RecursiveShapeIterator(layout, top, gate_layer, middle.enlarged(1, 1), False)
+    while not shapes.at_end() and not shapes.path():
         shapes.next()
-    return "unnamed instance"
+    if shapes.at_end():
+        return "unnamed instance", "net unknown"
+    path = list(shapes.path())
+    instance = "/".join(path_names(path)) or "unnamed instance"
+
+    # Cells along the instance path, with the names that lead to each
+    prefixes = {top.cell_index(): (0, [])}
+    for depth, element in enumerate(path, 1):
+        prefixes[element.cell_inst().cell_index] = (depth, path_names(path[:depth]))
+
+    tracer = kdb.NetTracer()
+    tracer.trace_depth = TRACE_SHAPES
+    tracer.trace(tracing, layout, top, middle.center(), gate_layer)
+    nets = {}
+    for element in tracer.each_element():
+        net = element.shape().property(NAME_PROPERTY)
+        if net is not None and element.cell_index() in prefixes:
+            depth, names = prefixes[element.cell_index()]
+            nets.setdefault(depth, set()).add("/".join(names + [str(net)]))
+    if not nets:
+        return instance, "net unknown"
+    highest = sorted(nets[min(nets)])
+    return instance, ("net " if len(highest) == 1 else "nets ") + " ".join(highest)
 
 
 def place(box):
@@ -299,6 +344,7 @@ for item in items:
         unparsed.append(f"{rule}: marker in cell {cell.qname()}, which the layout lacks")
         continue
 
+    # Ratio and its layers
     ratio = None
     if steps:
         total = steps[order][1]
@@ -316,6 +362,7 @@ for item in items:
             unparsed.append(f"{rule}: marker credits a diode, so the deck copy is not strict")
             continue
 
+    # Each placement
     for trans in placements(layout_cell):
         box = (trans * polygons[0]).bbox()
         if kind == "metal":
@@ -328,23 +375,36 @@ for item in items:
 # Gates
 # ------------------------------------------------------------------------------
 
-# A gate's ratio is its worst cumulative one, named by the lowest layer that
-# reaches it, since the layers above a joined driver add nothing
-listed = []
+# A transistor's ratio is its worst cumulative one, named by the lowest
+# layer that reaches it, since the layers above a joined driver add nothing
+transistors = []
 for gate in gates.values():
     layers = sorted(gate["layers"])
     worst = max(ratio for _, _, ratio in layers)
     layer = next(name for _, name, ratio in layers if ratio >= worst - 1e-9)
-    listed.append((worst, layer, layers[0][1], gate["box"]))
-listed.sort(key=lambda entry: (-entry[0], entry[3].center().x, entry[3].center().y))
+    transistors.append((worst, layer, layers[0][1], gate["box"]) + gate_names(gate["box"]))
+transistors.sort(key=lambda entry: (-entry[0], entry[3].center().x, entry[3].center().y))
 
-for worst, layer, first, box in listed:
+# The transistors of one cell input, which share instance, net and ratio
+# and lie within a few um of each other, make one gate
+listed = []
+for worst, layer, first, box, instance, net in transistors:
+    for gate in listed:
+        if gate[:3] == [worst, layer, first] and gate[4:] == [instance, net] \
+                and gate[3].enlarged(INPUT_REACH, INPUT_REACH).overlaps(box):
+            gate[3] += box
+            break
+    else:
+        listed.append([worst, layer, first, box, instance, net])
+
+# Listing
+for worst, layer, first, box, instance, net in listed:
     extent = f", over {LISTED_RATIO:g} from {first}" if first != layer else ""
-    print(f"gate {worst:.1f} on {layer} at {place(box)}, {instance_at(box)}{extent}")
+    print(f"gate {worst:.1f} on {layer} at {place(box)}, {instance}, {net}{extent}")
 
 for rule, ratio, limit, box in sorted(others, key=lambda entry: entry[0]):
     figure = f" ratio {ratio:.1f} against {limit:g}," if ratio is not None else ""
-    print(f"marker {rule}{figure} at {place(box)}, {instance_at(box)}")
+    print(f"marker {rule}{figure} at {place(box)}, {gate_names(box)[0]}")
 
 for line in unparsed:
     print(f"unparsed {line}")
@@ -353,7 +413,7 @@ for line in unparsed:
 # Verdict
 # ------------------------------------------------------------------------------
 
-over_fail = sum(1 for worst, _, _, _ in listed if worst > FAIL_RATIO)
+over_fail = sum(1 for gate in listed if gate[0] > FAIL_RATIO)
 detail = f"{plural(over_fail, 'gate')} over {FAIL_RATIO:g} of {len(listed)} over {LISTED_RATIO:g}"
 if listed:
     detail += f", worst {listed[0][0]:.1f} on {listed[0][1]}"

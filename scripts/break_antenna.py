@@ -27,9 +27,10 @@ CASES = {
 
 LAYERS = ["Activ", "GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
 
-# The flow's GDS names instances and nets in property 1
+# Names as the flow's GDS holds them
 NAME_PROPERTY = 1
 
+# Wire, pad and cut sizes in um
 WIRE_WIDTH = 0.2
 PAD        = 0.15
 CUT        = 0.095
@@ -97,11 +98,13 @@ DIODE_PIN = (0.5, 0.5)
 top = layout.create_cell(arguments.top_cell)
 
 
+# Named instance in the top
 def place(cell, name, x, y):
     instance = top.insert(kdb.DCellInstArray(cell.cell_index(), kdb.DTrans(kdb.DVector(x, y))))
     instance.set_property(NAME_PROPERTY, name)
 
 
+# Vias from Metal1 up
 def stack(x, y, highest, net):
     square(top, "Via1", x, y, CUT, net)
     square(top, "Metal2", x, y, PAD, net)
@@ -118,6 +121,8 @@ def stack(x, y, highest, net):
 for case in arguments.cases:
     (x, y), length, diode_metal = CASES[case]
     net = f"net_{case}"
+
+    # Gate, pin stack and wire
     place(gate, f"gate_{case}", x, y)
     pin_x, pin_y = x + GATE_PIN[0], y + GATE_PIN[1]
     stack(pin_x, pin_y, "Metal3", net)
@@ -132,6 +137,7 @@ for case in arguments.cases:
         square(top, "Via3", end_x, pin_y, CUT, net)
         draw(top, "Metal4", end_x - PAD, pin_y - PAD, end_x + PAD, diode_y + PAD, net)
     elif diode_metal == "Metal1":
+        # Diode beside the pin
         diode_x = pin_x + 2.0
         place(diode, f"diode_{case}", diode_x - DIODE_PIN[0], pin_y - DIODE_PIN[1])
         draw(top, "Metal1", pin_x, pin_y - 0.13, diode_x, pin_y + 0.13, net)
