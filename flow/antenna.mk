@@ -33,16 +33,11 @@ ANTENNA_STRICT = $(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_strict.py --t
 # afterwards if either failed
 antenna-strict:
 	@mkdir -p $(ANTENNA_WORK); failed=0; pids=""; \
-	for level in $(ANTENNA_LEVELS); do \
-	  case $$level in \
-	    rake_cluster) gds=$(ANTENNA_GDS_rake_cluster); cell=$(ANTENNA_CELL_rake_cluster) ;; \
-	    faial_rake)   gds=$(ANTENNA_GDS_faial_rake);   cell=$(ANTENNA_CELL_faial_rake) ;; \
-	  esac; \
-	  $(ANTENNA_STRICT) --gds $$gds --top-cell $$cell --work $(ANTENNA_WORK)/$$level \
-	    > $(ANTENNA_WORK)/$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	$(foreach level,$(ANTENNA_LEVELS), \
+	  $(ANTENNA_STRICT) --gds $(ANTENNA_GDS_$(level)) --top-cell $(ANTENNA_CELL_$(level)) \
+	    --work $(ANTENNA_WORK)/$(level) > $(ANTENNA_WORK)/$(level).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for level in $(ANTENNA_LEVELS); do cat $(ANTENNA_WORK)/$$level.log; done; \
+	cat $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_WORK)/$(level).log); \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
