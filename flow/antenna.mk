@@ -46,9 +46,9 @@ antenna-strict:
 
 # The check must fail a gate alone on 160 um of Metal3, and one whose diode
 # joins only on Metal4, and list a gate at 209.7 without failing it. It must
-# also fail a missing layout, a klayout that ends in error or writes no
-# report, a marker that lacks one of its ratios, and a kit deck that the
-# recipe no longer matches.
+# find the lone gate in each of two copies of a block, fail a missing
+# layout, a klayout that ends in error or writes no report, a marker that
+# lacks one of its ratios, and a kit deck that the recipe no longer matches.
 ANTENNA_TEST     := $(ANTENNA_WORK)/test
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
@@ -61,6 +61,8 @@ antenna-strict-test:
 	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/break_antenna.py --gds $(ANTENNA_TEST)/bad.gds
 	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/break_antenna.py --gds $(ANTENNA_TEST)/marginal.gds \
 	  --cases marginal metal1_diode
+	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/break_antenna.py --gds $(ANTENNA_TEST)/blocks.gds \
+	  --cases alone metal1_diode --blocks 2
 	@if $(call antenna_test,bad,bad); then \
 	  cat $(ANTENNA_TEST)/bad.log; echo "antenna_strict passed the bad layout"; exit 1; \
 	fi
@@ -75,6 +77,12 @@ antenna-strict-test:
 	@grep -q '^PASS antenna_strict antenna_test: 0 gates over 220 of 1 over 200, worst 209.7 on Metal3, ' $(ANTENNA_TEST)/marginal.log
 	@grep -q '^gate 209.7 on Metal3 at (0.500, 20.250) um, gate_marginal, net net_marginal$$' $(ANTENNA_TEST)/marginal.log
 	@test $$(grep -c '^gate ' $(ANTENNA_TEST)/marginal.log) -eq 1
+	@! $(call antenna_test,blocks,blocks)
+	@grep -q '^FAIL antenna_strict antenna_test: 2 gates over 220 of 2 over 200, ' $(ANTENNA_TEST)/blocks.log
+	@grep -q '^gate 495.8 on Metal3 at (0.500, 0.250) um, u_block0/gate_alone, net u_block0/net_alone$$' \
+	  $(ANTENNA_TEST)/blocks.log
+	@grep -q '^gate 495.8 on Metal3 at (300.500, 0.250) um, u_block1/gate_alone, net u_block1/net_alone$$' \
+	  $(ANTENNA_TEST)/blocks.log
 	@! $(call antenna_test,missing,missing)
 	@grep -q '^FAIL antenna_strict antenna_test: layout .*/missing.gds not found' $(ANTENNA_TEST)/missing.log
 	@! $(call antenna_test,crash,bad,--klayout false)

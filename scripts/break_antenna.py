@@ -30,16 +30,18 @@ LAYERS = ["Activ", "GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal
 # Names as the flow's GDS holds them
 NAME_PROPERTY = 1
 
-# Wire, pad and cut sizes in um
-WIRE_WIDTH = 0.2
-PAD        = 0.15
-CUT        = 0.095
-DIODE_RISE = 5.0
+# Wire, pad and cut sizes and block pitch in um
+WIRE_WIDTH  = 0.2
+PAD         = 0.15
+CUT         = 0.095
+DIODE_RISE  = 5.0
+BLOCK_PITCH = 300.0
 
 parser = argparse.ArgumentParser(description="Write a GDS with gates on long Metal3 wires")
 parser.add_argument("--gds", required=True)
 parser.add_argument("--top-cell", default="antenna_test")
 parser.add_argument("--cases", nargs="+", default=list(CASES), choices=list(CASES))
+parser.add_argument("--blocks", type=int, default=0, help="copies of a block cell that holds the cases")
 parser.add_argument("--layer-map", default=os.path.join(
     os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp"))
 arguments = parser.parse_args()
@@ -63,8 +65,8 @@ layout.dbu = 0.001
 layer = {name: layout.layer(*numbers[name]) for name in LAYERS}
 
 
-def draw(cell, name, left, bottom, right, top, net=None):
-    shape = cell.shapes(layer[name]).insert(kdb.DBox(left, bottom, right, top))
+def draw(cell, name, left, bottom, right, upper, net=None):
+    shape = cell.shapes(layer[name]).insert(kdb.DBox(left, bottom, right, upper))
     if net:
         shape.set_property(NAME_PROPERTY, net)
 
@@ -95,23 +97,25 @@ draw(diode, "Cont", 0.42, 0.42, 0.58, 0.58)
 draw(diode, "Metal1", 0.35, 0.35, 0.65, 0.65)
 DIODE_PIN = (0.5, 0.5)
 
+# The cases go into the top, or into a block placed like a partition
 top = layout.create_cell(arguments.top_cell)
+block = layout.create_cell("antenna_block") if arguments.blocks else top
 
 
-# Named instance in the top
-def place(cell, name, x, y):
-    instance = top.insert(kdb.DCellInstArray(cell.cell_index(), kdb.DTrans(kdb.DVector(x, y))))
+# Named instance in the block
+def place(cell, name, x, y, parent=block):
+    instance = parent.insert(kdb.DCellInstArray(cell.cell_index(), kdb.DTrans(kdb.DVector(x, y))))
     instance.set_property(NAME_PROPERTY, name)
 
 
 # Vias from Metal1 up
 def stack(x, y, highest, net):
-    square(top, "Via1", x, y, CUT, net)
-    square(top, "Metal2", x, y, PAD, net)
-    square(top, "Via2", x, y, CUT, net)
-    square(top, "Metal3", x, y, PAD, net)
+    square(block, "Via1", x, y, CUT, net)
+    square(block, "Metal2", x, y, PAD, net)
+    square(block, "Via2", x, y, CUT, net)
+    square(block, "Metal3", x, y, PAD, net)
     if highest == "Metal4":
-        square(top, "Via3", x, y, CUT, net)
+        square(block, "Via3", x, y, CUT, net)
 
 
 # ------------------------------------------------------------------------------
@@ -126,7 +130,7 @@ for case in arguments.cases:
     place(gate, f"gate_{case}", x, y)
     pin_x, pin_y = x + GATE_PIN[0], y + GATE_PIN[1]
     stack(pin_x, pin_y, "Metal3", net)
-    draw(top, "Metal3", pin_x - PAD, pin_y - WIRE_WIDTH / 2, pin_x + length, pin_y + WIRE_WIDTH / 2, net)
+    draw(block, "Metal3", pin_x - PAD, pin_y - WIRE_WIDTH / 2, pin_x + length, pin_y + WIRE_WIDTH / 2, net)
 
     # The diode of metal4_diode stands north of the wire's end and joins it
     # only through a Metal4 jumper, as a driver reached from above does
@@ -134,13 +138,16 @@ for case in arguments.cases:
         end_x, diode_y = pin_x + length - PAD, pin_y + DIODE_RISE
         place(diode, f"diode_{case}", end_x - DIODE_PIN[0], diode_y - DIODE_PIN[1])
         stack(end_x, diode_y, "Metal4", net)
-        square(top, "Via3", end_x, pin_y, CUT, net)
-        draw(top, "Metal4", end_x - PAD, pin_y - PAD, end_x + PAD, diode_y + PAD, net)
+        square(block, "Via3", end_x, pin_y, CUT, net)
+        draw(block, "Metal4", end_x - PAD, pin_y - PAD, end_x + PAD, diode_y + PAD, net)
     elif diode_metal == "Metal1":
         # Diode beside the pin
         diode_x = pin_x + 2.0
         place(diode, f"diode_{case}", diode_x - DIODE_PIN[0], pin_y - DIODE_PIN[1])
-        draw(top, "Metal1", pin_x, pin_y - 0.13, diode_x, pin_y + 0.13, net)
+        draw(block, "Metal1", pin_x, pin_y - 0.13, diode_x, pin_y + 0.13, net)
+
+for copy in range(arguments.blocks):
+    place(block, f"u_block{copy}", copy * BLOCK_PITCH, 0.0, top)
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.gds)), exist_ok=True)
 layout.write(arguments.gds)
