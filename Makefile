@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/drc_extra.mk
+include flow/antenna.mk
 
 # The top's partition views come from the partition's routed database, or
 # from its placed one in CI
