@@ -65,7 +65,7 @@ early: cluster-early top-early
 
 floorplan-check: cluster-check-floorplan cluster-check-floorplan-test top-check-floorplan top-check-floorplan-test
 
-own-check-tests: reset-four-state reset-four-state-test tm2-spacing-test
+own-check-tests: reset-four-state reset-four-state-test tm2-spacing-test antenna-strict-test
 
 test ci: model-check mutants cluster-global-check early floorplan-check own-check-tests
 
@@ -494,7 +494,8 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
 SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake scan-shift reset-four-state reset-four-state-netlist \
-  top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing current-density-levels
+  top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing current-density-levels \
+  antenna-strict
 
 # Each step's wall time goes to build/signoff_steps.log
 signoff:
