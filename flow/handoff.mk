@@ -164,26 +164,33 @@ handoff_arrival = $(call handoff_session,$(1)_arrival_$(2)_$(3),handoff_arrival.
   HANDOFF_ODB=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
   HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1)/$(2).sdc HANDOFF_OUT=$(HANDOFF_WORK)/arrival/$(1)_$(2)_$(3).tsv)
 
-# The SDC of level $(1) and mode $(2), with the slow corner's arrivals set
-handoff_sdc = $(call handoff_session,$(1)_sdc_$(2),handoff_sdc.tcl,$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc, \
-  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_LIBS="$(strip $(call handoff_libs,$(1),slow))" \
-  HANDOFF_ODB=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1)/$(2).sdc \
-  HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc HANDOFF_ARRIVALS="$(strip $(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_CORNER_$(corner)) $(HANDOFF_WORK)/arrival/$(1)_$(2)_$(corner).tsv))")
+# The SDC of level $(1) and mode $(2), with the arrivals of corner $(3) set
+handoff_sdc = $(call handoff_session,$(1)_sdc_$(2)_$(3),handoff_sdc.tcl,$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc, \
+  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBRARY_CORNER=$(HANDOFF_CORNER_$(3)) \
+  HANDOFF_LIBS="$(strip $(call handoff_libs,$(1),$(3)))" HANDOFF_ODB=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb \
+  HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1)/$(2).sdc HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc \
+  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/arrival/$(1)_$(2)_$(3).tsv)
 
 $(HANDOFF_STAMPS)/%_sdc.inputs: flow-force
-	$(call handoff_stamp,$(HANDOFF_SDC_INPUTS),$(HANDOFF_DIR)/sdc/$*_shift.sdc)
+	$(call handoff_stamp,$(HANDOFF_SDC_INPUTS),$(HANDOFF_DIR)/sdc/$*_shift_fast.sdc)
 
+# The folder keeps only the files that this stage writes, one a mode and
+# corner
 $(HANDOFF_STAMPS)/%_sdc.done: $(HANDOFF_STAMPS)/%_sdc.inputs
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)/arrival $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/sdc/$*_*.sdc
 	$(call handoff_arrival,$*,func,slow)
 	$(call handoff_arrival,$*,func,typ)
 	$(call handoff_arrival,$*,func,fast)
 	$(call handoff_arrival,$*,shift,slow)
 	$(call handoff_arrival,$*,shift,typ)
 	$(call handoff_arrival,$*,shift,fast)
-	$(call handoff_sdc,$*,func)
-	$(call handoff_sdc,$*,shift)
+	$(call handoff_sdc,$*,func,slow)
+	$(call handoff_sdc,$*,func,typ)
+	$(call handoff_sdc,$*,func,fast)
+	$(call handoff_sdc,$*,shift,slow)
+	$(call handoff_sdc,$*,shift,typ)
+	$(call handoff_sdc,$*,shift,fast)
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -208,9 +215,11 @@ handoff: $(HANDOFF_DONE)
 # Checks
 # ------------------------------------------------------------------------------
 
+# Each SDC's latencies are held against the arrival table it was written from
 HANDOFF_CHECK = python3 $(HANDOFF_ROOT)/scripts/handoff_check.py \
   --database $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_DATABASE_$(level))/6_final.odb) \
-  --libraries $(filter-out $(HANDOFF_DIR)/%,$(call handoff_libs,faial_rake,slow))
+  --libraries $(filter-out $(HANDOFF_DIR)/%,$(call handoff_libs,faial_rake,slow)) \
+  --arrivals $(HANDOFF_WORK)/arrival
 
 .PHONY: handoff-check handoff-check-test
 handoff-check: handoff
@@ -219,24 +228,29 @@ handoff-check: handoff
 
 # The check must fail on a copy with one fault in each kind of view and on
 # nothing else: a top func SDC that sources a file, a partition shift SDC
-# that names a missing port, a partition LEF without VDD, a top LEF of the
-# wrong size, a partition typ view with a renamed pin and empty top
-# parasitics at typ
+# that names a missing port, a top fast SDC with the slow corner's
+# latencies, a partition LEF without VDD, a top LEF of the wrong size, a
+# partition typ view with a renamed pin and empty top parasitics at typ
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 
 handoff-check-test: handoff
 	rm -rf $(HANDOFF_BROKEN) $(HANDOFF_WORK)/broken_check
 	cp -rs $(HANDOFF_DIR) $(HANDOFF_BROKEN)
-	cd $(HANDOFF_BROKEN) && rm sdc/faial_rake_func.sdc sdc/rake_cluster_shift.sdc lef/rake_cluster.lef \
-	  lef/faial_rake.lef lib/rake_cluster_typ.lib spef/faial_rake_typ.spef
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/faial_rake_func.sdc; } \
-	  > $(HANDOFF_BROKEN)/sdc/faial_rake_func.sdc
-	{ cat $(HANDOFF_DIR)/sdc/rake_cluster_shift.sdc; echo 'set_false_path -from [get_ports missing_port]'; } \
-	  > $(HANDOFF_BROKEN)/sdc/rake_cluster_shift.sdc
+	cd $(HANDOFF_BROKEN) && rm sdc/faial_rake_func_slow.sdc sdc/rake_cluster_shift_typ.sdc sdc/faial_rake_func_fast.sdc \
+	  lef/rake_cluster.lef lef/faial_rake.lef lib/rake_cluster_typ.lib spef/faial_rake_typ.spef
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/faial_rake_func_slow.sdc; } \
+	  > $(HANDOFF_BROKEN)/sdc/faial_rake_func_slow.sdc
+	{ cat $(HANDOFF_DIR)/sdc/rake_cluster_shift_typ.sdc; echo 'set_false_path -from [get_ports missing_port]'; } \
+	  > $(HANDOFF_BROKEN)/sdc/rake_cluster_shift_typ.sdc
+	awk 'FNR == NR { if ($$1 == "set_clock_latency") slow[$$4] = $$2; next } \
+	  $$1 == "set_clock_latency" { $$2 = slow[$$4] } { print }' \
+	  $(HANDOFF_DIR)/sdc/faial_rake_func_slow.sdc $(HANDOFF_DIR)/sdc/faial_rake_func_fast.sdc \
+	  > $(HANDOFF_BROKEN)/sdc/faial_rake_func_fast.sdc
 	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(HANDOFF_DIR)/lef/rake_cluster.lef > $(HANDOFF_BROKEN)/lef/rake_cluster.lef
 	sed 's/^  SIZE 3764.64 BY/  SIZE 3764.00 BY/' $(HANDOFF_DIR)/lef/faial_rake.lef > $(HANDOFF_BROKEN)/lef/faial_rake.lef
 	sed 's/pin("rst_n")/pin("rst_b")/' $(HANDOFF_DIR)/lib/rake_cluster_typ.lib > $(HANDOFF_BROKEN)/lib/rake_cluster_typ.lib
 	touch $(HANDOFF_BROKEN)/spef/faial_rake_typ.spef
+	! cmp -s $(HANDOFF_DIR)/sdc/faial_rake_func_fast.sdc $(HANDOFF_BROKEN)/sdc/faial_rake_func_fast.sdc
 	! grep -q 'PIN VDD' $(HANDOFF_BROKEN)/lef/rake_cluster.lef
 	! cmp -s $(HANDOFF_DIR)/lef/faial_rake.lef $(HANDOFF_BROKEN)/lef/faial_rake.lef
 	! cmp -s $(HANDOFF_DIR)/lib/rake_cluster_typ.lib $(HANDOFF_BROKEN)/lib/rake_cluster_typ.lib
@@ -245,11 +259,13 @@ handoff-check-test: handoff
 	  cat $(HANDOFF_LOGS)/check_broken.log; echo "handoff_check passed the broken copy"; exit 1; \
 	fi
 	@grep '^FAIL' $(HANDOFF_LOGS)/check_broken.log
-	@grep -q '^FAIL sdc_faial_rake_func_alone .*source' $(HANDOFF_LOGS)/check_broken.log
-	@grep -q '^FAIL sdc_rake_cluster_shift_loads .*missing_port' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL sdc_faial_rake_func_slow_alone .*source' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL sdc_rake_cluster_shift_typ_loads .*missing_port' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL sdc_faial_rake_func_fast_latency .*_reference [0-9.]* ns against the fast mean arrival' \
+	  $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_rake_cluster_VDD .*missing' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_faial_rake_size ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lib_rake_cluster_typ .*names differ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL file_spef/faial_rake_typ.spef .*empty' $(HANDOFF_LOGS)/check_broken.log
-	@grep -q '^handoff_check FAIL .* 6 failures' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^handoff_check FAIL .* 7 failures' $(HANDOFF_LOGS)/check_broken.log
 	@echo "handoff_check failed the broken copy as it should"

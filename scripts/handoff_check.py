@@ -16,11 +16,14 @@ MODES   = ["func", "shift"]
 SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
 TIMEOUT = 900
 
+# The SDCs give latencies to four decimals of a ns, as the arrival tables do
+LATENCY_TOLERANCE = 0.00005
+
 failures = []
 
 
 def verdict(passed, name, detail):
-    print(f"{'PASS' if passed else 'FAIL'} {name:<32} {detail}")
+    print(f"{'PASS' if passed else 'FAIL'} {name:<36} {detail}")
     if not passed:
         failures.append(name)
 
@@ -29,7 +32,7 @@ def expected_files(level):
     files = [f"gds/{level}.gds", f"lef/{level}.lef", f"verilog/{level}.v"]
     files += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
     files += [f"spef/{level}_{corner}.spef" for corner in CORNERS]
-    files += [f"sdc/{level}_{mode}.sdc" for mode in MODES]
+    files += [f"sdc/{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return files
 
 
@@ -216,27 +219,82 @@ SOURCING = re.compile(r"(^|[;\[{])\s*(source|read_sdc|include)\b|/opt/signoff|at
                       r"|-reference_pin", re.M)
 
 
-def check_sdc(level, mode, path, netlist, libraries, work):
+def check_sdc(level, view, path, netlist, libraries, work):
     with open(path) as handle:
         text = "\n".join(line for line in handle.read().split("\n") if not line.lstrip().startswith("#"))
     found = SOURCING.search(text)
-    verdict(found is None, f"sdc_{level}_{mode}_alone",
+    verdict(found is None, f"sdc_{level}_{view}_alone",
             f"sources or calls '{found.group(0).strip()}'" if found else "sources no file")
 
     script = SDC_SCRIPT % (tcl_list(libraries), netlist, level, path)
     output, problem = run_tool(["sta", "-no_splash", "-threads", "1", "-exit"], script,
-                               os.path.join(work, f"sdc_{level}_{mode}.log"))
+                               os.path.join(work, f"sdc_{level}_{view}.log"))
     if output is None:
-        verdict(False, f"sdc_{level}_{mode}_loads", problem)
+        verdict(False, f"sdc_{level}_{view}_loads", problem)
         return None
     body = output.split("SDC BEGIN", 1)[-1].split("SDC END", 1)[0]
     problems = [line.strip() for line in body.split("\n") if re.search(r"\b(Error|Warning|ERROR|WARNING)\b", line)]
     clocks = re.search(r"^CLOCKS (\d+)$", output, re.M)
     loaded = not problems and clocks is not None and int(clocks.group(1)) > 0
     detail = problems[0] if problems else f"{clocks.group(1) if clocks else 0} clocks, no error or warning"
-    verdict(loaded, f"sdc_{level}_{mode}_loads", detail)
+    verdict(loaded, f"sdc_{level}_{view}_loads", detail)
     ports = re.search(r"^PORTS (.*)$", output, re.M)
     return set(ports.group(1).split(",")) if ports else None
+
+
+# Mean register arrival of each clock, from the table of the level, mode
+# and corner that the SDC was written from
+def read_arrivals(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["clock", "mean_ns"]:
+        raise ValueError("no clock and mean_ns columns")
+    means = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        means[fields[0]] = float(fields[1])
+    if not means:
+        raise ValueError("no clock")
+    return means
+
+
+LATENCY = re.compile(r"^set_clock_latency\s+(\S+)\s+\[get_clocks\s+\{?([^\s{}\]]+)\}?\]$")
+
+
+def check_latency(level, mode, corner, path, arrivals):
+    name = f"sdc_{level}_{mode}_{corner}_latency"
+    table = os.path.join(arrivals, f"{level}_{mode}_{corner}.tsv")
+    try:
+        means = read_arrivals(table)
+    except (OSError, ValueError, IndexError) as error:
+        verdict(False, name, f"arrivals {table}: {error}")
+        return
+
+    latencies = collections.defaultdict(list)
+    problems = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line.startswith("set_clock_latency"):
+                continue
+            match = LATENCY.match(line)
+            try:
+                latencies[match.group(2)].append(float(match.group(1)))
+            except (AttributeError, ValueError):
+                problems.append(f"unparsed '{line}'")
+
+    found = []
+    for clock, mean in sorted(means.items()):
+        values = latencies.pop(f"{clock}_reference", [])
+        if len(values) != 1:
+            problems.append(f"{clock}_reference has {len(values)} latencies")
+        elif abs(values[0] - mean) > LATENCY_TOLERANCE:
+            problems.append(f"{clock}_reference {values[0]:.4f} ns against the {corner} mean arrival {mean:.4f} ns")
+        else:
+            found.append(f"{clock}_reference {values[0]:.4f} ns")
+    problems += [f"{clock} has a latency but no measured arrival" for clock in sorted(latencies)]
+    detail = problems[0] if problems else f"{', '.join(found)}, as measured at the {corner} corner"
+    verdict(not problems, name, detail)
 
 
 # ------------------------------------------------------------------------------
@@ -249,6 +307,8 @@ def main():
     parser.add_argument("--database", nargs="+", required=True, metavar="LEVEL=ODB")
     parser.add_argument("--libraries", nargs="+", required=True,
                         help="cell and memory Liberty files that the netlists need")
+    parser.add_argument("--arrivals", required=True,
+                        help="the folder of the reference arrival tables that the SDCs were written from")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -276,9 +336,13 @@ def main():
             libraries.append(os.path.join(root, "lib", f"{LEVELS[0]}_slow.lib"))
         ports = None
         for mode in MODES:
-            path = os.path.join(root, "sdc", f"{level}_{mode}.sdc")
-            if os.path.isfile(path) and os.path.isfile(netlist):
-                ports = check_sdc(level, mode, path, netlist, libraries, args.work) or ports
+            for corner in CORNERS:
+                path = os.path.join(root, "sdc", f"{level}_{mode}_{corner}.sdc")
+                if not os.path.isfile(path):
+                    continue
+                check_latency(level, mode, corner, path, args.arrivals)
+                if os.path.isfile(netlist):
+                    ports = check_sdc(level, f"{mode}_{corner}", path, netlist, libraries, args.work) or ports
         for corner in CORNERS:
             path = os.path.join(root, "lib", f"{level}_{corner}.lib")
             if os.path.isfile(path):

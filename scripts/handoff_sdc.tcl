@@ -5,6 +5,7 @@
 
 set level  $::env(HANDOFF_LEVEL)
 set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set source $::env(HANDOFF_SDC)
 
 foreach lib $::env(HANDOFF_LIBS) {
@@ -37,18 +38,16 @@ proc paragraph {channel text} {
 # Reference arrivals
 # ------------------------------------------------------------------------------
 
-# One table a corner, slow first: clock, mean, early, late, register pin
+# The table of this file's corner: clock, mean, early, late, register pin
+set active   $::env(HANDOFF_LIBRARY_CORNER)
 set arrivals {}
-foreach {corner table} $::env(HANDOFF_ARRIVALS) {
-  set channel [open $table]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    lassign [split $line \t] clock mean early late pin
-    dict set arrivals $clock $corner [list $mean $early $late $pin]
-  }
-  close $channel
+set channel  [open $::env(HANDOFF_ARRIVAL)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] clock mean early late pin
+  dict set arrivals $clock $active [list $mean $early $late $pin]
 }
-set active [lindex $::env(HANDOFF_ARRIVALS) 0]
+close $channel
 
 # ------------------------------------------------------------------------------
 # Port lists
@@ -194,7 +193,7 @@ set ruler [string repeat - 78]
 
 puts $out "# $rule"
 puts $out "# [file tail $::env(HANDOFF_OUT)]"
-puts $out "# Stand-alone $mode-mode constraints of $level"
+puts $out "# Stand-alone $mode-mode constraints of $level, $corner corner"
 puts $out "# $rule"
 puts $out ""
 puts $out "# $ruler"
@@ -209,19 +208,19 @@ paragraph $out "The port budgets count from the mean clock arrival at this block
   budgets keep their committed numbers, and any STA tool reads them, against the\
   netlist or against the Liberty view."
 puts $out "#"
-paragraph $out "The mean differs by corner. The latency set below is that of the\
-  $active corner, and a session at another corner sets that corner's mean\
-  instead. Sign-off times -max budgets from the reference register's late\
+paragraph $out "The mean differs by corner, and each corner has a file of its own.\
+  This file sets the mean of the $active corner and suits only a session at\
+  that corner. Sign-off times -max budgets from the reference register's late\
   arrival and -min budgets from its early one, given beside the mean, so that\
   against the mean the input paths read up to half that spread looser and the\
   output paths as much tighter than in sign-off. Arrivals are in ns, measured on\
-  the routed database with sign-off's parasitics of each corner."
+  the routed database with sign-off's parasitics of that corner."
 puts $out "#"
 puts $out [format "#   %-10s %-16s %-8s %-8s %-8s %s" Clock Corner Mean Early Late "Reference register"]
 foreach clock $references {
-  dict for {corner values} [dict get $arrivals $clock] {
+  dict for {name values} [dict get $arrivals $clock] {
     lassign $values mean early late pin
-    puts $out [format "#   %-10s %-16s %-8s %-8s %-8s %s" $clock $corner $mean $early $late $pin]
+    puts $out [format "#   %-10s %-16s %-8s %-8s %-8s %s" $clock $name $mean $early $late $pin]
   }
 }
 puts $out ""
