@@ -31,6 +31,9 @@ HANDOFF_SIGNOFF_faial_rake    := $(HANDOFF_ROOT)/build/signoff/faial_rake
 # The committed SDCs read their reference arrivals through this file
 HANDOFF_HELPER := /opt/signoff/sdc.tcl
 
+# The standard cells that the flow merges into each level's GDS
+HANDOFF_KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+
 HANDOFF_CORNER_slow := slow_1p08V_125C
 HANDOFF_CORNER_typ  := typ_1p20V_25C
 HANDOFF_CORNER_fast := fast_1p32V_m40C
@@ -90,24 +93,27 @@ handoff_session = @echo "$(1), log $(HANDOFF_LOGS)/$(1).log"; rm -f $(3); $(4) f
 HANDOFF_SAME_faial_rake := rake_cluster=$(HANDOFF_DATABASE_rake_cluster)/6_final.gds
 
 HANDOFF_FILES_INPUTS = $(HANDOFF_DATABASE_$*)/6_final.gds $(HANDOFF_DATABASE_$*)/6_final.v \
-  $(HANDOFF_SIGNOFF_$*)/layout/final.v $(call handoff_spefs,$*) \
+  $(HANDOFF_SIGNOFF_$*)/layout/final.v $(call handoff_spefs,$*) $(HANDOFF_KIT_GDS) \
   $(lastword $(subst =, ,$(HANDOFF_SAME_$*))) $(HANDOFF_ROOT)/scripts/handoff_gds.py
 
 $(HANDOFF_STAMPS)/%_files.inputs: flow-force
 	$(call handoff_stamp,$(HANDOFF_FILES_INPUTS),$(HANDOFF_DIR)/verilog/$*.v)
 
-# Sign-off's export adds the antenna diodes to the flow's netlist and nothing
-# else. Any other difference means that the export is older than the
+# The flow's GDS is written again with each standard cell as the kit defines
+# it. Sign-off's export adds the antenna diodes to the flow's netlist and
+# nothing else. Any other difference means that the export is older than the
 # database of record, and so are its parasitics.
 $(HANDOFF_STAMPS)/%_files.done: $(HANDOFF_STAMPS)/%_files.inputs
 	@mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/verilog $(HANDOFF_DIR)/spef $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/gds/$*.gds
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff_gds.py --gds $(HANDOFF_DATABASE_$*)/6_final.gds --top $* \
+	  --kit $(HANDOFF_KIT_GDS) --out $(HANDOFF_DIR)/gds/$*.gds \
 	  --cells $(HANDOFF_MACROS_$*) $(if $(HANDOFF_SAME_$*),--same $(HANDOFF_SAME_$*)) \
 	  > $(HANDOFF_LOGS)/$*_gds.log || { cat $(HANDOFF_LOGS)/$*_gds.log; exit 1; }
+	@grep '^NOTE .* standard cells' $(HANDOFF_LOGS)/$*_gds.log
 	@cmp -s <(grep -v '^ *sg13g2_antennanp ' $(HANDOFF_DATABASE_$*)/6_final.v) \
 	  <(grep -v '^ *sg13g2_antennanp ' $(HANDOFF_SIGNOFF_$*)/layout/final.v) \
 	  || { echo "$*: sign-off's netlist differs from the database of record beyond antenna diodes"; exit 1; }
-	cp $(HANDOFF_DATABASE_$*)/6_final.gds $(HANDOFF_DIR)/gds/$*.gds
 	cp $(HANDOFF_SIGNOFF_$*)/layout/final.v $(HANDOFF_DIR)/verilog/$*.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(HANDOFF_DIR)/spef/$*_$(corner).spef &&) true
 	@touch $@
@@ -219,7 +225,7 @@ handoff: $(HANDOFF_DONE)
 HANDOFF_CHECK = python3 $(HANDOFF_ROOT)/scripts/handoff_check.py \
   --database $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_DATABASE_$(level))/6_final.odb) \
   --libraries $(filter-out $(HANDOFF_DIR)/%,$(call handoff_libs,faial_rake,slow)) \
-  --arrivals $(HANDOFF_WORK)/arrival
+  --arrivals $(HANDOFF_WORK)/arrival --kit-gds $(HANDOFF_KIT_GDS)
 
 .PHONY: handoff-check handoff-check-test
 handoff-check: handoff
@@ -229,15 +235,19 @@ handoff-check: handoff
 # The check must fail on a copy with one fault in each kind of view and on
 # nothing else: a top func SDC that sources a file, a partition shift SDC
 # that names a missing port, a top fast SDC with the slow corner's
-# latencies, a partition LEF without VDD, a top LEF of the wrong size, a
-# partition typ view with a renamed pin and empty top parasitics at typ
-HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
+# latencies, a top GDS that defines a standard cell in a second structure, a
+# partition GDS with a standard cell's shapes twice, a partition LEF without
+# VDD, a top LEF of the wrong size, a partition typ view with a renamed pin
+# and empty top parasitics at typ
+HANDOFF_BROKEN      := $(HANDOFF_WORK)/broken
+HANDOFF_BROKEN_CELL := sg13g2_inv_1
 
 handoff-check-test: handoff
 	rm -rf $(HANDOFF_BROKEN) $(HANDOFF_WORK)/broken_check
 	cp -rs $(HANDOFF_DIR) $(HANDOFF_BROKEN)
 	cd $(HANDOFF_BROKEN) && rm sdc/faial_rake_func_slow.sdc sdc/rake_cluster_shift_typ.sdc sdc/faial_rake_func_fast.sdc \
-	  lef/rake_cluster.lef lef/faial_rake.lef lib/rake_cluster_typ.lib spef/faial_rake_typ.spef
+	  gds/faial_rake.gds gds/rake_cluster.gds lef/rake_cluster.lef lef/faial_rake.lef lib/rake_cluster_typ.lib \
+	  spef/faial_rake_typ.spef
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/sdc/faial_rake_func_slow.sdc; } \
 	  > $(HANDOFF_BROKEN)/sdc/faial_rake_func_slow.sdc
 	{ cat $(HANDOFF_DIR)/sdc/rake_cluster_shift_typ.sdc; echo 'set_false_path -from [get_ports missing_port]'; } \
@@ -246,6 +256,10 @@ handoff-check-test: handoff
 	  $$1 == "set_clock_latency" { $$2 = slow[$$4] } { print }' \
 	  $(HANDOFF_DIR)/sdc/faial_rake_func_slow.sdc $(HANDOFF_DIR)/sdc/faial_rake_func_fast.sdc \
 	  > $(HANDOFF_BROKEN)/sdc/faial_rake_func_fast.sdc
+	python3 $(HANDOFF_ROOT)/scripts/break_handoff_gds.py $(HANDOFF_DIR)/gds/faial_rake.gds \
+	  $(HANDOFF_BROKEN)/gds/faial_rake.gds --cell $(HANDOFF_BROKEN_CELL) --how structure
+	python3 $(HANDOFF_ROOT)/scripts/break_handoff_gds.py $(HANDOFF_DIR)/gds/rake_cluster.gds \
+	  $(HANDOFF_BROKEN)/gds/rake_cluster.gds --cell $(HANDOFF_BROKEN_CELL) --how shapes
 	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(HANDOFF_DIR)/lef/rake_cluster.lef > $(HANDOFF_BROKEN)/lef/rake_cluster.lef
 	sed 's/^  SIZE 3764.64 BY/  SIZE 3764.00 BY/' $(HANDOFF_DIR)/lef/faial_rake.lef > $(HANDOFF_BROKEN)/lef/faial_rake.lef
 	sed 's/pin("rst_n")/pin("rst_b")/' $(HANDOFF_DIR)/lib/rake_cluster_typ.lib > $(HANDOFF_BROKEN)/lib/rake_cluster_typ.lib
@@ -263,9 +277,13 @@ handoff-check-test: handoff
 	@grep -q '^FAIL sdc_rake_cluster_shift_typ_loads .*missing_port' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL sdc_faial_rake_func_fast_latency .*_reference [0-9.]* ns against the fast mean arrival' \
 	  $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL gds_faial_rake_structures .*defined more than once: $(HANDOFF_BROKEN_CELL) (2)' \
+	  $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL gds_faial_rake_kit_cells .*differ from the kit: $(HANDOFF_BROKEN_CELL) ' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL gds_rake_cluster_kit_cells .*differ from the kit: $(HANDOFF_BROKEN_CELL) ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_rake_cluster_VDD .*missing' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_faial_rake_size ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lib_rake_cluster_typ .*names differ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL file_spef/faial_rake_typ.spef .*empty' $(HANDOFF_LOGS)/check_broken.log
-	@grep -q '^handoff_check FAIL .* 7 failures' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^handoff_check FAIL .* 10 failures' $(HANDOFF_LOGS)/check_broken.log
 	@echo "handoff_check failed the broken copy as it should"

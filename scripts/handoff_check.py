@@ -10,11 +10,14 @@ import re
 import subprocess
 import sys
 
+import gds_stream
+
 LEVELS  = ["rake_cluster", "faial_rake"]
 CORNERS = ["slow", "typ", "fast"]
 MODES   = ["func", "shift"]
 SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
 TIMEOUT = 900
+LISTED  = 5
 
 # The SDCs give latencies to four decimals of a ns, as the arrival tables do
 LATENCY_TOLERANCE = 0.00005
@@ -54,6 +57,62 @@ def run_tool(command, script, log):
 
 def tcl_list(items):
     return " ".join("{" + item + "}" for item in items)
+
+
+def listing(items):
+    return ", ".join(items[:LISTED]) + (", ..." if len(items) > LISTED else "")
+
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# Structures are counted from the stream's own records, since KLayout refuses
+# a file that defines a name twice and merges a name that two files define
+def read_kit(path):
+    data = gds_stream.read(path)
+    return {structure.name: gds_stream.elements(data, structure) for structure in gds_stream.structures(data)}
+
+
+def check_gds(level, path, kit):
+    try:
+        data = gds_stream.read(path)
+        found = gds_stream.structures(data)
+    except (OSError, gds_stream.StreamError) as error:
+        verdict(False, f"gds_{level}_structures", f"unreadable, {error}")
+        return
+    copies = collections.defaultdict(list)
+    for structure in found:
+        copies[structure.name].append(structure)
+    twice = [f"{name} ({len(copies[name])})" for name in sorted(copies) if len(copies[name]) > 1]
+    detail = (f"{len(twice)} of {len(copies)} names defined more than once: {listing(twice)}" if twice
+              else f"{len(found)} structures, each name once")
+    verdict(not twice, f"gds_{level}_structures", detail)
+
+    if kit is None:
+        verdict(False, f"gds_{level}_kit_cells", "the kit's cells are unknown")
+        return
+
+    # Each standard cell as the kit defines it, all its copies taken together
+    cells = sorted(name for name in copies if name in kit)
+    differ = []
+    try:
+        for name in cells:
+            elements = collections.Counter()
+            for structure in copies[name]:
+                elements += gds_stream.elements(data, structure)
+            if elements != kit[name]:
+                differ.append(f"{name} {sum(elements.values())} elements against {sum(kit[name].values())}")
+    except gds_stream.StreamError as error:
+        verdict(False, f"gds_{level}_kit_cells", f"unreadable, {error}")
+        return
+    if not cells:
+        detail = "no cell of the kit"
+    elif differ:
+        detail = f"{len(differ)} of {len(cells)} differ from the kit: {listing(differ)}"
+    else:
+        detail = f"all {len(cells)} as the kit defines them"
+    verdict(bool(cells) and not differ, f"gds_{level}_kit_cells", detail)
 
 
 # ------------------------------------------------------------------------------
@@ -309,6 +368,7 @@ def main():
                         help="cell and memory Liberty files that the netlists need")
     parser.add_argument("--arrivals", required=True,
                         help="the folder of the reference arrival tables that the SDCs were written from")
+    parser.add_argument("--kit-gds", required=True, help="the kit's standard cell GDS")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -323,6 +383,16 @@ def main():
             verdict(False, f"file_{name}", "missing" if size < 0 else "empty")
     if not failures:
         verdict(True, "files", f"all {len(expected)} present and not empty")
+
+    try:
+        kit = read_kit(args.kit_gds)
+    except (OSError, gds_stream.StreamError) as error:
+        verdict(False, "gds_kit", f"{args.kit_gds} unreadable, {error}")
+        kit = None
+    for level in LEVELS:
+        path = os.path.join(root, "gds", f"{level}.gds")
+        if os.path.isfile(path):
+            check_gds(level, path, kit)
 
     for level in LEVELS:
         path = os.path.join(root, "lef", f"{level}.lef")
