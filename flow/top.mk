@@ -169,7 +169,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CON
   $(ABSTRACT_WORK)/rake_cluster_slow.clock
 
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
-  $(TOP_HOOKS)/global_route.tcl $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl)
+  $(TOP_HOOKS)/global_route.tcl $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl)
 
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/detail_place.done flow-force
 	$(call top_stamp,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb)

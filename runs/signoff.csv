@@ -2,30 +2,30 @@ name,figure,value
 faial_rake,bench_cycles,941
 faial_rake,bench_decisions_per_cycle,2
 faial_rake,bench_latency_cycles,15
-faial_rake,cell_area_um2,263596
+faial_rake,cell_area_um2,300824
 faial_rake,core_area_um2,5.87397e+06
 faial_rake,die_area_um2,5.99097e+06
-faial_rake,excepted_endpoints,1540
+faial_rake,excepted_endpoints,1544
 faial_rake,exceptions,9
-faial_rake,hold_slack_ns,0.061768
+faial_rake,hold_slack_ns,0.039433
 faial_rake,max_delays_ns,64.999
 faial_rake,period_ns,8.333
-faial_rake,power_mw,210.527
-faial_rake,setup_slack_ns,0.454111
+faial_rake,power_mw,212.502
+faial_rake,setup_slack_ns,0.049285
 faial_rake,synth_cells,11722
-faial_rake,timed_endpoints,9122
-faial_rake,wire_length_um,1.46027e+06
+faial_rake,timed_endpoints,9124
+faial_rake,wire_length_um,1.45379e+06
 rake_cluster,bench_cycles,1675
-rake_cluster,cell_area_um2,262161
+rake_cluster,cell_area_um2,270333
 rake_cluster,core_area_um2,1.00285e+06
 rake_cluster,die_area_um2,1.0462e+06
 rake_cluster,excepted_endpoints,312
 rake_cluster,exceptions,6
-rake_cluster,hold_slack_ns,0.099341
+rake_cluster,hold_slack_ns,0.091384
 rake_cluster,max_delays_ns,8.333
 rake_cluster,period_ns,8.333
-rake_cluster,power_mw,48.8149
-rake_cluster,setup_slack_ns,1.27139
+rake_cluster,power_mw,48.8979
+rake_cluster,setup_slack_ns,1.24892
 rake_cluster,synth_cells,14643
 rake_cluster,timed_endpoints,6280
-rake_cluster,wire_length_um,857005
+rake_cluster,wire_length_um,840940

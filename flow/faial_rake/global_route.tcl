@@ -76,3 +76,5 @@ utl::info FLW 721 "$::diode_count antenna cells at the partitions' edges."
 detailed_placement
 check_placement -verbose
 global_connect
+
+source [file join [file dirname [info script]] .. common memory_diodes.tcl]

@@ -126,6 +126,10 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_HOOKS)/global_route_antennas.tcl
 
+# Memory inputs on nets that span more than this get a diode beside the pin
+export MEMORY_DIODE      = sg13g2_antennanp
+export MEMORY_DIODE_SPAN = 150
+
 # Antenna repair aims 30% below the rule's ratio, since a stricter reading
 # than the kit's deck counts a gate on a long lower wire over it
 export ANTENNA_RATIO_MARGIN = 30

@@ -118,3 +118,5 @@ utl::info FLW 931 "$repeaters nets between the bank channel and the north logic 
 global_connect
 detailed_placement
 check_placement -verbose
+
+source [file join [file dirname [info script]] .. common memory_diodes.tcl]
