@@ -358,14 +358,17 @@ BOUNDARY_BROKEN = $(BOUNDARY_WORK)/broken
 boundary_broken = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_BROKEN)/$(1) BOUNDARY_CORNER=slow $(2) \
   $(BOUNDARY_STA) > $(BOUNDARY_BROKEN)/$(1).log 2>&1
 
-# The optimistic arc goes on the passing input pin and check that read
-# closest to flat at the slow corner, so that the shift shows against any
-# pessimism the view has elsewhere. The clean sessions only choose that
-# pin, and their verdicts are the check's own.
+# The optimistic arc goes on the passing input pin, check and corner that
+# read closest to flat, so that the shift shows against the pessimism the
+# views have elsewhere. The clean sessions, side by side as in the check,
+# only choose that pin, and their verdicts are the check's own.
 BOUNDARY_OPTIMISTIC = $(BOUNDARY_BROKEN)/optimistic
 
-boundary_optimistic = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY_CORNER=slow \
-  BOUNDARY_CORNERS=slow BOUNDARY_STEP=$(2) $(3) $(BOUNDARY_STA) > $(BOUNDARY_OPTIMISTIC)/$(1)_$(2).log 2>&1
+boundary_optimistic = $(BOUNDARY_ENV) BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY_STEP=$(2) \
+  BOUNDARY_CORNER=$(3) $(4) $(BOUNDARY_STA) > $(BOUNDARY_OPTIMISTIC)/$(1)_$(2)_$(3).log 2>&1
+
+boundary_optimistic_compare = BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY_STEP=compare \
+  BOUNDARY_CORNERS="$(2)" $(BOUNDARY_STA) > $(BOUNDARY_OPTIMISTIC)/$(1)_compare.log 2>&1
 
 boundary-timing-test:
 	rm -rf $(BOUNDARY_BROKEN)
@@ -399,25 +402,30 @@ boundary-timing-test:
 	fi
 	@grep -q '^FAIL session_top_slow .* is missing' $(BOUNDARY_BROKEN)/empty.log
 	@grep -q '^BOUNDARY compare slow FAIL' $(BOUNDARY_BROKEN)/empty.log
-	$(call boundary_optimistic,clean,top) || true
-	$(call boundary_optimistic,clean,flat) || true
-	$(call boundary_optimistic,clean,compare) || true
-	awk -F '\t' '$$3 ~ /^(sample|load|scan_in)$$/ && $$9 == "pass" { print $$8, $$2, $$3, $$4, $$5 }' \
+	@for step in top flat; do \
+	  pids=""; \
+	  for corner in $(BOUNDARY_CORNERS); do \
+	    $(call boundary_optimistic,clean,$${step},$${corner}) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	done
+	$(call boundary_optimistic_compare,clean,$(BOUNDARY_CORNERS)) || true
+	awk -F '\t' '$$3 ~ /^(sample|load|scan_in)$$/ && $$9 == "pass" { print $$8, $$1, $$2, $$3, $$4, $$5 }' \
 	  $(BOUNDARY_OPTIMISTIC)/clean/boundary_pins.tsv | sort -g | head -1 > $(BOUNDARY_OPTIMISTIC)/chosen.txt
-	@read pessimism check group copy pin < $(BOUNDARY_OPTIMISTIC)/chosen.txt && test -n "$$pin" || \
+	@read pessimism corner check group copy pin < $(BOUNDARY_OPTIMISTIC)/chosen.txt && test -n "$$pin" || \
 	  { echo "boundary_timing left no passing input pin to break"; exit 1; }; \
-	echo "breaking $$pin, $$group pins of $$copy, slow $$check, pessimism $$pessimism ns"; \
-	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
-	  $(BOUNDARY_OPTIMISTIC)/views/rake_cluster_slow.lib --pins "^$$(sed 's/[][]/\\&/g' <<< "$$pin")$$" \
+	echo "breaking $$pin, $$group pins of $$copy, $$corner $$check, pessimism $$pessimism ns"; \
+	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_$$corner.lib \
+	  $(BOUNDARY_OPTIMISTIC)/views/rake_cluster_$$corner.lib --pins "^$$(sed 's/[][]/\\&/g' <<< "$$pin")$$" \
 	  --timing-type $${check}_rising --shift -0.050 || exit 1; \
-	cp $(BOUNDARY_OPTIMISTIC)/clean/flat_slow.paths $(BOUNDARY_OPTIMISTIC)/broken/; \
-	$(call boundary_optimistic,broken,top,BOUNDARY_VIEWS=$(BOUNDARY_OPTIMISTIC)/views); \
-	if $(call boundary_optimistic,broken,compare); then \
+	cp $(BOUNDARY_OPTIMISTIC)/clean/flat_$$corner.paths $(BOUNDARY_OPTIMISTIC)/broken/; \
+	$(call boundary_optimistic,broken,top,$${corner},BOUNDARY_VIEWS=$(BOUNDARY_OPTIMISTIC)/views); \
+	if $(call boundary_optimistic_compare,broken,$$corner); then \
 	  echo "boundary_timing passed a view 50 ps optimistic at $$pin"; exit 1; \
 	fi; \
-	grep -F "FAIL view_optimism_slow_$${check}_$${copy}_$$group" $(BOUNDARY_OPTIMISTIC)/broken_compare.log \
-	  | grep -F "$$group $$copy slow $$check: view better than flat by" | grep -qF " at $$pin (" || \
-	  { echo "boundary_timing named no $$group pin of $$copy at slow $$check"; exit 1; }
+	grep -F "FAIL view_optimism_$${corner}_$${check}_$${copy}_$$group" $(BOUNDARY_OPTIMISTIC)/broken_compare.log \
+	  | grep -F "$$group $$copy $$corner $$check: view better than flat by" | grep -qF " at $$pin (" || \
+	  { echo "boundary_timing named no $$group pin of $$copy at $$corner $$check"; exit 1; }
 	@echo "boundary_timing failed every broken input as it should"
 
 # The clk_bb trunk arrivals come from flat clock sessions of their own on

@@ -453,13 +453,8 @@ verdict parasitics_annotated [expr {![llength $unannotated]}] \
 # Each leaf pin through which a path enters or leaves a copy, with the
 # partition pin that it stands for. At the top that is the view's own pin,
 # in the flat view every pin inside the copy on the partition pin's net.
-# A partition pin's slack is the worst at its witnesses, the view's pin at
-# the top and flat the loads beyond the boundary, inside the copy for data
-# into it and outside for data out of it, which only paths through the pin
-# reach.
-set boundary  {}
-set entries   {}
-set witnesses {}
+set boundary {}
+set entries  {}
 foreach copy $copies {
   foreach {group entry} $groups {
     lassign $entry direction patterns
@@ -475,46 +470,44 @@ foreach copy $copies {
       set name [get_full_name $pin]
       if {[$pin is_leaf]} {
         dict set entries $copy $name $name
-        dict set witnesses $name [list $pin]
         continue
       }
-      set far {}
       set connected [$pin connected_pin_iterator]
       while {[$connected has_next]} {
         set other [$connected next]
-        set inside [string match $copy/* [get_full_name $other]]
-        if {[$other is_leaf] && $inside} {
+        if {[$other is_leaf] && [string match $copy/* [get_full_name $other]]} {
           dict set entries $copy [get_full_name $other] $name
-        }
-        if {([$other is_leaf] || [$other is_top_level_port]) && [$other is_load] && $inside == ($direction eq "in")} {
-          lappend far $other
         }
       }
       $connected finish
-      dict set witnesses $name $far
     }
   }
 }
 
-# Every pin of a group carries a setup and a hold check
+proc user_time {seconds} {
+  sta::time_sta_ui $seconds
+}
+
+# Every pin of a group carries a setup and a hold check. A pin's slack is
+# that of the worst path through it, as a path report gives it. OpenSTA's
+# own pin slack at a view's output pin can read more hold slack than that
+# path, by up to 80 ps on these views, so it is not used.
 set channel [open $output w]
 puts $channel [list session $step $corner $copies]
 
 foreach copy $copies {
   foreach {group entry} $groups {
+    lassign $entry direction
+    set to      [expr {$step eq "top" && $direction eq "in" ? "-to" : "-through"}]
     set untimed {}
-    set pins [dict get $boundary $copy $group]
+    set pins    [dict get $boundary $copy $group]
     foreach pin $pins {
       set name  [get_full_name $pin]
       set slack {}
-      foreach property {slack_max slack_min} side {setup hold} {
-        set values [lmap witness [dict get $witnesses $name] {
-          set value [get_property $witness $property]
-          if {![finite $value]} continue
-          set value
-        }]
-        if {[llength $values]} {
-          lappend slack [format %.4f [tcl::mathfunc::min {*}$values]]
+      foreach {side limit} $sides {
+        set ends [find_timing_paths -path_delay $limit $to $pin -group_path_count 1]
+        if {[llength $ends]} {
+          lappend slack [format %.4f [user_time [[lindex $ends 0] slack]]]
         } else {
           lappend slack none
           lappend untimed "$name ($side)"
@@ -530,10 +523,6 @@ foreach copy $copies {
 # ------------------------------------------------------------------------------
 # Paths
 # ------------------------------------------------------------------------------
-
-proc user_time {seconds} {
-  sta::time_sta_ui $seconds
-}
 
 # The leaf driver of the copy's clock pin, outside the copy
 set clock_drivers {}
