@@ -21,6 +21,20 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# A view's clock-to-output arc holds one delay for both checks, and hold
+# through it read up to 68 ps better than flat timing at the slow corner.
+# Where the views stand in for the partitions, their delay arcs take an
+# early derate of 0.90 in place of 0.95, so that hold from a partition
+# output reads no better than flat.
+set partition_views [get_lib_cells -quiet */rake_cluster]
+if {[llength $partition_views]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_views
+}
+
+# ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
 
