@@ -487,6 +487,48 @@ power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
 the drop in the chip's grid and along the straps comes on top of the figures
 above.
 
+Partition timing views
+======================
+
+The top is timed with a Liberty view of the partition at each corner,
+written from the routed partition with sign-off's parasitics of that corner.
+Two settings keep a view from reading a path across the partition's edge
+better than flat timing does.
+
+- Every data input carries its setup value at an input transition of
+  0.35 ns and its hold value at an ideal edge. The setup and hold values
+  include the 5% derates on the partition's own cells and wires, which the
+  top does not apply to a check arc.
+- The views' delay arcs, clock to output, take an early derate of 0.90 at
+  the top. A view holds one delay for both checks, and hold from a
+  partition output read up to 68 ps better than flat at 0.95.
+
+Each view carries the 0.35 ns as the max_transition of its 132 data input
+pins, since the timer takes a transition limit from an SDC on ports and
+clocks only. The top's constraints name the value, and the flow writes the
+views from it. The chip that reuses the views must hold every partition
+input to that limit.
+
+The value follows from the first cell behind most partition inputs, a hold
+delay cell (sg13g2_dlygate4sd3_1). At the slow corner its delay grows by
+about 0.17 ns from an ideal edge to 0.35 ns. A limit above every edge that
+the top delivers keeps each view pessimistic, and a lower one cuts the
+pessimism but needs more repair buffers on the top's nets to the partition
+pins, which release 1.0 drove at 0.5 to 0.8 ns. At 0.35 ns the top's repair
+left the slowest edge at a partition pin at about 0.2 ns.
+
+The table gives the pessimism, flat slack less the view's slack, over the
+pins of all four copies (boundary check of the release run). ``make
+boundary-timing`` fails where a view reads more than 10 ps better than flat
+at any pin group, copy, corner and check.
+
+@PESSIMISM@
+
+The sample and load setup rows exceed the aim of 0.15 ns by up to 0.1 ns.
+The gap between 0.35 ns and the real edge, times the delay cell's slope,
+makes most of it. It costs the top no closure, since those paths keep
+several nanoseconds of slack.
+
 Spare cells
 ===========
 
