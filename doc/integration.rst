@@ -601,6 +601,34 @@ No rule of the partition is broken over a maximum, and no wide plate lacks
 its slits. The densest layers against their maxima are Activ at 31.32% of
 55% and Metal1 at 25.72% of 60%. GatPoly meets its minimum without fill.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels to build/handoff, from the
+routed databases of both levels and from their sign-off runs' exports and
+parasitics. The table gives the files of one level, where LEVEL is
+faial_rake or rake_cluster, MODE is func or shift, and CORNER is slow, typ
+or fast.
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+gds/LEVEL.gds              layout, each cell defined once and each standard
+                           cell as the kit's cell library defines it
+lef/LEVEL.lef              abstract with the pins and one obstruction a layer
+verilog/LEVEL.v            netlist of the sign-off run, with antenna diodes
+lib/LEVEL_CORNER.lib       timing view
+spef/LEVEL_CORNER.spef     parasitics of the sign-off run
+sdc/LEVEL_MODE_CORNER.sdc  stand-alone constraints, whose _reference clocks
+                           carry the corner's mean register arrival as latency
+=========================  ====================================================
+
+A session at one corner reads that corner's Liberty, SPEF and SDC files
+together. ``make handoff-check`` fails on a missing or empty file, on an SDC
+whose latency differs from the mean arrival measured at its corner, and on a
+GDS that defines a structure name twice or a standard cell otherwise than
+the kit.
+
 Assumptions and open points
 ===========================
 
@@ -640,14 +668,15 @@ checked, and the chip's own checks cover those at its boundary.
 - On a die that holds one density window along each side, as the
   partition's does, the kit's deck checks the windows at three corners and
   leaves out the one at the south-west corner.
-- The hand-off views (``make handoff``) carry one stand-alone SDC per mode
-  and level, whose reference latency is the slow corner's. A session at
-  another corner sets that corner's figure from the table in the file's
-  comment.
-- The top's flow GDS holds the shapes of the 44 standard cells that both
-  levels use twice, once from the kit's cell library and once from the
-  partition's GDS. The geometry is the same, and that GDS is the one signed
-  off.
+- Sign-off ran DRC and LVS on the top's flow GDS, which holds the shapes of
+  the partition's 45 standard cells twice, once from the kit's cell library
+  and once from the partition's GDS. The hand-off GDS holds them once, with
+  the same drawn geometry, and was not run through DRC and LVS itself.
+- The flow merges the memories' cells in the same way. In the top's GDS, 74
+  cells that two or three of the memories' GDS files define under one name
+  hold all those definitions at once. Flattened, the definitions draw the
+  same geometry, apart from shapes on prBoundary (189/4) and layer 235/4 in
+  three cells. The hand-off GDS keeps these cells as the flow wrote them.
 - Some mutants survive at both levels. None changes a port in a case that the
   interface specification defines (Faial-RAKE specification, section Mutants
   and coverage).
