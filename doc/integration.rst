@@ -23,9 +23,8 @@ names.
 Short name             Run
 =====================  ========================================================
 database of record     routed top after its second ECO round, built by the
-                       clean rebuild (runs record "Clean rebuild and
-                       sign-off"), build/faial_rake/results/ihp-sg13g2/
-                       faial_rake/eco
+                       release run (runs record "Release 1.1 rebuild"),
+                       build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
                        build/signoff/faial_rake, SIGNOFF PASS
@@ -41,10 +40,11 @@ trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
                        signoff``, flat with sign-off's parasitics
 scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
-density run            ``make density DENSITY_LEVELS=rake_cluster``, the
-                       drc check with the kit's density deck on the
-                       partition's routed GDS, folder
-                       build/signoff/density_rake_cluster
+density run            ``make density`` after the release run, the drc check
+                       with the kit's density deck on the routed GDS of both
+                       levels, folders build/signoff/density_rake_cluster
+                       and build/signoff/density_faial_rake
+boundary check         ``make boundary-timing`` of the same ``make signoff``
 =====================  ========================================================
 
 Outline
@@ -518,7 +518,7 @@ pins, which release 1.0 drove at 0.5 to 0.8 ns. At 0.35 ns the top's repair
 left the slowest edge at a partition pin at about 0.2 ns.
 
 The table gives the pessimism, flat slack less the view's slack, over the
-pins of all four copies (boundary check of the release run). ``make
+pins of all four copies (boundary check). ``make
 boundary-timing`` fails where a view reads more than 10 ps better than flat
 at any pin group, copy, corner and check.
 
