@@ -94,11 +94,12 @@ H1     A logic fix after tape-out needs new cells, and        serious   Both lev
 H2     The partition's views read input setup up to 0.47 ns   serious   The views read setup at the top's transition limit of        ``make boundary-timing`` in ``make signoff``, failing
        better than flat timing at the slow corner, so a                 0.35 ns on every input pin, which they carry as the pins'    a view over 10 ps better than flat at any pin group,
        top path into a partition could pass sign-off and                limit, and hold at an ideal edge, and their check arcs       copy, corner and check, and its break test with a view
-       fail on silicon.                                                 include the 5% derates.                                      50 ps optimistic at one pin
+       fail on silicon.                                                 include the 5% derates. The top derates their delay arcs     50 ps optimistic at one pin
+                                                                        to 0.90 early.
 H3     Two gates of the top, below capture memory 0, stand    serious   Repair splits nets over 400 um, and antenna repair runs      ``make antenna-strict`` in ``make signoff`` at both
        alone on Metal3 wires of 0.74 mm from repair                     again after global routing and after the ECO's reroute with  levels, failing above a ratio of 220, and its test
-       buffers, at antenna ratios of 271 and 320 against                a ratio margin of 30%.
-       200, which the kit's deck passes.
+       buffers, at antenna ratios of 271 and 320 against                a ratio margin of 30%. A memory input on a net that spans
+       200, which the kit's deck passes.                                over 150 um gets a diode beside its pin.
 H4     The kit's extra rules ran only on an earlier top,      minor     Both were run on the 1.1 databases of record.                runs record "Release 1.1 rebuild", sections Extra DRC
        and metal density was never checked.                                                                                         and Metal density
 H5     The hand-off SDC carries the slow corner's             minor     One SDC per mode and corner, each with that corner's         ``make handoff-check`` and its test
