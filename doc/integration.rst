@@ -522,12 +522,46 @@ pins of all four copies (boundary check). ``make
 boundary-timing`` fails where a view reads more than 10 ps better than flat
 at any pin group, copy, corner and check.
 
-@PESSIMISM@
+======  =====  ========  ====  =======  =======  =======
+Corner  Check  Group     Pins  Most     Typical  Least
+======  =====  ========  ====  =======  =======  =======
+slow    setup  sample    384   +0.248   +0.194   +0.139
+slow    setup  load      112   +0.243   +0.185   +0.150
+slow    setup  sum       144   +0.091   +0.051   +0.042
+slow    setup  scan_in   8     +0.145   +0.130   +0.113
+slow    setup  scan_out  8     +0.084   +0.084   +0.084
+slow    hold   sample    384   +0.141   +0.097   +0.066
+slow    hold   load      112   +0.145   +0.106   +0.071
+slow    hold   sum       144   +0.065   +0.056   +0.024
+slow    hold   scan_in   8     +0.162   +0.148   +0.134
+slow    hold   scan_out  8     +0.048   +0.048   +0.047
+typ     setup  sample    384   +0.200   +0.159   +0.121
+typ     setup  load      112   +0.197   +0.158   +0.130
+typ     setup  sum       144   +0.058   +0.036   +0.028
+typ     setup  scan_in   8     +0.110   +0.106   +0.091
+typ     setup  scan_out  8     +0.069   +0.069   +0.069
+typ     hold   sample    384   +0.089   +0.062   +0.045
+typ     hold   load      112   +0.089   +0.067   +0.048
+typ     hold   sum       144   +0.040   +0.035   +0.018
+typ     hold   scan_in   8     +0.113   +0.104   +0.099
+typ     hold   scan_out  8     +0.017   +0.017   +0.016
+fast    setup  sample    384   +0.157   +0.124   +0.101
+fast    setup  load      112   +0.147   +0.123   +0.110
+fast    setup  sum       144   +0.037   +0.024   +0.020
+fast    setup  scan_in   8     +0.088   +0.082   +0.072
+fast    setup  scan_out  8     +0.056   +0.056   +0.056
+fast    hold   sample    384   +0.060   +0.042   +0.028
+fast    hold   load      112   +0.054   +0.045   +0.034
+fast    hold   sum       144   +0.026   +0.023   +0.014
+fast    hold   scan_in   8     +0.083   +0.077   +0.075
+fast    hold   scan_out  8     +0.003   +0.002   +0.002
+======  =====  ========  ====  =======  =======  =======
 
-The sample and load setup rows exceed the aim of 0.15 ns by up to 0.1 ns.
-The gap between 0.35 ns and the real edge, times the delay cell's slope,
-makes most of it. It costs the top no closure, since those paths keep
-several nanoseconds of slack.
+The sample and load setup rows exceed the aim of 0.15 ns by up to 0.1 ns
+at the slow corner. The gap between 0.35 ns and the pin's real edge, times
+the delay cell's slope, makes most of it. It costs the top no closure, since
+the worst of those paths keeps 0.87 ns of setup slack in the view. The view
+is never more than 0.25 ns pessimistic at any corner.
 
 Spare cells
 ===========

@@ -2,19 +2,19 @@ name,figure,value
 faial_rake,bench_cycles,941
 faial_rake,bench_decisions_per_cycle,2
 faial_rake,bench_latency_cycles,15
-faial_rake,cell_area_um2,300824
+faial_rake,cell_area_um2,300967
 faial_rake,core_area_um2,5.87397e+06
 faial_rake,die_area_um2,5.99097e+06
-faial_rake,excepted_endpoints,1544
+faial_rake,excepted_endpoints,1554
 faial_rake,exceptions,9
-faial_rake,hold_slack_ns,0.039433
+faial_rake,hold_slack_ns,0.085934
 faial_rake,max_delays_ns,64.999
 faial_rake,period_ns,8.333
-faial_rake,power_mw,212.502
-faial_rake,setup_slack_ns,0.049285
+faial_rake,power_mw,212.384
+faial_rake,setup_slack_ns,0.12592
 faial_rake,synth_cells,11722
-faial_rake,timed_endpoints,9124
-faial_rake,wire_length_um,1.45379e+06
+faial_rake,timed_endpoints,9129
+faial_rake,wire_length_um,1.44646e+06
 rake_cluster,bench_cycles,1675
 rake_cluster,cell_area_um2,270333
 rake_cluster,core_area_um2,1.00285e+06
