@@ -243,18 +243,18 @@ mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.213           0.134           0.121           0.080
-trunk root buffer               0.366           0.227           0.202           0.133
-H-tree centre buffers           0.519 to 0.521  0.324 to 0.325  0.290 to 0.291  0.194 to 0.195
-middle repeaters                0.713 to 0.718  0.453 to 0.456  0.406 to 0.409  0.277 to 0.279
-leaf buffers                    0.891 to 0.916  0.570 to 0.586  0.513 to 0.526  0.352 to 0.362
-partition clock pins            1.384 to 1.430  0.906 to 0.941  0.809 to 0.841  0.561 to 0.585
-partition registers, mean       2.750 to 2.796  1.791 to 1.825  1.617 to 1.648  1.129 to 1.153
-capture region registers, mean  2.812           1.786           1.613           1.103
-detect region registers, mean   2.753           1.777           1.604           1.109
-tables region registers, mean   2.728           1.759           1.588           1.096
-ungated groups, mean            2.634 to 2.839  1.676 to 1.798  1.512 to 1.623  1.042 to 1.117
-clk_cfg registers, mean         3.071           1.906           1.720           1.153
+clk_bb scan mux output          0.214           0.134           0.122           0.080
+trunk root buffer               0.368           0.230           0.204           0.134
+H-tree centre buffers           0.528 to 0.529  0.332           0.296           0.198
+middle repeaters                0.731 to 0.743  0.469 to 0.479  0.420 to 0.429  0.286 to 0.293
+leaf buffers                    0.915 to 0.971  0.594 to 0.638  0.533 to 0.573  0.369 to 0.399
+partition clock pins            1.421 to 1.508  0.938 to 1.008  0.841 to 0.904  0.585 to 0.632
+partition registers, mean       2.779 to 2.865  1.814 to 1.884  1.637 to 1.700  1.143 to 1.190
+capture region registers, mean  2.699           1.727           1.558           1.071
+detect region registers, mean   2.738           1.784           1.610           1.119
+tables region registers, mean   2.699           1.767           1.594           1.110
+ungated groups, mean            2.647 to 2.841  1.697 to 1.812  1.531 to 1.635  1.061 to 1.126
+clk_cfg registers, mean         2.906           1.805           1.627           1.092
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -263,18 +263,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.578           0.344           0.311           0.196
-trunk root buffer               0.731           0.436           0.391           0.248
-H-tree centre buffers           0.884 to 0.886  0.534 to 0.535  0.479 to 0.480  0.309 to 0.310
-middle repeaters                1.078 to 1.082  0.662 to 0.666  0.596 to 0.599  0.392 to 0.394
-leaf buffers                    1.256 to 1.280  0.780 to 0.795  0.702 to 0.716  0.467 to 0.477
-partition clock pins            1.748 to 1.795  1.116 to 1.151  0.999 to 1.030  0.676 to 0.700
-partition registers, mean       3.115 to 3.161  2.000 to 2.035  1.806 to 1.838  1.244 to 1.268
-capture region registers, mean  3.177           1.996           1.802           1.218
-detect region registers, mean   3.118           1.986           1.794           1.224
-tables region registers, mean   3.093           1.969           1.778           1.212
-ungated groups, mean            2.999 to 3.204  1.885 to 2.008  1.702 to 1.813  1.157 to 1.232
-clk_cfg registers, mean         3.301           2.037           1.838           1.231
+clk_bb scan mux output          0.675           0.395           0.358           0.221
+trunk root buffer               0.829           0.491           0.440           0.275
+H-tree centre buffers           0.989           0.593           0.532           0.339
+middle repeaters                1.192 to 1.204  0.730 to 0.740  0.656 to 0.665  0.427 to 0.434
+leaf buffers                    1.375 to 1.432  0.855 to 0.899  0.769 to 0.809  0.510 to 0.540
+partition clock pins            1.882 to 1.968  1.199 to 1.269  1.077 to 1.140  0.726 to 0.773
+partition registers, mean       3.239 to 3.326  2.075 to 2.145  1.873 to 1.936  1.284 to 1.331
+capture region registers, mean  3.160           1.988           1.794           1.212
+detect region registers, mean   3.199           2.045           1.846           1.260
+tables region registers, mean   3.159           2.028           1.830           1.251
+ungated groups, mean            3.108 to 3.302  1.958 to 2.073  1.767 to 1.871  1.202 to 1.267
+clk_cfg registers, mean         3.246           1.996           1.800           1.202
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours

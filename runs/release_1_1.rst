@@ -1,0 +1,160 @@
+.. ============================================================================
+.. release_1_1.rst
+.. Rebuild of both levels for release 1.1
+.. ============================================================================
+
+=====================================
+Release 1.1 rebuild
+=====================================
+
+.. sectnum::
+
+Runs
+====
+
+Two builds made release 1.1, each from an empty build folder at the flow's
+pinned thread counts (partition 4, top 8, sign-off ``-j 8`` unless noted).
+
+- The candidate build ran in the working checkout on a new machine, while
+  the changes below were made. Its partition was built at commit 7ff34c7
+  with the first spare clusters and again at commit 9b96ad0 after the tie
+  change, and its top at commit e136a96. ``make record`` then ran on it
+  at both levels, and the project's steps after it.
+- The release run cloned commit cdd0dfa into a fresh checkout with an
+  empty build folder and started ``make signoff``. Before the partition's
+  routing had ended, the checkout moved to commit a3243dd, whose only
+  change is the early derate of the top's constraints below. The
+  partition's stages and sign-off read no file that the two commits
+  differ in, and every later step ran at a3243dd. ``make handoff``,
+  ``make handoff-check`` and ``signoff run --release`` at both levels
+  followed in the same checkout.
+
+Spare cells
+===========
+
+The flow now places spare clusters after global placement at both levels
+(integration datasheet, section Spare cells). The first partition build
+tied each cluster's 26 low inputs to one tie cell. Sign-off's extraction
+then left one pin of one such net without a resistor, so its parasitics
+check failed on the partition before the top's views could be written.
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 30 s
+           fail slow_1p08V_125C: 1 of 18583 loaded nets have no or partial parasitics (unrouted or open?): spare_r1_c3_low
+
+The net also broke the cells' fanout limit of 8, which sign-off holds every
+net to. A cluster now takes four tie-low cells and one tie-high, each
+driving at most eight pins, and the rebuilt partition passed.
+
+Partition views
+===============
+
+The views now read setup at an input transition of 0.35 ns and hold at an
+ideal edge, and their check arcs carry the derates' cost, up to 0.210 ns at
+slow, 0.138 ns at typ and 0.097 ns at fast. The top's constraints first held
+the partition pins to 0.35 ns with set_max_transition, which the timer
+refuses on pins.
+
+.. code-block:: text
+
+   [ERROR STA-0100] unsupported object type Pin.
+   Error: 1_2_yosys.sdc, 9 STA-0100
+
+The views therefore carry the limit as each data input's max_transition.
+On the candidate the boundary check found every input group pessimistic and
+the outputs optimistic on hold, by up to 68 ps at slow, since a view's
+clock-to-output arc holds one delay for both checks.
+
+.. code-block:: text
+
+   slow    hold   sum       u_cluster0  36    2.442    2.406    +0.036      -0.068   -0.037   -0.036   FAIL
+   BOUNDARY compare slow, typ, fast FAIL, 24 failed
+
+The top's constraints now derate the views' delay arcs to 0.90 early, and
+on the candidate's databases every group, copy, corner and check then read
+pessimistic, the least by 13 ps (fast hold, sums).
+
+Antennas
+========
+
+Placement and ECO repair now split nets over 400 um, and antenna repair
+runs again after global routing and after the ECO's reroute with a ratio
+margin of 30%. On the candidate the stricter reading found no gate of the
+kind that release 1.0 had, but four memory inputs of the partition over
+220, all address pins on nets from long-wire repair buffers.
+
+.. code-block:: text
+
+   FAIL antenna_strict rake_cluster: 4 gates over 220 of 5 over 200, worst 225.2 on Metal4, 287 s
+   FAIL antenna_strict faial_rake: 16 gates over 220 of 22 over 200, worst 225.2 on Metal4, 867 s
+
+The top's 16 are the partition's four in each copy. The router's check
+reads a memory pin by the gate area of the memory's LEF, and the kit's
+deck credits the driver, so neither saw them. A memory input on a net that
+spans over 150 um now gets a diode beside its pin before global routing,
+71 in the partition and 138 at the top of the release run.
+
+@ANTENNA_RELEASE@
+
+Extra DRC and density
+=====================
+
+@DRC_EXTRA@
+
+@DENSITY@
+
+Figures against release 1.0
+===========================
+
+The table gives each level's figures in release 1.0 (runs record "Clean
+rebuild and sign-off") and in the release run. Slacks are in ns, slow /
+typ / fast, from sign-off. Release 1.0 recorded no typ slacks.
+
+=====================================  ==============================  ==============================
+Figure                                 Release 1.0                     Release 1.1
+=====================================  ==============================  ==============================
+rake_cluster setup, func               +1.271 / n/a / +3.230           +1.279 / +2.842 / +3.208
+rake_cluster setup, shift              +20.148 / n/a / +22.353         +20.177 / +21.558 / +22.362
+rake_cluster hold, func                +0.368 / n/a / +0.099           +0.265 / +0.238 / +0.075
+rake_cluster hold, shift               +0.368 / n/a / +0.099           +0.265 / +0.218 / +0.075
+faial_rake setup, func                 +0.454 / n/a / +2.012           +0.126 / +1.542 / +1.954
+faial_rake setup, shift                +19.921 / n/a / +22.170         +19.160 / +20.981 / +21.969
+faial_rake hold, func                  +0.135 / n/a / +0.062           +0.261 / +0.154 / +0.086
+faial_rake hold, shift                 +0.261 / n/a / +0.062           +0.261 / +0.154 / +0.086
+flat worst setup / hold                +0.480 / +0.062                 +0.127 / +0.077
+rake_cluster placed cells              18,223                          18,762, 18,490 without spares
+faial_rake placed cells                17,474                          19,988, 19,750 without spares
+block placed cells                     90,366                          95,036, 93,710 without spares
+rake_cluster cell area                 262,161 um2                     269,600 um2
+faial_rake cell area                   263,596 um2                     300,967 um2
+rake_cluster power, workload           48.81 mW                        48.88 mW
+faial_rake power, whole block          210.53 mW                       212.38 mW
+IR drop, partition / top               0.19% / 0.13%                   0.19% / 0.10%
+clk_bb insertion, func / shift, slow   3.08 / 3.45 ns                  3.19 / 3.65 ns
+skew in a partition / with memories    0.410 / 0.496 ns                0.456 / 0.625 ns
+stricter antenna, worst ratio          @ANT_TABLE@
+boundary, view against flat            up to 0.47 ns optimistic        0.002 to 0.248 ns pessimistic
+=====================================  ==============================  ==============================
+
+The top's setup slack fell from +0.454 to +0.126 ns. Its worst path now
+runs from the sample register u_sample_in/sample_word[1] across the strip
+to the AGC's low_cycle[2], with 3.2 ns in a string of repair buffers.
+Release 1.0's worst path, from a partition's sums to the combiner, now has
+0.633 ns in the views (u_cluster1). The top's cell area grew by 14%. The spares and
+their ties take 3,099 um2 of it, and the rest is repair buffers, on the
+nets to the partition inputs that the views' transition limit of 0.35 ns
+calls for and on the nets that the 400 um bound splits. The top holds 1,682
+long-wire buffers (cells named wire and max_length). The partition's hold at the fast corner
+fell from +0.099 to +0.075 ns with its new diodes and buffers, and its
+skew rose from 0.410 to 0.456 ns within the limit of 0.5 ns.
+
+Wall time
+=========
+
+@WALL@
+
+Not run or open
+===============
+
+@OPEN@
