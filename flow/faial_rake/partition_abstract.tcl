@@ -163,6 +163,72 @@ utl::info FLW 933 "$limited input pins of the $corner view take a transition lim
 
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+
+  # ----------------------------------------------------------------------------
+  # Antenna values
+  # ----------------------------------------------------------------------------
+
+  # The abstract carries no antenna values, so the top's antenna repair does
+  # not see the gate behind a partition input, and a long top wire on the
+  # pin's layer broke the rule at one such gate in the strict reading. Each
+  # input pin takes the gate area of the cells that it drives inside the
+  # partition, from the cells' own LEF.
+  set gate_area [dict create]
+  set master ""
+  set pin    ""
+  set file [open $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^MACRO (\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      dict set gate_area $master/$pin $area
+    }
+  }
+  close $file
+
+  set block [ord::get_db_block]
+  set pin_area [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    set area 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[$iterm getInst] getMaster]
+      set key [$key getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [dict exists $gate_area $key]} {
+        set area [expr {$area + [dict get $gate_area $key]}]
+      }
+    }
+    if {$area > 0} {
+      dict set pin_area [$bterm getName] $area
+    }
+  }
+
+  # The area is given on the layer of the pin's port, as a memory's LEF does
+  set file  [open $::env(ABSTRACT_LEF)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pin_layer [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer] && ![dict exists $pin_layer $pin]} {
+      dict set pin_layer $pin $layer
+    }
+  }
+
+  set output {}
+  set pin    ""
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {^(\s*)USE (SIGNAL|CLOCK) ;} $line -> indent] && [dict exists $pin_area $pin]} {
+      lappend output "${indent}ANTENNAMODEL OXIDE1 ;"
+      lappend output [format "%s  ANTENNAGATEAREA %.4f LAYER %s ;" $indent [dict get $pin_area $pin] [dict get $pin_layer $pin]]
+    }
+  }
+  set file [open $::env(ABSTRACT_LEF) w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  utl::info FLW 934 "[dict size $pin_area] input pins of the abstract carry their gate area."
 }
 
 utl::info FLW 931 "Views of [file tail $source] at the $corner corner written."
