@@ -712,17 +712,15 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. Run on their own on the previous top database,
-  they found no marker (runs record "Top DRC with the kit's extra rules").
-  The released top was not checked with them. The partition's DRC runs
+  over 10,000 cells does. They ran on their own on the candidate top of the
+  release 1.1 rebuild, not on the database of record (runs record "Release
+  1.1 rebuild", section Extra DRC and density). The partition's DRC runs
   them.
-- The antenna figures of both levels come from the router's check and the
-  kit's deck. At the top the router's check passed over the partitions'
-  inputs, whose view lacks ANTENNAGATEAREA. A stricter reading of the kit's
-  deck, which gives no credit to a driver that only a higher metal joins,
-  finds two gates of the top at cumulative ratios of 271 and 320 against
-  200, and none in the partition (runs record "Top DRC with the kit's extra
-  rules").
+- The antenna figures of both levels come from the router's check, the
+  kit's deck and a stricter reading of the deck, which gives no credit to a
+  driver that only a higher metal joins (``make antenna-strict``). The
+  partition's abstract gives the top the gate area behind each input, but
+  not the partition's own wire up to the pin.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs held each TopMetal2 strap at the ideal supply along its whole
@@ -738,9 +736,8 @@ checked, and the chip's own checks cover those at its boundary.
   scan outputs, scan_out[3:0] at the top and both of the partition's. The
   scan-shift run covers the chains instead. At the top, 29 of 6,282 compare
   points rest on 20,000 random cycles, not on a proof.
-- Metal density was checked on the partition alone. The top's density run
-  has not been made, and it judges the partitions inside the top's own
-  windows.
+- The block holds no metal fill, and the chip's fill must bring every layer
+  to the minima of section Layout density.
 - On a die that holds one density window along each side, as the
   partition's does, the kit's deck checks the windows at three corners and
   leaves out the one at the south-west corner.

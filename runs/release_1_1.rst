@@ -12,22 +12,30 @@ Release 1.1 rebuild
 Runs
 ====
 
-Two builds made release 1.1, each from an empty build folder at the flow's
-pinned thread counts (partition 4, top 8, sign-off ``-j 8`` unless noted).
+Release 1.1 came from a candidate build and one release checkout, each
+started with an empty build folder at the flow's pinned thread counts
+(partition 4, top 8, sign-off ``-j 8`` unless noted).
 
 - The candidate build ran in the working checkout on a new machine, while
   the changes below were made. Its partition was built at commit 7ff34c7
   with the first spare clusters and again at commit 9b96ad0 after the tie
-  change, and its top at commit e136a96. ``make record`` then ran on it
-  at both levels, and the project's steps after it.
-- The release run cloned commit cdd0dfa into a fresh checkout with an
-  empty build folder and started ``make signoff``. Before the partition's
-  routing had ended, the checkout moved to commit a3243dd, whose only
-  change is the early derate of the top's constraints below. The
-  partition's stages and sign-off read no file that the two commits
-  differ in, and every later step ran at a3243dd. ``make handoff``,
-  ``make handoff-check`` and ``signoff run --release`` at both levels
-  followed in the same checkout.
+  change, and its top at commit e136a96. ``make record`` ran on it at both
+  levels, and the project's steps after it.
+- Release run 1 cloned commit cdd0dfa into a fresh checkout and started
+  ``make signoff``. Before the partition's routing had ended, the checkout
+  moved to commit a3243dd, whose only change is the early derate of the
+  top's constraints below, which no partition stage reads. Both levels
+  were built from the empty folder, the partition gave SIGNOFF PASS, and
+  every step ran. The top failed its record check and the stricter
+  antenna reading.
+- The top's record was renewed from run 1's database (commit 5aa53ba). The
+  abstract then gained antenna values (commit 6084c49), and in the same
+  checkout ``make top-eco`` rebuilt the top, whose inputs had changed,
+  while the partition's stages were kept. The partition's sign-off ran
+  again, the top's record was renewed from the new database (commit
+  @R3@), and ``make signoff`` then ran at that commit with every stage up
+  to date. ``make handoff``, ``make handoff-check`` and ``signoff run
+  --release`` at both levels followed in the same checkout.
 
 Spare cells
 ===========
@@ -95,12 +103,42 @@ deck credits the driver, so neither saw them. A memory input on a net that
 spans over 150 um now gets a diode beside its pin before global routing,
 71 in the partition and 138 at the top of the release run.
 
-@ANTENNA_RELEASE@
+In the release run the partition passed, with no gate over 200. The top
+had one gate over 220, the hold delay cell behind an input of u_cluster2,
+whose net reaches the pin on Metal4.
+
+.. code-block:: text
+
+   gate 233.5 on Metal4 at (2151.085, 1143.343) um, u_cluster2/hold5912, net net9676
+   gate 202.3 on Metal5 at (90.925, 1283.202) um, hold11659, net adc_sample[89]
+   FAIL antenna_strict faial_rake: 1 gate over 220 of 2 over 200, worst 233.5 on Metal4, 704 s
+
+The top places a diode beside every partition input, but the router joined
+this one to the net above Metal4, and the top's repair could not see the
+gate, since the partition's abstract carried no antenna values. The
+abstract now gives each input pin the gate area of the cells it drives
+inside the partition, on the layer of its port, so that the top's repair
+judges the gate with its ratio margin. Only the top was built again.
+
+@ANTENNA_FINAL@
 
 Extra DRC and density
 =====================
 
-@DRC_EXTRA@
+``make drc-extra`` ran the top's DRC with the kit's extra rules once, from a
+copy of the top's configuration with ``extra_rules = true`` and ``patience
+= 12``, with ``-j 4`` and its own output folder. It ran on the candidate's
+top, the only one that existed early enough for its 3 h 20 min, not on the
+database of record. The release's top differs from it by the memory diodes,
+the early derate's repair and the antenna repair of the abstract's gate
+areas.
+
+@DRC_RESULT@
+
+Its only marker is a Metal3 shape of 0.57 x 0.20 um, 0.114 um2 against the rule M3.d's minimum
+area of 0.144 um2, at (3193.35, 1155.74) um, on the top's own wiring just
+north of u_cluster3. The main rules, which sign-off runs, do not hold
+M3.d. Whether the release's top has such a shape was not checked.
 
 @DENSITY@
 
