@@ -37,6 +37,11 @@ top_route_first (run 4, sign-off)  6f18dad   faial_rake    eco 6_final  +0.222  
 clean_rebuild (run 1)              141414f   rake_cluster  6_final      +1.271    0.000      +0.099    0         0          262,161
 clean_rebuild (run 2)              6ad79be   faial_rake    eco 6_final  +0.454    0.000      +0.062    0         0          263,596
 top_drc_extra                      6f18dad   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
+release_1_1 (candidate)            9b96ad0   rake_cluster  6_final      +1.249    0.000      +0.091    0         0          270,333
+release_1_1 (candidate)            e136a96   faial_rake    eco 6_final  +0.049    0.000      +0.039    0         0          300,824
+release_1_1 (run 1)                a3243dd   rake_cluster  6_final      +1.279    0.000      +0.075    0         0          269,600
+release_1_1 (run 1)                a3243dd   faial_rake    eco 6_final  +0.126    0.000      +0.086    0         0          300,967
+release_1_1 (run 3)                @R3@   faial_rake    eco 6_final  @S3@    0.000      @H3@    0         0          @A3@
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -44,3 +49,14 @@ RECORD_LEVELS=faial_rake`` on the database of clean_rebuild run 2, since
 the partition views written from sign-off's parasitics moved its setup slack
 from +0.222 to +0.454 ns and its excepted endpoints from 1,542 to 1,540
 (runs record "Clean rebuild and sign-off"). The partition's rows stayed.
+
+The record in runs/signoff.csv was renewed three times for release 1.1
+(runs record "Release 1.1 rebuild"). ``make record`` on the candidate build
+renewed both levels, since the spare cells, the new views and the repair
+bound moved the cell area, slacks, power and wire length of both. The
+partition's rows then passed the release run's record check, 16 of 16, and
+were kept. The top's rows were renewed from the database of release run 1,
+whose excepted endpoints were 1,554 against the candidate's 1,544 after the
+memory diodes joined, and again from the database of run 3, after the
+abstract's antenna values changed the top's antenna repair.
+
