@@ -32,10 +32,11 @@ started with an empty build folder at the flow's pinned thread counts
   abstract then gained antenna values (commit 6084c49), and in the same
   checkout ``make top-eco`` rebuilt the top, whose inputs had changed,
   while the partition's stages were kept. The partition's sign-off ran
-  again, the top's record was renewed from the new database (commit
-  @R3@), and ``make signoff`` then ran at that commit with every stage up
-  to date. ``make handoff``, ``make handoff-check`` and ``signoff run
-  --release`` at both levels followed in the same checkout.
+  again and passed, and the top's sign-off with ``--record`` gave every
+  recorded figure of run 1 to the last digit, so the antenna values changed
+  nothing in the top. ``make handoff``, ``make handoff-check``, ``signoff
+  run --release`` at both levels and a last ``make signoff`` followed in
+  the same checkout.
 
 Spare cells
 ===========
@@ -120,7 +121,15 @@ abstract now gives each input pin the gate area of the cells it drives
 inside the partition, on the layer of its port, so that the top's repair
 judges the gate with its ratio margin. Only the top was built again.
 
-@ANTENNA_FINAL@
+The stricter reading of run 3's top found the same two gates at the same
+ratios. The partition's input pins lie on its north edge, where the top has
+no rows, and for sample_in[9] of u_cluster2 the top's diode and the slew
+buffer that drives the pin stand about 100 um east of it. The top's Metal4
+wire from them to the pin then reaches the gate before any diffusion joins
+it. A diode inside the partition beside each input pin would join the gate
+on Metal1 before any top wire exists. It needs the partition and the top
+built again, which did not fit this run, so the check stays failed and
+release 1.1 is not released.
 
 Extra DRC and density
 =====================
@@ -171,7 +180,7 @@ faial_rake power, whole block          210.53 mW                       212.38 mW
 IR drop, partition / top               0.19% / 0.13%                   0.19% / 0.10%
 clk_bb insertion, func / shift, slow   3.08 / 3.45 ns                  3.19 / 3.65 ns
 skew in a partition / with memories    0.410 / 0.496 ns                0.456 / 0.625 ns
-stricter antenna, worst ratio          @ANT_TABLE@
+stricter antenna, worst ratio          320 (top), partition clean      233.5 (top), partition clean
 boundary, view against flat            up to 0.47 ns optimistic        0.002 to 0.248 ns pessimistic
 =====================================  ==============================  ==============================
 
@@ -190,9 +199,42 @@ skew rose from 0.410 to 0.456 ns within the limit of 0.5 ns.
 Wall time
 =========
 
-@WALL@
+Release run 1 took 111 minutes from the empty folder to the end of
+``make signoff``, with the candidate's steps, its extra DRC and other runs
+sharing the machine. Its steps' wall times follow (build/signoff_steps.log).
+The first two include each level's build.
+
+=====================================  ==========
+Step                                   Wall time
+=====================================  ==========
+signoff-rake_cluster, with its flow    2,470 s
+signoff-faial_rake, with its flow      2,683 s
+scan-shift                             214 s
+reset-four-state, RTL and netlists     18 s
+top-flat-timing                        144 s
+top-clock-figures                      161 s
+boundary-timing                        99 s
+clock-trunk-arrivals                   150 s
+tm2-spacing                            4 s
+current-density-levels                 32 s
+antenna-strict                         705 s
+=====================================  ==========
+
+The partition's detailed routing took 19:09 and the top's 6:58. Run 3's
+``make top-eco`` took 2,037 s.
 
 Not run or open
 ===============
 
-@OPEN@
+- The stricter antenna reading fails one gate of the top at 233.5 against
+  220, so ``make signoff`` fails and release 1.1 is not released.
+- The kit's extra DRC rules ran on the candidate top only, and found one
+  marker of rule M3.d there. The database of record was not checked with
+  them.
+- The partition's record rows come from the candidate build. They passed
+  the release run's record check, 16 of 16.
+- The views read input setup up to 0.248 ns pessimistic at slow, above the
+  aim of 0.15 ns.
+- @DENSITY_OPEN@
+- Release run 1 moved from commit cdd0dfa to a3243dd while its partition
+  was routing. Both commits give the partition the same inputs.
