@@ -514,8 +514,8 @@ delay cell (sg13g2_dlygate4sd3_1). At the slow corner its delay grows by
 about 0.17 ns from an ideal edge to 0.35 ns. A limit above every edge that
 the top delivers keeps each view pessimistic, and a lower one cuts the
 pessimism but needs more repair buffers on the top's nets to the partition
-pins, which release 1.0 drove at 0.5 to 0.8 ns. At 0.35 ns the top's repair
-left the slowest edge at a partition pin at about 0.2 ns.
+pins, which release 1.0 drove at 0.5 to 0.8 ns. Sign-off's electrical check
+holds every partition pin of the routed top to 0.35 ns, and passed.
 
 The table gives the pessimism, flat slack less the view's slack, over the
 pins of all four copies (boundary check). ``make
@@ -632,41 +632,41 @@ over a maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  31.32%          1         31.323%
+AFil.g     Activ      die                  min 35.00%  31.32%          1         31.318%
 AFil.g1    Activ      die                  max 55.00%  31.32%          0
 AFil.g2    Activ      800 x 800            min 25.00%  31.32%          0
 AFil.g3    Activ      800 x 800            max 65.00%  31.32%          0
-GFil.g     GatPoly    die                  min 15.00%  18.79%          0
-M1.j       Metal1     die                  min 35.00%  25.72%          1         25.717%
-M1.k       Metal1     die                  max 60.00%  25.72%          0
-M2.j       Metal2     die                  min 35.00%  18.13%          1         18.134%
-M2.k       Metal2     die                  max 60.00%  18.13%          0
-M3.j       Metal3     die                  min 35.00%  18.91%          1         18.910%
-M3.k       Metal3     die                  max 60.00%  18.91%          0
-M4.j       Metal4     die                  min 35.00%  14.80%          1         14.804%
-M4.k       Metal4     die                  max 60.00%  14.80%          0
-M5.j       Metal5     die                  min 35.00%  6.43%           1         6.432%
-M5.k       Metal5     die                  max 60.00%  6.43%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  25.72%          0
-M1Fil.k    Metal1     800 x 800            max 75.00%  25.72%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  18.13%          3         15.940%
-M2Fil.k    Metal2     800 x 800            max 75.00%  18.13%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  18.91%          3         15.425%
-M3Fil.k    Metal3     800 x 800            max 75.00%  18.91%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  14.80%          3         9.311%
-M4Fil.k    Metal4     800 x 800            max 75.00%  14.80%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.43%           3         3.913%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.43%           0
+GFil.g     GatPoly    die                  min 15.00%  18.77%          0
+M1.j       Metal1     die                  min 35.00%  25.70%          1         25.699%
+M1.k       Metal1     die                  max 60.00%  25.70%          0
+M2.j       Metal2     die                  min 35.00%  18.14%          1         18.143%
+M2.k       Metal2     die                  max 60.00%  18.14%          0
+M3.j       Metal3     die                  min 35.00%  18.86%          1         18.860%
+M3.k       Metal3     die                  max 60.00%  18.86%          0
+M4.j       Metal4     die                  min 35.00%  14.79%          1         14.790%
+M4.k       Metal4     die                  max 60.00%  14.79%          0
+M5.j       Metal5     die                  min 35.00%  6.49%           1         6.487%
+M5.k       Metal5     die                  max 60.00%  6.49%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  25.70%          0
+M1Fil.k    Metal1     800 x 800            max 75.00%  25.70%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  18.14%          3         15.936%
+M2Fil.k    Metal2     800 x 800            max 75.00%  18.14%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  18.86%          3         15.376%
+M3Fil.k    Metal3     800 x 800            max 75.00%  18.86%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  14.79%          3         9.309%
+M4Fil.k    Metal4     800 x 800            max 75.00%  14.79%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.49%           3         3.930%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.49%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.67%           1         5.669%
 TM1.d      TopMetal1  die                  max 70.00%  5.67%           0
 TM2.c      TopMetal2  die                  min 25.00%  0.00%           1         0.000%
 TM2.d      TopMetal2  die                  max 70.00%  0.00%           0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.72%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.13%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.91%          0
-Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.80%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.43%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.70%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.14%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.86%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.79%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.49%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.67%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   0.00%           0
 =========  =========  ===================  ==========  ==============  ========  =======
