@@ -256,6 +256,10 @@ foreach item $items {
   } elseif {$verb eq "if" && [string match "*clock_tree_built*" [lindex $all 1]]} {
     set real [lmap clock [all_clocks] { if {[$clock is_virtual]} continue; get_name $clock }]
     set emitted "set_propagated_clock \[get_clocks {[join $real]}\]"
+  } elseif {$verb eq "if" && [string match {*partition_views*} [lindex $all 1]]} {
+    # Every hand-off session of the top reads the partition's view, so the
+    # view's early derate is written without its condition
+    set emitted [string map [list {$partition_views} {[get_lib_cells */rake_cluster]}] [string trim [lindex $all 2]]]
   } elseif {$verb in {foreach if while for proc}} {
     if {[regexp {\m(set|create|remove|reset|group)_\w+} [lrange $all 1 end]]} {
       error "$source holds a $verb block that sets constraints, which is not written out: $text"
