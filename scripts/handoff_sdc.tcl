@@ -259,7 +259,7 @@ foreach item $items {
   } elseif {$verb eq "if" && [string match {*partition_views*} [lindex $all 1]]} {
     # Every hand-off session of the top reads the partition's view, so the
     # view's early derate is written without its condition
-    set emitted [string map [list {$partition_views} {[get_lib_cells */rake_cluster]}] [string trim [lindex $all 2]]]
+    set emitted [string map [list {$partition_views} {[get_lib_cells */rake_cluster]}] [string trim [lindex $all 2] "{} \n"]]
   } elseif {$verb in {foreach if while for proc}} {
     if {[regexp {\m(set|create|remove|reset|group)_\w+} [lrange $all 1 end]]} {
       error "$source holds a $verb block that sets constraints, which is not written out: $text"
