@@ -291,17 +291,17 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.613      1.679      1.158
-clk_cfg    func   AXI master                      2.923      1.813      1.215
-scan_clk   shift  tester                          2.979      1.885      1.281
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.594      1.684      1.169
+clk_cfg    func   AXI master                      2.765      1.716      1.151
+scan_clk   shift  tester                          3.039      1.929      1.312
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
 budget of the block's inputs and from the hold margin at its own inputs. One
 clocked earlier spends it from the setup budget of the block's outputs and
 from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
-block's own port registers lie within 0.121 ns of the clk_bb mean, 0.013 ns of
-the clk_cfg mean and 0.175 ns of the scan_clk mean at the slow corner, which
+block's own port registers lie within 0.124 ns of the clk_bb mean, 0.012 ns of
+the clk_cfg mean and 0.118 ns of the scan_clk mean at the slow corner, which
 sign-off has already counted (top sign-off, clock check).
 
 In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
