@@ -142,12 +142,25 @@ database of record. The release's top differs from it by the memory diodes,
 the early derate's repair and the antenna repair of the abstract's gate
 areas.
 
-@DRC_RESULT@
+The run passed, in 11,640 s (3 h 14 min), with no marker counted among the
+862 rules. The latch-up part, LU.c and LU.c1, took 11,277 s of it on one
+thread.
 
-Its only marker is a Metal3 shape of 0.57 x 0.20 um, 0.114 um2 against the rule M3.d's minimum
-area of 0.144 um2, at (3193.35, 1155.74) um, on the top's own wiring just
-north of u_cluster3. The main rules, which sign-off runs, do not hold
-M3.d. Whether the release's top has such a shape was not checked.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11640 s
+           note: black boxes, not checked inside: rake_cluster (passed in .../signoff/rake_cluster/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck's own output holds one marker that sign-off leaves out, since it
+lies inside u_cluster3, a black box whose own DRC with the extra rules
+passed. It is a Metal3 shape of 0.57 x 0.20 um, 0.114 um2 against the
+minimum area of 0.144 um2 of rule M3.d, at (3193.35, 1155.74) um, within
+1 um of the partition's north edge at 1156.68 um, where the top's wires
+meet the partition's pins. The partition alone has no such marker, so the
+shape may come from the two levels' metal together. It was not followed
+further.
 
 @DENSITY@
 
@@ -228,9 +241,9 @@ Not run or open
 
 - The stricter antenna reading fails one gate of the top at 233.5 against
   220, so ``make signoff`` fails and release 1.1 is not released.
-- The kit's extra DRC rules ran on the candidate top only, and found one
-  marker of rule M3.d there. The database of record was not checked with
-  them.
+- The kit's extra DRC rules ran on the candidate top only, and passed.
+  The database of record was not checked with them, and the M3.d shape
+  inside u_cluster3's footprint was not followed further.
 - The partition's record rows come from the candidate build. They passed
   the release run's record check, 16 of 16.
 - The views read input setup up to 0.248 ns pessimistic at slow, above the
