@@ -164,6 +164,36 @@ further.
 
 @DENSITY@
 
+Release bars and hand-off
+=========================
+
+In the release checkout at commit ca1d768, on the databases of run 1,
+``signoff run --release`` ran once at each level, side by side with their
+own output folders, and both gave SIGNOFF PASS with their records compared.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rake_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS faial_rake: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` first stopped on the conditional early derate of the
+top's constraints, which its SDC writer refuses as a block that sets
+constraints. The writer now writes the derate as a plain command on the
+view's cell, and at commit ca1d768 ``make handoff`` took 98 s, ``make
+handoff-check`` passed all 56 items in 15 s, and ``make handoff-check-test``
+failed its planted copies as it should in 23 s. The hand-off SDCs carry
+these reference latencies, in ns.
+
+=========  =====  =========  =========  =========
+Clock      Mode   Slow       Typ        Fast
+=========  =====  =========  =========  =========
+clk_bb     func   2.594      1.684      1.169
+clk_cfg    func   2.765      1.716      1.151
+scan_clk   shift  3.039      1.929      1.312
+=========  =====  =========  =========  =========
+
 Figures against release 1.0
 ===========================
 
