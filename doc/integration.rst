@@ -623,7 +623,7 @@ Fill cannot lower a density, so the block itself must keep every layer below
 each maximum.
 
 .. Start of the tables that scripts/density_table.py generates, run as
-   python3 scripts/density_table.py build/signoff/density_rake_cluster --update doc/integration.rst
+   python3 scripts/density_table.py build/signoff/density_rake_cluster build/signoff/density_faial_rake --update doc/integration.rst
 
 The table gives the density rules of rake_cluster over its die of 1,046,199
 um2 (run build/signoff/density_rake_cluster). 12 of 37 rules are broken, none
@@ -669,6 +669,52 @@ Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.79%          0
 Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.49%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.67%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   0.00%           0
+=========  =========  ===================  ==========  ==============  ========  =======
+
+The table gives the density rules of faial_rake over its die of 5,990,973 um2
+(run build/signoff/density_faial_rake). 12 of 37 rules are broken, none over a
+maximum.
+
+=========  =========  ===================  ==========  ==============  ========  =======
+Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
+=========  =========  ===================  ==========  ==============  ========  =======
+AFil.g     Activ      die                  min 35.00%  29.13%          1         29.129%
+AFil.g1    Activ      die                  max 55.00%  29.13%          0
+AFil.g2    Activ      800 x 800            min 25.00%  29.13%          0
+AFil.g3    Activ      800 x 800            max 65.00%  29.13%          0
+GFil.g     GatPoly    die                  min 15.00%  18.44%          0
+M1.j       Metal1     die                  min 35.00%  23.64%          1         23.644%
+M1.k       Metal1     die                  max 60.00%  23.64%          0
+M2.j       Metal2     die                  min 35.00%  15.52%          1         15.523%
+M2.k       Metal2     die                  max 60.00%  15.52%          0
+M3.j       Metal3     die                  min 35.00%  17.65%          1         17.653%
+M3.k       Metal3     die                  max 60.00%  17.65%          0
+M4.j       Metal4     die                  min 35.00%  12.80%          1         12.800%
+M4.k       Metal4     die                  max 60.00%  12.80%          0
+M5.j       Metal5     die                  min 35.00%  6.55%           1         6.552%
+M5.k       Metal5     die                  max 60.00%  6.55%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  23.64%          18        18.871%
+M1Fil.k    Metal1     800 x 800            max 75.00%  23.64%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.52%          27        7.297%
+M2Fil.k    Metal2     800 x 800            max 75.00%  15.52%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  17.65%          25        8.356%
+M3Fil.k    Metal3     800 x 800            max 75.00%  17.65%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  12.80%          27        1.369%
+M4Fil.k    Metal4     800 x 800            max 75.00%  12.80%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.55%           27        1.345%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.55%           0
+TM1.c      TopMetal1  die                  min 25.00%  5.56%           1         5.560%
+TM1.d      TopMetal1  die                  max 70.00%  5.56%           0
+TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
+TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
+LBE.i      LBE        die                  max 20.00%  0.00%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.64%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.52%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.65%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.80%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.55%           0
+Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
+Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 =========  =========  ===================  ==========  ==============  ========  =======
 
 .. End of the tables that scripts/density_table.py generates

@@ -162,7 +162,19 @@ meet the partition's pins. The partition alone has no such marker, so the
 shape may come from the two levels' metal together. It was not followed
 further.
 
-@DENSITY@
+``make density`` ran the kit's density rules on the release databases, the
+partition after release run 1 (849 s) and the top after run 3 (1,472 s),
+each as ``signoff run --only drc`` with ``density = true`` in a copy of the
+level's configuration. No window is over a maximum at either level, and
+twelve rules at each level are below their minima, since the block holds
+no fill. scripts/density_table.py tabled them in the integration datasheet,
+section Layout density.
+
+.. code-block:: text
+
+   density_table PASS: rake_cluster 0 over a maximum and 12 below a minimum, faial_rake 0 over a maximum and 12 below a minimum; the chip's fill must meet the minima
+   BELOW density_table faial_rake M4Fil.h Metal4: 27 windows, worst 1.369% against min 25.00%
+   BELOW density_table faial_rake M5Fil.h Metal5: 27 windows, worst 1.345% against min 25.00%
 
 Release bars and hand-off
 =========================
@@ -278,6 +290,5 @@ Not run or open
   the release run's record check, 16 of 16.
 - The views read input setup up to 0.248 ns pessimistic at slow, above the
   aim of 0.15 ns.
-- @DENSITY_OPEN@
 - Release run 1 moved from commit cdd0dfa to a3243dd while its partition
   was routing. Both commits give the partition the same inputs.

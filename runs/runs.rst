@@ -41,7 +41,7 @@ release_1_1 (candidate)            9b96ad0   rake_cluster  6_final      +1.249  
 release_1_1 (candidate)            e136a96   faial_rake    eco 6_final  +0.049    0.000      +0.039    0         0          300,824
 release_1_1 (run 1)                a3243dd   rake_cluster  6_final      +1.279    0.000      +0.075    0         0          269,600
 release_1_1 (run 1)                a3243dd   faial_rake    eco 6_final  +0.126    0.000      +0.086    0         0          300,967
-release_1_1 (run 3)                @R3@   faial_rake    eco 6_final  @S3@    0.000      @H3@    0         0          @A3@
+release_1_1 (run 3)                6084c49   faial_rake    eco 6_final  +0.126    0.000      +0.086    0         0          300,967
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
