@@ -28,15 +28,17 @@ started with an empty build folder at the flow's pinned thread counts
   were built from the empty folder, the partition gave SIGNOFF PASS, and
   every step ran. The top failed its record check and the stricter
   antenna reading.
-- The top's record was renewed from run 1's database (commit 5aa53ba). The
-  abstract then gained antenna values (commit 6084c49), and in the same
+- The top's record was renewed from run 1's database (commit 5aa53ba). A
+  second ``make signoff`` at that commit was stopped during the partition's
+  sign-off, once run 1's antenna result was read. The abstract then gained
+  antenna values (commit 6084c49), and in the same
   checkout ``make top-eco`` rebuilt the top, whose inputs had changed,
   while the partition's stages were kept. The partition's sign-off ran
   again and passed, and the top's sign-off with ``--record`` gave every
   recorded figure of run 1 to the last digit, so the antenna values changed
-  nothing in the top. ``make handoff``, ``make handoff-check``, ``signoff
-  run --release`` at both levels and a last ``make signoff`` followed in
-  the same checkout.
+  nothing in the top. ``make handoff``, ``make handoff-check`` and
+  ``signoff run --release`` at both levels followed in the same checkout,
+  at commit ca1d768. ``make signoff`` was not run again after run 1.
 
 Spare cells
 ===========
