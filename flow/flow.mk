@@ -32,7 +32,7 @@ CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_RESULTS)/1_s
   $(addprefix $(FLOW_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
 CLUSTER_GLOBAL_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(CLUSTER_CONFIG) \
-  $(addprefix $(FLOW_ROOT)/flow/rake_cluster/,pins.tcl global_place.tcl) $(FLOW_ROOT)/flow/common/spare_cells.tcl
+  $(addprefix $(FLOW_ROOT)/flow/rake_cluster/,pins.tcl global_place.tcl) $(addprefix $(FLOW_ROOT)/flow/common/,spare_cells.tcl port_diodes.tcl)
 
 CLUSTER_DETAIL_PLACE_INPUTS = $(CLUSTER_RESULTS)/3_3_place_gp.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(CLUSTER_CONFIG) \
   $(addprefix $(FLOW_ROOT)/flow/common/,resize.tcl detail_place.tcl)

@@ -9,6 +9,14 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Input pins' antenna cells stay where placement put them. The tree's and
+# the repairs' legalisation pushed them up to 82 um from their pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_diode_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

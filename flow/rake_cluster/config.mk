@@ -93,6 +93,11 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT   = 100
 
+# Every input pin but the clock gets a diode, which must stand within this
+# distance of the pin after placement
+export PORT_DIODE          = sg13g2_antennanp
+export PORT_DIODE_DISTANCE = 50
+
 # Repair splits nets longer than this, so that no repair buffer drives a
 # long lower-metal wire to a lone gate
 export REPAIR_MAX_WIRE_LENGTH = 400
