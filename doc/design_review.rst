@@ -99,7 +99,8 @@ H2     The partition's views read input setup up to 0.47 ns   serious   The view
 H3     Two gates of the top, below capture memory 0, stand    serious   Repair splits nets over 400 um, and antenna repair runs      ``make antenna-strict`` in ``make signoff`` at both
        alone on Metal3 wires of 0.74 mm from repair                     again after global routing and after the ECO's reroute with  levels, failing above a ratio of 220, and its test
        buffers, at antenna ratios of 271 and 320 against                a ratio margin of 30%. A memory input on a net that spans
-       200, which the kit's deck passes.                                over 150 um gets a diode beside its pin.
+       200, which the kit's deck passes.                                over 150 um gets a diode beside its pin, and each partition
+                                                                        input pin but the clock gets one at the pin.
 H4     The kit's extra rules ran only on an earlier top,      minor     ``make drc-extra`` and ``make density`` run them. The extra  runs record "Release 1.1 rebuild", section Extra DRC
        and metal density was never checked.                             rules ran on the 1.1 candidate top, density on the release.  and density
 H5     The hand-off SDC carries the slow corner's             minor     One SDC per mode and corner, each with that corner's         ``make handoff-check`` and its test
