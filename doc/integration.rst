@@ -225,7 +225,7 @@ its partition's regional gate, whose output is the partition's clk_bb pin.
 The capture, tables and detect gates hang on leaves 1, 2 and 3, and the top's
 ungated registers form one group a leaf, each behind a sg13g2_buf_8. The
 trees below the leaves are padded with sg13g2_buf_4 stages to the
-partitions' mean register arrival, which was 2.935 ns at the slow corner
+partitions' mean register arrival, which was 2.859 ns at the slow corner
 (trunk report).
 
 clk_cfg has its own tree below its mux, padded in the same way to the mean

@@ -60,3 +60,8 @@ whose excepted endpoints were 1,554 against the candidate's 1,544 after the
 memory diodes joined, and again from the database of run 3, after the
 abstract's antenna values changed the top's antenna repair.
 
+The record was renewed at both levels once more by ``make record`` in
+release run 2 (runs record "Release 1.1 rebuild", section Release run 2),
+since the partition's input-pin diodes moved its setup slack from +1.249 to
++1.074 ns and the top's hold slack from +0.086 to +0.036 ns, with the cell
+area, power, wire length and endpoint counts of both levels.

@@ -2,30 +2,30 @@ name,figure,value
 faial_rake,bench_cycles,941
 faial_rake,bench_decisions_per_cycle,2
 faial_rake,bench_latency_cycles,15
-faial_rake,cell_area_um2,300967
+faial_rake,cell_area_um2,300813
 faial_rake,core_area_um2,5.87397e+06
 faial_rake,die_area_um2,5.99097e+06
-faial_rake,excepted_endpoints,1554
+faial_rake,excepted_endpoints,1552
 faial_rake,exceptions,9
-faial_rake,hold_slack_ns,0.085934
+faial_rake,hold_slack_ns,0.036312
 faial_rake,max_delays_ns,64.999
 faial_rake,period_ns,8.333
-faial_rake,power_mw,212.384
-faial_rake,setup_slack_ns,0.12592
+faial_rake,power_mw,212.886
+faial_rake,setup_slack_ns,0.09021
 faial_rake,synth_cells,11722
-faial_rake,timed_endpoints,9129
-faial_rake,wire_length_um,1.44646e+06
+faial_rake,timed_endpoints,9128
+faial_rake,wire_length_um,1.45835e+06
 rake_cluster,bench_cycles,1675
-rake_cluster,cell_area_um2,270333
+rake_cluster,cell_area_um2,270035
 rake_cluster,core_area_um2,1.00285e+06
 rake_cluster,die_area_um2,1.0462e+06
-rake_cluster,excepted_endpoints,312
+rake_cluster,excepted_endpoints,314
 rake_cluster,exceptions,6
-rake_cluster,hold_slack_ns,0.091384
+rake_cluster,hold_slack_ns,0.089232
 rake_cluster,max_delays_ns,8.333
 rake_cluster,period_ns,8.333
-rake_cluster,power_mw,48.8979
-rake_cluster,setup_slack_ns,1.24892
+rake_cluster,power_mw,48.9202
+rake_cluster,setup_slack_ns,1.07395
 rake_cluster,synth_cells,14643
-rake_cluster,timed_endpoints,6280
-rake_cluster,wire_length_um,840940
+rake_cluster,timed_endpoints,6281
+rake_cluster,wire_length_um,840718
