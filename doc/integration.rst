@@ -243,18 +243,18 @@ mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.214           0.134           0.122           0.080
-trunk root buffer               0.368           0.230           0.204           0.134
-H-tree centre buffers           0.528 to 0.529  0.332           0.296           0.198
-middle repeaters                0.731 to 0.743  0.469 to 0.479  0.420 to 0.429  0.286 to 0.293
-leaf buffers                    0.915 to 0.971  0.594 to 0.638  0.533 to 0.573  0.369 to 0.399
-partition clock pins            1.421 to 1.508  0.938 to 1.008  0.841 to 0.904  0.585 to 0.632
-partition registers, mean       2.779 to 2.865  1.814 to 1.884  1.637 to 1.700  1.143 to 1.190
-capture region registers, mean  2.699           1.727           1.558           1.071
-detect region registers, mean   2.738           1.784           1.610           1.119
-tables region registers, mean   2.699           1.767           1.594           1.110
-ungated groups, mean            2.647 to 2.841  1.697 to 1.812  1.531 to 1.635  1.061 to 1.126
-clk_cfg registers, mean         2.906           1.805           1.627           1.092
+clk_bb scan mux output          0.212           0.133           0.121           0.080
+trunk root buffer               0.364           0.227           0.201           0.132
+H-tree centre buffers           0.524 to 0.527  0.331 to 0.333  0.295 to 0.297  0.199 to 0.200
+middle repeaters                0.719 to 0.724  0.461 to 0.470  0.413 to 0.422  0.282 to 0.291
+leaf buffers                    0.889 to 0.922  0.580 to 0.597  0.520 to 0.536  0.362 to 0.371
+partition clock pins            1.358 to 1.471  0.892 to 0.973  0.801 to 0.874  0.554 to 0.608
+partition registers, mean       2.696 to 2.809  1.750 to 1.831  1.579 to 1.653  1.098 to 1.152
+capture region registers, mean  2.662           1.708           1.541           1.062
+detect region registers, mean   2.759           1.781           1.607           1.109
+tables region registers, mean   2.686           1.758           1.587           1.108
+ungated groups, mean            2.625 to 2.815  1.683 to 1.785  1.519 to 1.611  1.052 to 1.112
+clk_cfg registers, mean         2.912           1.809           1.631           1.094
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -263,18 +263,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.675           0.395           0.358           0.221
-trunk root buffer               0.829           0.491           0.440           0.275
-H-tree centre buffers           0.989           0.593           0.532           0.339
-middle repeaters                1.192 to 1.204  0.730 to 0.740  0.656 to 0.665  0.427 to 0.434
-leaf buffers                    1.375 to 1.432  0.855 to 0.899  0.769 to 0.809  0.510 to 0.540
-partition clock pins            1.882 to 1.968  1.199 to 1.269  1.077 to 1.140  0.726 to 0.773
-partition registers, mean       3.239 to 3.326  2.075 to 2.145  1.873 to 1.936  1.284 to 1.331
-capture region registers, mean  3.160           1.988           1.794           1.212
-detect region registers, mean   3.199           2.045           1.846           1.260
-tables region registers, mean   3.159           2.028           1.830           1.251
-ungated groups, mean            3.108 to 3.302  1.958 to 2.073  1.767 to 1.871  1.202 to 1.267
-clk_cfg registers, mean         3.246           1.996           1.800           1.202
+clk_bb scan mux output          0.662           0.388           0.351           0.218
+trunk root buffer               0.814           0.481           0.432           0.270
+H-tree centre buffers           0.974 to 0.977  0.586 to 0.587  0.526 to 0.527  0.336 to 0.337
+middle repeaters                1.169 to 1.174  0.716 to 0.725  0.643 to 0.652  0.420 to 0.428
+leaf buffers                    1.339 to 1.372  0.834 to 0.852  0.751 to 0.766  0.500 to 0.509
+partition clock pins            1.808 to 1.921  1.147 to 1.228  1.031 to 1.105  0.692 to 0.746
+partition registers, mean       3.146 to 3.259  2.005 to 2.086  1.810 to 1.883  1.236 to 1.289
+capture region registers, mean  3.111           1.962           1.772           1.200
+detect region registers, mean   3.209           2.035           1.837           1.247
+tables region registers, mean   3.136           2.013           1.817           1.246
+ungated groups, mean            3.075 to 3.265  1.938 to 2.039  1.749 to 1.841  1.190 to 1.250
+clk_cfg registers, mean         3.226           1.986           1.791           1.197
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours
@@ -291,17 +291,17 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.594      1.684      1.169
-clk_cfg    func   AXI master                      2.765      1.716      1.151
-scan_clk   shift  tester                          3.039      1.929      1.312
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.589      1.674      1.159
+clk_cfg    func   AXI master                      2.770      1.720      1.153
+scan_clk   shift  tester                          3.023      1.913      1.300
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
 budget of the block's inputs and from the hold margin at its own inputs. One
 clocked earlier spends it from the setup budget of the block's outputs and
 from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
-block's own port registers lie within 0.124 ns of the clk_bb mean, 0.012 ns of
-the clk_cfg mean and 0.118 ns of the scan_clk mean at the slow corner, which
+block's own port registers lie within 0.103 ns of the clk_bb mean, 0.009 ns of
+the clk_cfg mean and 0.109 ns of the scan_clk mean at the slow corner, which
 sign-off has already counted (top sign-off, clock check).
 
 In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
@@ -443,18 +443,18 @@ Workload power
 
 Sign-off measured the power of the workload run ``test=workload`` in the
 functional mode at the typical corner. The top's figure counts each
-partition as a macro of 48.81 mW, the total of the partition's own run. The
+partition as a macro of 48.92 mW, the total of the partition's own run. The
 table gives each level's power by part (top and partition sign-off).
 
 =====================  ==============  ================
 Part                   faial_rake      rake_cluster
                        (mW)            (mW)
 =====================  ==============  ================
-clock network          5.50            10.72
-sequential             4.83            10.36
-combinational          4.60            6.15
-macros                 195.59          21.58
-total                  210.53          48.81
+clock network          6.23            10.66
+sequential             4.55            10.14
+combinational          6.10            6.54
+macros                 196.01          21.58
+total                  212.89          48.92
 =====================  ==============  ================
 
 The top's macros are the four partitions and its five memories, which take
@@ -471,10 +471,10 @@ supplies over the level's supply pins (top and partition sign-off).
 =============  ====  ================  =================================
 Level          Net   Drop              Worst at
 =============  ====  ================  =================================
-rake_cluster   VDD   0.194%, 2.33 mV   clkbuf_1_1_0_clk_bb
-rake_cluster   VSS   0.125%, 1.50 mV   clkbuf_2_1_0_clk_bb_regs
-faial_rake     VDD   0.135%, 1.62 mV   clk_bb_trunk_leaf1_buffer
-faial_rake     VSS   0.110%, 1.32 mV   clk_pad_region4_buffer_18253
+rake_cluster   VDD   0.175%, 2.10 mV   delaybuf_15_clk_bb
+rake_cluster   VSS   0.159%, 1.91 mV   clkbuf_4_5_0_clk_bb_regs
+faial_rake     VDD   0.093%, 1.12 mV   clk_bb_trunk_leaf3_buffer
+faial_rake     VSS   0.080%, 0.96 mV   clk_bb_trunk_centre_west_buffer
 =============  ====  ================  =================================
 
 Supply from the chip
@@ -482,7 +482,7 @@ Supply from the chip
 
 The chip's grid delivers VDD at 1.2 V, within the range of the sign-off
 corners, to the 26 VDD straps and takes VSS from the 26 VSS straps, joined at
-their west and east ends. At the workload the block draws 175 mA, its total
+their west and east ends. At the workload the block draws 177 mA, its total
 power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
 the drop in the chip's grid and along the straps comes on top of the figures
 above.
@@ -525,42 +525,43 @@ at any pin group, copy, corner and check.
 ======  =====  ========  ====  =======  =======  =======
 Corner  Check  Group     Pins  Most     Typical  Least
 ======  =====  ========  ====  =======  =======  =======
-slow    setup  sample    384   +0.248   +0.194   +0.139
-slow    setup  load      112   +0.243   +0.185   +0.150
-slow    setup  sum       144   +0.091   +0.051   +0.042
-slow    setup  scan_in   8     +0.145   +0.130   +0.113
-slow    setup  scan_out  8     +0.084   +0.084   +0.084
-slow    hold   sample    384   +0.141   +0.097   +0.066
-slow    hold   load      112   +0.145   +0.106   +0.071
-slow    hold   sum       144   +0.065   +0.056   +0.024
-slow    hold   scan_in   8     +0.162   +0.148   +0.134
-slow    hold   scan_out  8     +0.048   +0.048   +0.047
-typ     setup  sample    384   +0.200   +0.159   +0.121
-typ     setup  load      112   +0.197   +0.158   +0.130
-typ     setup  sum       144   +0.058   +0.036   +0.028
-typ     setup  scan_in   8     +0.110   +0.106   +0.091
-typ     setup  scan_out  8     +0.069   +0.069   +0.069
-typ     hold   sample    384   +0.089   +0.062   +0.045
-typ     hold   load      112   +0.089   +0.067   +0.048
-typ     hold   sum       144   +0.040   +0.035   +0.018
-typ     hold   scan_in   8     +0.113   +0.104   +0.099
-typ     hold   scan_out  8     +0.017   +0.017   +0.016
-fast    setup  sample    384   +0.157   +0.124   +0.101
-fast    setup  load      112   +0.147   +0.123   +0.110
-fast    setup  sum       144   +0.037   +0.024   +0.020
-fast    setup  scan_in   8     +0.088   +0.082   +0.072
-fast    setup  scan_out  8     +0.056   +0.056   +0.056
-fast    hold   sample    384   +0.060   +0.042   +0.028
-fast    hold   load      112   +0.054   +0.045   +0.034
-fast    hold   sum       144   +0.026   +0.023   +0.014
-fast    hold   scan_in   8     +0.083   +0.077   +0.075
-fast    hold   scan_out  8     +0.003   +0.002   +0.002
+slow    setup  sample    384   +0.244   +0.193   +0.147
+slow    setup  load      112   +0.240   +0.189   +0.148
+slow    setup  sum       144   +0.083   +0.045   +0.037
+slow    setup  scan_in   8     +0.204   +0.167   +0.159
+slow    setup  scan_out  8     +0.026   +0.026   +0.025
+slow    hold   sample    384   +0.135   +0.091   +0.055
+slow    hold   load      112   +0.133   +0.101   +0.061
+slow    hold   sum       144   +0.065   +0.059   +0.029
+slow    hold   scan_in   8     +0.110   +0.107   +0.079
+slow    hold   scan_out  8     +0.102   +0.100   +0.099
+typ     setup  sample    384   +0.196   +0.156   +0.127
+typ     setup  load      112   +0.194   +0.160   +0.128
+typ     setup  sum       144   +0.056   +0.033   +0.025
+typ     setup  scan_in   8     +0.156   +0.130   +0.128
+typ     setup  scan_out  8     +0.028   +0.028   +0.027
+typ     hold   sample    384   +0.084   +0.059   +0.039
+typ     hold   load      112   +0.084   +0.065   +0.042
+typ     hold   sum       144   +0.038   +0.035   +0.019
+typ     hold   scan_in   8     +0.076   +0.074   +0.057
+typ     hold   scan_out  8     +0.054   +0.053   +0.052
+fast    setup  sample    384   +0.154   +0.121   +0.104
+fast    setup  load      112   +0.147   +0.126   +0.107
+fast    setup  sum       144   +0.036   +0.024   +0.022
+fast    setup  scan_in   8     +0.121   +0.105   +0.101
+fast    setup  scan_out  8     +0.025   +0.025   +0.025
+fast    hold   sample    384   +0.055   +0.040   +0.029
+fast    hold   load      112   +0.051   +0.043   +0.031
+fast    hold   sum       144   +0.024   +0.022   +0.013
+fast    hold   scan_in   8     +0.054   +0.052   +0.043
+fast    hold   scan_out  8     +0.030   +0.030   +0.029
 ======  =====  ========  ====  =======  =======  =======
 
-The sample and load setup rows exceed the aim of 0.15 ns by up to 0.1 ns
-at the slow corner. The gap between 0.35 ns and the pin's real edge, times
-the delay cell's slope, makes most of it. It costs the top no closure, since
-the worst of those paths keeps 0.87 ns of setup slack in the view. The view
+The sample, load and scan_in setup rows exceed the aim of 0.15 ns by up to
+0.1 ns at the slow corner. The gap between 0.35 ns and the pin's real edge,
+times the delay cell's slope, makes most of it. It costs the top no
+closure, since the worst of those paths keeps 0.70 ns of setup slack in the
+view. The view
 is never more than 0.25 ns pessimistic at any corner.
 
 Spare cells
@@ -632,41 +633,41 @@ over a maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  31.32%          1         31.318%
-AFil.g1    Activ      die                  max 55.00%  31.32%          0
-AFil.g2    Activ      800 x 800            min 25.00%  31.32%          0
-AFil.g3    Activ      800 x 800            max 65.00%  31.32%          0
-GFil.g     GatPoly    die                  min 15.00%  18.77%          0
-M1.j       Metal1     die                  min 35.00%  25.70%          1         25.699%
-M1.k       Metal1     die                  max 60.00%  25.70%          0
-M2.j       Metal2     die                  min 35.00%  18.14%          1         18.143%
-M2.k       Metal2     die                  max 60.00%  18.14%          0
-M3.j       Metal3     die                  min 35.00%  18.86%          1         18.860%
-M3.k       Metal3     die                  max 60.00%  18.86%          0
-M4.j       Metal4     die                  min 35.00%  14.79%          1         14.790%
-M4.k       Metal4     die                  max 60.00%  14.79%          0
-M5.j       Metal5     die                  min 35.00%  6.49%           1         6.487%
-M5.k       Metal5     die                  max 60.00%  6.49%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  25.70%          0
-M1Fil.k    Metal1     800 x 800            max 75.00%  25.70%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  18.14%          3         15.936%
-M2Fil.k    Metal2     800 x 800            max 75.00%  18.14%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  18.86%          3         15.376%
-M3Fil.k    Metal3     800 x 800            max 75.00%  18.86%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  14.79%          3         9.309%
-M4Fil.k    Metal4     800 x 800            max 75.00%  14.79%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.49%           3         3.930%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.49%           0
+AFil.g     Activ      die                  min 35.00%  31.33%          1         31.333%
+AFil.g1    Activ      die                  max 55.00%  31.33%          0
+AFil.g2    Activ      800 x 800            min 25.00%  31.33%          0
+AFil.g3    Activ      800 x 800            max 65.00%  31.33%          0
+GFil.g     GatPoly    die                  min 15.00%  18.76%          0
+M1.j       Metal1     die                  min 35.00%  25.71%          1         25.705%
+M1.k       Metal1     die                  max 60.00%  25.71%          0
+M2.j       Metal2     die                  min 35.00%  18.12%          1         18.115%
+M2.k       Metal2     die                  max 60.00%  18.12%          0
+M3.j       Metal3     die                  min 35.00%  18.88%          1         18.880%
+M3.k       Metal3     die                  max 60.00%  18.88%          0
+M4.j       Metal4     die                  min 35.00%  14.82%          1         14.822%
+M4.k       Metal4     die                  max 60.00%  14.82%          0
+M5.j       Metal5     die                  min 35.00%  6.47%           1         6.471%
+M5.k       Metal5     die                  max 60.00%  6.47%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  25.71%          0
+M1Fil.k    Metal1     800 x 800            max 75.00%  25.71%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  18.12%          3         15.899%
+M2Fil.k    Metal2     800 x 800            max 75.00%  18.12%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  18.88%          3         15.416%
+M3Fil.k    Metal3     800 x 800            max 75.00%  18.88%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  14.82%          3         9.355%
+M4Fil.k    Metal4     800 x 800            max 75.00%  14.82%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.47%           3         3.926%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.47%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.67%           1         5.669%
 TM1.d      TopMetal1  die                  max 70.00%  5.67%           0
 TM2.c      TopMetal2  die                  min 25.00%  0.00%           1         0.000%
 TM2.d      TopMetal2  die                  max 70.00%  0.00%           0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.70%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.14%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.86%          0
-Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.79%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.49%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.71%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.12%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.88%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.82%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.47%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.67%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   0.00%           0
 =========  =========  ===================  ==========  ==============  ========  =======
@@ -678,41 +679,41 @@ maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  29.13%          1         29.129%
-AFil.g1    Activ      die                  max 55.00%  29.13%          0
-AFil.g2    Activ      800 x 800            min 25.00%  29.13%          0
-AFil.g3    Activ      800 x 800            max 65.00%  29.13%          0
-GFil.g     GatPoly    die                  min 15.00%  18.44%          0
-M1.j       Metal1     die                  min 35.00%  23.64%          1         23.644%
-M1.k       Metal1     die                  max 60.00%  23.64%          0
-M2.j       Metal2     die                  min 35.00%  15.52%          1         15.523%
-M2.k       Metal2     die                  max 60.00%  15.52%          0
-M3.j       Metal3     die                  min 35.00%  17.65%          1         17.653%
-M3.k       Metal3     die                  max 60.00%  17.65%          0
-M4.j       Metal4     die                  min 35.00%  12.80%          1         12.800%
-M4.k       Metal4     die                  max 60.00%  12.80%          0
-M5.j       Metal5     die                  min 35.00%  6.55%           1         6.552%
-M5.k       Metal5     die                  max 60.00%  6.55%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  23.64%          18        18.871%
-M1Fil.k    Metal1     800 x 800            max 75.00%  23.64%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  15.52%          27        7.297%
-M2Fil.k    Metal2     800 x 800            max 75.00%  15.52%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  17.65%          25        8.356%
-M3Fil.k    Metal3     800 x 800            max 75.00%  17.65%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  12.80%          27        1.369%
-M4Fil.k    Metal4     800 x 800            max 75.00%  12.80%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.55%           27        1.345%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.55%           0
+AFil.g     Activ      die                  min 35.00%  29.14%          1         29.140%
+AFil.g1    Activ      die                  max 55.00%  29.14%          0
+AFil.g2    Activ      800 x 800            min 25.00%  29.14%          0
+AFil.g3    Activ      800 x 800            max 65.00%  29.14%          0
+GFil.g     GatPoly    die                  min 15.00%  18.43%          0
+M1.j       Metal1     die                  min 35.00%  23.65%          1         23.647%
+M1.k       Metal1     die                  max 60.00%  23.65%          0
+M2.j       Metal2     die                  min 35.00%  15.53%          1         15.530%
+M2.k       Metal2     die                  max 60.00%  15.53%          0
+M3.j       Metal3     die                  min 35.00%  17.72%          1         17.719%
+M3.k       Metal3     die                  max 60.00%  17.72%          0
+M4.j       Metal4     die                  min 35.00%  12.82%          1         12.819%
+M4.k       Metal4     die                  max 60.00%  12.82%          0
+M5.j       Metal5     die                  min 35.00%  6.51%           1         6.507%
+M5.k       Metal5     die                  max 60.00%  6.51%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  23.65%          18        18.895%
+M1Fil.k    Metal1     800 x 800            max 75.00%  23.65%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.53%          27        7.404%
+M2Fil.k    Metal2     800 x 800            max 75.00%  15.53%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  17.72%          25        8.538%
+M3Fil.k    Metal3     800 x 800            max 75.00%  17.72%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.422%
+M4Fil.k    Metal4     800 x 800            max 75.00%  12.82%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.51%           27        1.276%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.51%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.56%           1         5.560%
 TM1.d      TopMetal1  die                  max 70.00%  5.56%           0
 TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
 TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.64%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.52%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.65%          0
-Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.80%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.55%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.65%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.53%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.72%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.82%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.51%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 =========  =========  ===================  ==========  ==============  ========  =======
@@ -766,7 +767,12 @@ checked, and the chip's own checks cover those at its boundary.
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The
   partition's abstract gives the top the gate area behind each input, but
-  not the partition's own wire up to the pin.
+  not the partition's own wire up to the pin. Each partition input but
+  clk_bb therefore has an antenna diode inside the partition, at most 50 um
+  from its pin, which any wire into the pin joins near the pin. The top's
+  own input pins have no such diode, and the hand-off LEF gives them no
+  antenna values, so the chip's antenna check must take the first gate
+  behind each of them from the netlist.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs held each TopMetal2 strap at the ideal supply along its whole

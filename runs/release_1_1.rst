@@ -124,14 +124,62 @@ inside the partition, on the layer of its port, so that the top's repair
 judges the gate with its ratio margin. Only the top was built again.
 
 The stricter reading of run 3's top found the same two gates at the same
-ratios. The partition's input pins lie on its north edge, where the top has
-no rows, and for sample_in[9] of u_cluster2 the top's diode and the slew
-buffer that drives the pin stand about 100 um east of it. The top's Metal4
-wire from them to the pin then reaches the gate before any diffusion joins
-it. A diode inside the partition beside each input pin would join the gate
-on Metal1 before any top wire exists. It needs the partition and the top
-built again, which did not fit this run, so the check stays failed and
-release 1.1 is not released.
+ratios. A reading of the net in run 3's database gave the cause. The pin
+of sample_in[9] lies on u_cluster2's north edge at x = 2,242.56 um, and
+inside the partition a Metal4 wire runs 90 um west from it to the hold
+delay cell. The top's diode and the slew buffer that drives the net stand
+about 11 um east and 20 um north of the pin, in the first top rows, but the
+router joined both to the wire into the pin through Metal5. While Metal4
+is etched, the gate therefore sees both levels' Metal4 and no diffusion.
+The partition's own reading cannot see this, since its pin has no wire
+beyond it, and many partition inputs reach their first gate only after
+300 um or more (sample_in[64] to [70], scan_in[0]).
+
+Release run 2
+=============
+
+Each partition input pin but clk_bb now gets an sg13g2_antennanp at the
+pin, inside the partition, so that any top wire into the pin joins
+diffusion on the partition's side before it reaches a gate. The clock pin
+drives the tree's root buffers and takes none.
+
+The diodes were first put in before global routing, beside memory_diodes.
+There legalisation found room for them only among the placed input logic,
+up to 59 um from their pins, and the hook's own bound failed the stage.
+
+.. code-block:: text
+
+   [INFO FLW-0742] 129 antenna cells beside input pins, the farthest 58.6 um from its pin.
+   [ERROR FLW-0743] An input pin's antenna cell stands 58.6 um from the pin, over 20 um.
+
+They now go in after global placement, so that detailed placement makes
+room for them, and they are set FIRM after it, since the tree's and the
+repairs' legalisation had pushed them up to 82 um away. Buffers put in at
+an input later take the diode behind them with the other loads, so the
+global route hook returns each diode to its pin's net (three of them, all
+behind the bank channel's repeaters) and fails the stage if one stands over
+50 um from its pin. The bound stands above the 44.7 um measured, with the
+129 diodes of the north edge's dense pin row in two or three rows of cells
+just inside the core.
+
+.. code-block:: text
+
+   [INFO FLW-0742] 129 antenna cells at input pins.
+   [INFO FLW-0744] 3 antenna cells returned to their input pins' nets, the farthest 44.7 um from its pin.
+
+Release run 2 cloned commit 8627554 into a fresh checkout with an empty
+build folder and ran ``make record``, which built both levels and ran each
+level's sign-off with ``--record``. Both gave SIGNOFF PASS, and the renewed
+record was committed as 2b2d3c0. ``make signoff`` then ran in the same
+checkout at that commit, whose flow inputs equal 8627554's, so that no
+stage was built again. The stricter reading found no gate over 200 at
+either level (partition 262 s, top 807 s, read from the GDS as soon as each
+level was built).
+
+.. code-block:: text
+
+   PASS antenna_strict rake_cluster: 0 gates over 220 of 0 over 200, 262 s
+   PASS antenna_strict faial_rake: 0 gates over 220 of 0 over 200, 807 s
 
 Extra DRC and density
 =====================
