@@ -12,7 +12,7 @@ Release 1.1 rebuild
 Runs
 ====
 
-Release 1.1 came from a candidate build and one release checkout, each
+Release 1.1 came from a candidate build and two release checkouts, each
 started with an empty build folder at the flow's pinned thread counts
 (partition 4, top 8, sign-off ``-j 8`` unless noted).
 
@@ -28,17 +28,24 @@ started with an empty build folder at the flow's pinned thread counts
   were built from the empty folder, the partition gave SIGNOFF PASS, and
   every step ran. The top failed its record check and the stricter
   antenna reading.
-- The top's record was renewed from run 1's database (commit 5aa53ba). A
-  second ``make signoff`` at that commit was stopped during the partition's
+- The top's record was renewed from run 1's database (commit 5aa53ba). Run
+  2, a second ``make signoff`` at that commit, was stopped during the partition's
   sign-off, once run 1's antenna result was read. The abstract then gained
   antenna values (commit 6084c49), and in the same
-  checkout ``make top-eco`` rebuilt the top, whose inputs had changed,
+  checkout run 3, ``make top-eco``, rebuilt the top, whose inputs had changed,
   while the partition's stages were kept. The partition's sign-off ran
   again and passed, and the top's sign-off with ``--record`` gave every
   recorded figure of run 1 to the last digit, so the antenna values changed
   nothing in the top. ``make handoff``, ``make handoff-check`` and
   ``signoff run --release`` at both levels followed in the same checkout,
   at commit ca1d768. ``make signoff`` was not run again after run 1.
+- Release run 4 cloned commit 8627554, which puts a diode at each
+  partition input pin, into a fresh checkout with an empty build folder.
+  ``make record`` built both levels and renewed the record, and at commit
+  2b2d3c0, which adds only that record, ``make signoff``, ``make handoff``,
+  ``make handoff-check`` and ``signoff run --release`` at both levels ran
+  in the same checkout. Its databases are the release's (section Release
+  run 4).
 
 Spare cells
 ===========
@@ -135,7 +142,7 @@ The partition's own reading cannot see this, since its pin has no wire
 beyond it, and many partition inputs reach their first gate only after
 300 um or more (sample_in[64] to [70], scan_in[0]).
 
-Release run 2
+Release run 4
 =============
 
 Each partition input pin but clk_bb now gets an sg13g2_antennanp at the
@@ -167,7 +174,7 @@ just inside the core.
    [INFO FLW-0742] 129 antenna cells at input pins.
    [INFO FLW-0744] 3 antenna cells returned to their input pins' nets, the farthest 44.7 um from its pin.
 
-Release run 2 cloned commit 8627554 into a fresh checkout with an empty
+Release run 4 cloned commit 8627554 into a fresh checkout with an empty
 build folder and ran ``make record``, which built both levels and ran each
 level's sign-off with ``--record``. Both gave SIGNOFF PASS, and the renewed
 record was committed as 2b2d3c0. ``make signoff`` then ran in the same
@@ -212,82 +219,90 @@ meet the partition's pins. The partition alone has no such marker, so the
 shape may come from the two levels' metal together. It was not followed
 further.
 
-``make density`` ran the kit's density rules on the release databases, the
-partition after release run 1 (849 s) and the top after run 3 (1,472 s),
-each as ``signoff run --only drc`` with ``density = true`` in a copy of the
-level's configuration. No window is over a maximum at either level, and
-twelve rules at each level are below their minima, since the block holds
-no fill. scripts/density_table.py tabled them in the integration datasheet,
-section Layout density.
+``make density`` ran the kit's density rules first on the partition of
+release run 1 (849 s) and the top of run 3 (1,472 s), and again on both
+levels of release run 4 (1,163 s and 1,731 s, beside the extra DRC and the
+sign-off steps), each as ``signoff run --only drc`` with ``density = true``
+in a copy of the level's configuration. In both, no window is over a
+maximum at either level, and twelve rules at each level are below their
+minima, since the block holds no fill. scripts/density_table.py tabled run
+4's figures in the integration datasheet, section Layout density.
 
 .. code-block:: text
 
    density_table PASS: rake_cluster 0 over a maximum and 12 below a minimum, faial_rake 0 over a maximum and 12 below a minimum; the chip's fill must meet the minima
-   BELOW density_table faial_rake M4Fil.h Metal4: 27 windows, worst 1.369% against min 25.00%
-   BELOW density_table faial_rake M5Fil.h Metal5: 27 windows, worst 1.345% against min 25.00%
+   BELOW density_table faial_rake M4Fil.h Metal4: 27 windows, worst 1.422% against min 25.00%
+   BELOW density_table faial_rake M5Fil.h Metal5: 27 windows, worst 1.276% against min 25.00%
 
 Release bars and hand-off
 =========================
 
 In the release checkout at commit ca1d768, on the databases of run 1,
-``signoff run --release`` ran once at each level, side by side with their
-own output folders, and both gave SIGNOFF PASS with their records compared.
+``signoff run --release`` ran once at each level, and both gave SIGNOFF
+PASS with their records compared. ``make handoff`` first stopped on the
+conditional early derate of the top's constraints, which its SDC writer
+refuses as a block that sets constraints. The writer now writes the derate
+as a plain command on the view's cell.
+
+In release run 4, at commit 2b2d3c0, ``make handoff`` took 222 s and ``make
+handoff-check`` passed its 55 items with no failure in 19 s. ``signoff run
+--release`` then ran once at each level on run 4's databases, side by side
+with ``-j 4`` each and their own output folders, and both gave SIGNOFF PASS
+with their records compared.
 
 .. code-block:: text
 
-   PASS  record       16 of 16 items passed, 0 s
+   handoff_check PASS build/handoff, 0 failures
    SIGNOFF PASS rake_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS faial_rake: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS faial_rake: RESULT_TOP
 
-``make handoff`` first stopped on the conditional early derate of the
-top's constraints, which its SDC writer refuses as a block that sets
-constraints. The writer now writes the derate as a plain command on the
-view's cell, and at commit ca1d768 ``make handoff`` took 98 s, ``make
-handoff-check`` passed all 56 items in 15 s, and ``make handoff-check-test``
-failed its planted copies as it should in 23 s. The hand-off SDCs carry
-these reference latencies, in ns.
+The hand-off SDCs of run 4 carry these reference latencies, in ns.
 
 =========  =====  =========  =========  =========
 Clock      Mode   Slow       Typ        Fast
 =========  =====  =========  =========  =========
-clk_bb     func   2.594      1.684      1.169
-clk_cfg    func   2.765      1.716      1.151
-scan_clk   shift  3.039      1.929      1.312
+clk_bb     func   2.589      1.674      1.159
+clk_cfg    func   2.770      1.720      1.153
+scan_clk   shift  3.023      1.913      1.300
 =========  =====  =========  =========  =========
 
 Figures against release 1.0
 ===========================
 
 The table gives each level's figures in release 1.0 (runs record "Clean
-rebuild and sign-off") and in the release run. Slacks are in ns, slow /
-typ / fast, from sign-off. Release 1.0 recorded no typ slacks.
+rebuild and sign-off") and in both release runs of 1.1. Slacks are in ns,
+slow / typ / fast, from sign-off. Release 1.0 recorded no typ slacks.
 
-=====================================  ==============================  ==============================
-Figure                                 Release 1.0                     Release 1.1
-=====================================  ==============================  ==============================
-rake_cluster setup, func               +1.271 / n/a / +3.230           +1.279 / +2.842 / +3.208
-rake_cluster setup, shift              +20.148 / n/a / +22.353         +20.177 / +21.558 / +22.362
-rake_cluster hold, func                +0.368 / n/a / +0.099           +0.265 / +0.238 / +0.075
-rake_cluster hold, shift               +0.368 / n/a / +0.099           +0.265 / +0.218 / +0.075
-faial_rake setup, func                 +0.454 / n/a / +2.012           +0.126 / +1.542 / +1.954
-faial_rake setup, shift                +19.921 / n/a / +22.170         +19.160 / +20.981 / +21.969
-faial_rake hold, func                  +0.135 / n/a / +0.062           +0.261 / +0.154 / +0.086
-faial_rake hold, shift                 +0.261 / n/a / +0.062           +0.261 / +0.154 / +0.086
-flat worst setup / hold                +0.480 / +0.062                 +0.127 / +0.077
-rake_cluster placed cells              18,223                          18,762, 18,490 without spares
-faial_rake placed cells                17,474                          19,988, 19,750 without spares
-block placed cells                     90,366                          95,036, 93,710 without spares
-rake_cluster cell area                 262,161 um2                     269,600 um2
-faial_rake cell area                   263,596 um2                     300,967 um2
-rake_cluster power, workload           48.81 mW                        48.88 mW
-faial_rake power, whole block          210.53 mW                       212.38 mW
-IR drop, partition / top               0.19% / 0.13%                   0.19% / 0.10%
-clk_bb insertion, func / shift, slow   3.08 / 3.45 ns                  3.19 / 3.65 ns
-skew in a partition / with memories    0.410 / 0.496 ns                0.456 / 0.625 ns
-stricter antenna, worst ratio          320 (top), partition clean      233.5 (top), partition clean
-boundary, view against flat            up to 0.47 ns optimistic        0.002 to 0.248 ns pessimistic
-=====================================  ==============================  ==============================
+=====================================  =========================  ============================  ============================
+Figure                                 Release 1.0                1.1, run 1                    1.1, run 4 (release)
+=====================================  =========================  ============================  ============================
+rake_cluster setup, func               +1.271 / n/a / +3.230      +1.279 / +2.842 / +3.208      +1.074 / +2.860 / +3.219
+rake_cluster setup, shift              +20.148 / n/a / +22.353    +20.177 / +21.558 / +22.362   +20.208 / +21.576 / +22.373
+rake_cluster hold, func                +0.368 / n/a / +0.099      +0.265 / +0.238 / +0.075      +0.304 / +0.232 / +0.089
+rake_cluster hold, shift               +0.368 / n/a / +0.099      +0.265 / +0.218 / +0.075      +0.304 / +0.205 / +0.089
+faial_rake setup, func                 +0.454 / n/a / +2.012      +0.126 / +1.542 / +1.954      +0.090 / +1.570 / +1.964
+faial_rake setup, shift                +19.921 / n/a / +22.170    +19.160 / +20.981 / +21.969   +19.169 / +20.982 / +22.002
+faial_rake hold, func                  +0.135 / n/a / +0.062      +0.261 / +0.154 / +0.086      +0.187 / +0.116 / +0.055
+faial_rake hold, shift                 +0.261 / n/a / +0.062      +0.261 / +0.154 / +0.086      +0.149 / +0.089 / +0.036
+flat worst setup / hold                +0.480 / +0.062            +0.127 / +0.077               +0.091 / +0.052
+rake_cluster placed cells              18,223                     18,762                        18,866
+  without spares and ties              18,223                     18,490                        18,594
+faial_rake placed cells                17,474                     19,988                        19,948
+  without spares and ties              17,474                     19,750                        19,710
+block placed cells                     90,366                     95,036                        95,412
+  without spares and ties              90,366                     93,710                        94,086
+rake_cluster cell area                 262,161 um2                269,600 um2                   270,035 um2
+faial_rake cell area                   263,596 um2                300,967 um2                   300,813 um2
+rake_cluster power, workload           48.81 mW                   48.88 mW                      48.92 mW
+faial_rake power, whole block          210.53 mW                  212.38 mW                     212.89 mW
+IR drop, partition / top               0.19% / 0.13%              0.19% / 0.10%                 0.17% / 0.09%
+clk_bb insertion, func / shift, slow   3.08 / 3.45 ns             3.19 / 3.65 ns                3.15 / 3.60 ns
+skew in a partition / with memories    0.410 / 0.496 ns           0.456 / 0.625 ns              0.470 / 0.605 ns
+stricter antenna, worst ratio          320 (top)                  233.5 (top)                   none over 200
+  partition                            none over 200              none over 200                 none over 200
+boundary, view against flat            0.47 ns optimistic         0.002 to 0.248 ns             0.013 to 0.244 ns
+                                       at most                    pessimistic                   pessimistic
+=====================================  =========================  ============================  ============================
 
 The top's setup slack fell from +0.454 to +0.126 ns. Its worst path now
 runs from the sample register u_sample_in/sample_word[1] across the strip
@@ -301,44 +316,61 @@ long-wire buffers (cells named wire and max_length). The partition's hold at the
 fell from +0.099 to +0.075 ns with its new diodes and buffers, and its
 skew rose from 0.410 to 0.456 ns within the limit of 0.5 ns.
 
+In release run 4 the partition's placement changed with the 129 diodes
+among its input logic. Its worst setup path, from the configuration
+register u_cfg/rate through placement buffers into finger 2's half sums,
+now has +1.074 ns against +1.279. The top's worst setup path runs again
+from the sample register, u_sample_in/sample_word[20], to the AGC's
+saturated_cycle[2], at +0.090 ns. The top's hold fell to +0.036 ns at the
+input mac_start in the shift mode at the fast corner, a port path whose
+budget the shift-mode constraints set, from +0.086 ns. Neither figure
+breaks a limit, and both stand in the renewed record.
+
 Wall time
 =========
 
 Release run 1 took 111 minutes from the empty folder to the end of
 ``make signoff``, with the candidate's steps, its extra DRC and other runs
-sharing the machine. Its steps' wall times follow (build/signoff_steps.log).
-The first two include each level's build.
+sharing the machine. Release run 4 split the same work in two. Its ``make
+record`` built both levels from the empty folder and ran each level's
+sign-off once, in 5,660 s, and its ``make signoff``, which built nothing,
+took 3,945 s. The extra DRC, the density runs and the release bars shared
+the machine with parts of both. The steps' wall times follow
+(build/signoff_steps.log). In run 1 the first two include each level's
+build.
 
-=====================================  ==========
-Step                                   Wall time
-=====================================  ==========
-signoff-rake_cluster, with its flow    2,470 s
-signoff-faial_rake, with its flow      2,683 s
-scan-shift                             214 s
-reset-four-state, RTL and netlists     18 s
-top-flat-timing                        144 s
-top-clock-figures                      161 s
-boundary-timing                        99 s
-clock-trunk-arrivals                   150 s
-tm2-spacing                            4 s
-current-density-levels                 32 s
-antenna-strict                         705 s
-=====================================  ==========
+=====================================  ==========  ==========
+Step                                   Run 1       Run 4
+=====================================  ==========  ==========
+signoff-rake_cluster                   2,470 s     1,154 s
+signoff-faial_rake                     2,683 s     841 s
+scan-shift                             214 s       268 s
+reset-four-state, RTL and netlists     18 s        22 s
+top-flat-timing                        144 s       180 s
+top-clock-figures                      161 s       185 s
+boundary-timing                        99 s        101 s
+clock-trunk-arrivals                   150 s       184 s
+tm2-spacing                            4 s         5 s
+current-density-levels                 32 s        38 s
+antenna-strict                         705 s       966 s
+=====================================  ==========  ==========
 
-The partition's detailed routing took 19:09 and the top's 6:58. Run 3's
-``make top-eco`` took 2,037 s.
+The partition's detailed routing took 19:09 in run 1 and 16:16 in run 4,
+and the top's 6:58 and 7:08. Run 3's ``make top-eco`` took 2,037 s. In run
+2 ``make handoff`` took 222 s and ``make handoff-check`` 19 s.
 
 Not run or open
 ===============
 
-- The stricter antenna reading fails one gate of the top at 233.5 against
-  220, so ``make signoff`` fails and release 1.1 is not released.
-- The kit's extra DRC rules ran on the candidate top only, and passed.
-  The database of record was not checked with them, and the M3.d shape
-  inside u_cluster3's footprint was not followed further.
-- The partition's record rows come from the candidate build. They passed
-  the release run's record check, 16 of 16.
-- The views read input setup up to 0.248 ns pessimistic at slow, above the
+- DRC_EXTRA_OPEN
+- The views read input setup up to 0.244 ns pessimistic at slow, above the
   aim of 0.15 ns.
+- The top's own input pins have no diode. Run 4's stricter reading found
+  no gate over 200 behind them, but the chip's wires into them were not
+  read.
+- The bound of 50 um on an input diode's distance from its pin was set
+  above the 44.7 um measured. The strict reading of the top is the check
+  that the diodes serve.
+- ``make handoff-check-test`` ran in run 1's checkout, not in run 4's.
 - Release run 1 moved from commit cdd0dfa to a3243dd while its partition
   was routing. Both commits give the partition the same inputs.

@@ -42,6 +42,8 @@ release_1_1 (candidate)            e136a96   faial_rake    eco 6_final  +0.049  
 release_1_1 (run 1)                a3243dd   rake_cluster  6_final      +1.279    0.000      +0.075    0         0          269,600
 release_1_1 (run 1)                a3243dd   faial_rake    eco 6_final  +0.126    0.000      +0.086    0         0          300,967
 release_1_1 (run 3)                6084c49   faial_rake    eco 6_final  +0.126    0.000      +0.086    0         0          300,967
+release_1_1 (run 4, release)       8627554   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
+release_1_1 (run 4, release)       8627554   faial_rake    eco 6_final  +0.090    0.000      +0.036    0         0          300,813
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -61,7 +63,8 @@ memory diodes joined, and again from the database of run 3, after the
 abstract's antenna values changed the top's antenna repair.
 
 The record was renewed at both levels once more by ``make record`` in
-release run 2 (runs record "Release 1.1 rebuild", section Release run 2),
+release run 4 (runs record "Release 1.1 rebuild", section Release run 4),
 since the partition's input-pin diodes moved its setup slack from +1.249 to
 +1.074 ns and the top's hold slack from +0.086 to +0.036 ns, with the cell
-area, power, wire length and endpoint counts of both levels.
+area, power, wire length and endpoint counts of both levels. The message
+of commit 2b2d3c0, which holds that record, calls the run release run 2.
