@@ -254,7 +254,7 @@ with their records compared.
 
    handoff_check PASS build/handoff, 0 failures
    SIGNOFF PASS rake_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS faial_rake: RESULT_TOP
+   SIGNOFF PASS faial_rake: 31 passed; not applicable: frozen, rebuilt, faults
 
 The hand-off SDCs of run 4 carry these reference latencies, in ns.
 
