@@ -232,10 +232,11 @@ is padded the same way to the mean of the top's clk_bb registers. Buffers are
 used for the padding, since delay cells would scale differently from the
 partitions' buffered trees across corners.
 
-At the clock-tree stage of the clean rebuild of commit 6ad79be, the padding
-put 1 to 3 stages in front of the three top regional trees, 8 to 11 in front
-of the ungated groups, 4 to 6 in front of each top memory's clock pins and 17
-in front of the clk_cfg tree, against a target of 2.935 ns (slow, late).
+At the clock-tree stage of release run 4 of release 1.1 (commit 8627554),
+the padding put 1 or 2 stages in front of the three top regional trees, 6 to
+11 in front of the ungated groups, 6 in front of each top memory's clock
+pins and 16 in front of the clk_cfg tree, against a target of 2.859 ns
+(slow, late).
 
 The arrivals below were measured on the routed top of the same run, flat
 across both levels with sign-off's parasitics of each corner, by ``make
@@ -247,18 +248,18 @@ register mean. The functional mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.213           0.134           0.121           0.080
-trunk root buffer               0.366           0.227           0.202           0.133
-H-tree centre buffers           0.519 to 0.521  0.324 to 0.325  0.290 to 0.291  0.194 to 0.195
-middle repeaters                0.713 to 0.718  0.453 to 0.456  0.406 to 0.409  0.277 to 0.279
-leaf buffers                    0.891 to 0.916  0.570 to 0.586  0.513 to 0.526  0.352 to 0.362
-partition clock pins            1.384 to 1.430  0.906 to 0.941  0.809 to 0.841  0.561 to 0.585
-partition registers, mean       2.750 to 2.796  1.791 to 1.825  1.617 to 1.648  1.129 to 1.153
-capture region registers, mean  2.812           1.786           1.613           1.103
-detect region registers, mean   2.753           1.777           1.604           1.109
-tables region registers, mean   2.728           1.759           1.588           1.096
-ungated groups, mean            2.634 to 2.839  1.676 to 1.798  1.512 to 1.623  1.042 to 1.117
-clk_cfg registers, mean         3.071           1.906           1.720           1.153
+clk_bb scan mux output          0.212           0.133           0.121           0.080
+trunk root buffer               0.364           0.227           0.201           0.132
+H-tree centre buffers           0.524 to 0.527  0.331 to 0.333  0.295 to 0.297  0.199 to 0.200
+middle repeaters                0.719 to 0.724  0.461 to 0.470  0.413 to 0.422  0.282 to 0.291
+leaf buffers                    0.889 to 0.922  0.580 to 0.597  0.520 to 0.536  0.362 to 0.371
+partition clock pins            1.358 to 1.471  0.892 to 0.973  0.801 to 0.874  0.554 to 0.608
+partition registers, mean       2.696 to 2.809  1.750 to 1.831  1.579 to 1.653  1.098 to 1.152
+capture region registers, mean  2.662           1.708           1.541           1.062
+detect region registers, mean   2.759           1.781           1.607           1.109
+tables region registers, mean   2.686           1.758           1.587           1.108
+ungated groups, mean            2.625 to 2.815  1.683 to 1.785  1.519 to 1.611  1.052 to 1.112
+clk_cfg registers, mean         2.912           1.809           1.631           1.094
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk takes the same trunk after the scan mux. Its
@@ -267,30 +268,30 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.578           0.344           0.311           0.196
-trunk root buffer               0.731           0.436           0.391           0.248
-H-tree centre buffers           0.884 to 0.886  0.534 to 0.535  0.479 to 0.480  0.309 to 0.310
-middle repeaters                1.078 to 1.082  0.662 to 0.666  0.596 to 0.599  0.392 to 0.394
-leaf buffers                    1.256 to 1.280  0.780 to 0.795  0.702 to 0.716  0.467 to 0.477
-partition clock pins            1.748 to 1.795  1.116 to 1.151  0.999 to 1.030  0.676 to 0.700
-partition registers, mean       3.115 to 3.161  2.000 to 2.035  1.806 to 1.838  1.244 to 1.268
-capture region registers, mean  3.177           1.996           1.802           1.218
-detect region registers, mean   3.118           1.986           1.794           1.224
-tables region registers, mean   3.093           1.969           1.778           1.212
-ungated groups, mean            2.999 to 3.204  1.885 to 2.008  1.702 to 1.813  1.157 to 1.232
-clk_cfg registers, mean         3.301           2.037           1.838           1.231
+clk_bb scan mux output          0.662           0.388           0.351           0.218
+trunk root buffer               0.814           0.481           0.432           0.270
+H-tree centre buffers           0.974 to 0.977  0.586 to 0.587  0.526 to 0.527  0.336 to 0.337
+middle repeaters                1.169 to 1.174  0.716 to 0.725  0.643 to 0.652  0.420 to 0.428
+leaf buffers                    1.339 to 1.372  0.834 to 0.852  0.751 to 0.766  0.500 to 0.509
+partition clock pins            1.808 to 1.921  1.147 to 1.228  1.031 to 1.105  0.692 to 0.746
+partition registers, mean       3.146 to 3.259  2.005 to 2.086  1.810 to 1.883  1.236 to 1.289
+capture region registers, mean  3.111           1.962           1.772           1.200
+detect region registers, mean   3.209           2.035           1.837           1.247
+tables region registers, mean   3.136           2.013           1.817           1.246
+ungated groups, mean            3.075 to 3.265  1.938 to 2.039  1.749 to 1.841  1.190 to 1.250
+clk_cfg registers, mean         3.226           1.986           1.791           1.197
 ==============================  ==============  ==============  ==============  ==============
 
 The tree builder clocks the top's memories about 0.7 ns before the
 registers around them, which is why each memory's clock pins are padded to
 the same target.
 
-In the same run the latest clk_bb sink arrives at 3.08 ns at the slow corner
-(3.45 ns in the shift mode), and every clk_bb register and memory clock pin
-of both levels lies within 0.50 ns (``make top-clock-figures``).
+In the same run the latest clk_bb sink arrives at 3.15 ns at the slow corner
+(3.60 ns in the shift mode), and every clk_bb register and memory clock pin
+of both levels lies within 0.61 ns (``make top-clock-figures``).
 
-The four partition clock pins arrive within 46 ps of each other at the slow
-corner, although three leaves also carry a regional gate and the padding
+The four partition clock pins arrive within 113 ps of each other at the
+slow corner, although three leaves also carry a regional gate and the padding
 chains of an ungated group.
 
 Scan chains and clock branches
@@ -389,11 +390,11 @@ west edge and y from the south edge.
 Unit or pins                           x (um)           y (um)
 =====================================  ===============  ===============
 partition sum pins, 144                2,240.6          1,156.3
-u_combiner, 1,447 cells                2,420.9          1,233.3
-u_dfe, 7,139 cells                     2,970.4          1,336.7
-u_profile, 2,024 cells                 2,190.0          1,296.8
-u_packet_ctrl, 951 cells               1,882.6          1,373.7
-u_capture, 1,037 cells                 816.8            1,419.8
+u_combiner, 1,665 cells                2,366.4          1,229.8
+u_dfe, 7,030 cells                     2,960.3          1,356.2
+u_profile, 2,031 cells                 2,151.2          1,286.2
+u_packet_ctrl, 964 cells               1,897.9          1,377.6
+u_capture, 982 cells                   861.0            1,423.9
 mac and fec pins                       3,764.3          1,345 to 1,365
 =====================================  ===============  ===============
 
