@@ -22,8 +22,8 @@ names.
 =====================  ========================================================
 Short name             Run
 =====================  ========================================================
-database of record     routed top after its second ECO round, built by the
-                       release run (runs record "Release 1.1 rebuild"),
+database of record     routed top after its second ECO round, built by
+                       release run 4 (runs record "Release 1.1 rebuild"),
                        build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
@@ -40,7 +40,7 @@ trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
                        signoff``, flat with sign-off's parasitics
 scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
-density run            ``make density`` after the release run, the drc check
+density run            ``make density`` on release run 4, the drc check
                        with the kit's density deck on the routed GDS of both
                        levels, folders build/signoff/density_rake_cluster
                        and build/signoff/density_faial_rake
