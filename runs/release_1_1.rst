@@ -321,7 +321,10 @@ among its input logic. Its worst setup path, from the configuration
 register u_cfg/rate through placement buffers into finger 2's half sums,
 now has +1.074 ns against +1.279. The top's worst setup path runs again
 from the sample register, u_sample_in/sample_word[20], to the AGC's
-saturated_cycle[2], at +0.090 ns. The top's hold fell to +0.036 ns at the
+saturated_cycle[2], at +0.090 ns. The floorplan check puts u_sample_in's
+centroid at x = 184 um, beside the sample pins on the west edge, and
+u_agc's at x = 2,400 um, so the path crosses 2.2 mm of the strip. No
+region holds the AGC near the sample register, which would shorten it. The top's hold fell to +0.036 ns at the
 input mac_start in the shift mode at the fast corner, a port path whose
 budget the shift-mode constraints set, from +0.086 ns. Neither figure
 breaks a limit, and both stand in the renewed record.
