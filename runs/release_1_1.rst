@@ -179,14 +179,15 @@ build folder and ran ``make record``, which built both levels and ran each
 level's sign-off with ``--record``. Both gave SIGNOFF PASS, and the renewed
 record was committed as 2b2d3c0. ``make signoff`` then ran in the same
 checkout at that commit, whose flow inputs equal 8627554's, so that no
-stage was built again. The stricter reading found no gate over 200 at
-either level (partition 262 s, top 807 s, read from the GDS as soon as each
-level was built).
+stage was built again. Its stricter reading found no gate over 200 at
+either level, as a reading of each level's GDS had found as soon as it was
+built (partition 262 s, top 807 s).
 
 .. code-block:: text
 
-   PASS antenna_strict rake_cluster: 0 gates over 220 of 0 over 200, 262 s
-   PASS antenna_strict faial_rake: 0 gates over 220 of 0 over 200, 807 s
+   PASS antenna_strict rake_cluster: 0 gates over 220 of 0 over 200, 328 s
+   PASS antenna_strict faial_rake: 0 gates over 220 of 0 over 200, 966 s
+   make signoff: every step passed
 
 Extra DRC and density
 =====================
