@@ -246,7 +246,8 @@ refuses as a block that sets constraints. The writer now writes the derate
 as a plain command on the view's cell.
 
 In release run 4, at commit 2b2d3c0, ``make handoff`` took 222 s and ``make
-handoff-check`` passed its 55 items with no failure in 19 s. ``signoff run
+handoff-check`` passed its 55 items with no failure in 19 s. Later, ``make
+handoff-check-test`` failed its planted copies as it should in 30 s. ``signoff run
 --release`` then ran once at each level on run 4's databases, side by side
 with ``-j 4`` each and their own output folders, and both gave SIGNOFF PASS
 with their records compared.
@@ -375,6 +376,5 @@ Not run or open
 - The bound of 50 um on an input diode's distance from its pin was set
   above the 44.7 um measured. The strict reading of the top is the check
   that the diodes serve.
-- ``make handoff-check-test`` ran in run 1's checkout, not in run 4's.
 - Release run 1 moved from commit cdd0dfa to a3243dd while its partition
   was routing. Both commits give the partition the same inputs.
