@@ -192,15 +192,15 @@ built (partition 262 s, top 807 s).
 Extra DRC and density
 =====================
 
-``make drc-extra`` ran the top's DRC with the kit's extra rules once, from a
-copy of the top's configuration with ``extra_rules = true`` and ``patience
-= 12``, with ``-j 4`` and its own output folder. It ran on the candidate's
-top, the only one that existed early enough for its 3 h 20 min, not on the
-database of record. The release's top differs from it by the memory diodes,
-the early derate's repair and the antenna repair of the abstract's gate
-areas.
+``make drc-extra`` ran the top's DRC with the kit's extra rules from a copy
+of the top's configuration with ``extra_rules = true`` and ``patience =
+12``, with ``-j 4`` and its own output folder. It ran first on the
+candidate's top, the only one that existed early enough for its 3 h 20 min
+in that session. The release's top differs from it by the memory diodes,
+the early derate's repair, the antenna repair of the abstract's gate areas
+and the partition's input diodes.
 
-The run passed, in 11,640 s (3 h 14 min), with no marker counted among the
+The candidate's run passed, in 11,640 s (3 h 14 min), with no marker counted among the
 862 rules. The latch-up part, LU.c and LU.c1, took 11,277 s of it on one
 thread.
 
@@ -219,6 +219,14 @@ minimum area of 0.144 um2 of rule M3.d, at (3193.35, 1155.74) um, within
 meet the partition's pins. The partition alone has no such marker, so the
 shape may come from the two levels' metal together. It was not followed
 further.
+
+The second run, on run 4's top, the database of record, began at 02:13.
+Five of its six rule parts ended with no marker in the deck's own output,
+the M3.d shape above included, the last at 05:54 after 12,972 s. The
+latch-up part (LU.c and LU.c1) had run for 3 h 50 min on one thread under
+the load of run 4's other steps when this record was written, and had not
+ended, so sign-off had given no verdict. The run is not recorded as
+passed.
 
 ``make density`` ran the kit's density rules first on the partition of
 release run 1 (849 s) and the top of run 3 (1,472 s), and again on both
@@ -367,7 +375,10 @@ and the top's 6:58 and 7:08. Run 3's ``make top-eco`` took 2,037 s. In run
 Not run or open
 ===============
 
-- DRC_EXTRA_OPEN
+- The extra DRC of run 4's top, the database of record, had not ended
+  when this record was written. Five of its six parts had ended with no
+  marker, and the latch-up part was still running, so no verdict exists.
+  The kit's extra rules passed with a verdict on the candidate top only.
 - The views read input setup up to 0.244 ns pessimistic at slow, above the
   aim of 0.15 ns.
 - The top's own input pins have no diode. Run 4's stricter reading found
