@@ -102,8 +102,8 @@ H3     Two gates of the top, below capture memory 0, stand    serious   Repair s
        200, which the kit's deck passes.                                over 150 um gets a diode beside its pin, and each partition
                                                                         input pin but the clock gets one at the pin.
 H4     The kit's extra rules ran only on an earlier top,      minor     ``make drc-extra`` and ``make density`` run them. The extra  runs record "Release 1.1 rebuild", section Extra DRC
-       and metal density was never checked.                             rules passed on the 1.1 candidate top, and the release       and density
-                                                                        top's run had not ended. Density ran on the release.
+       and metal density was never checked.                             rules passed on the 1.1 top's database of record with no     and density
+                                                                        marker. Density ran on both levels of the release.
 H5     The hand-off SDC carries the slow corner's             minor     One SDC per mode and corner, each with that corner's         ``make handoff-check`` and its test
        reference latency only, so a tool that reads it                  latency.
        at the fast corner times hold at the slow arrival.

@@ -759,10 +759,9 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. They ran on their own on the candidate top of the
-  release 1.1 rebuild, not on the database of record (runs record "Release
-  1.1 rebuild", section Extra DRC and density). The partition's DRC runs
-  them.
+  over 10,000 cells does. They ran on their own on the top's database of
+  record and passed with no marker (runs record "Release 1.1 rebuild",
+  section Extra DRC and density). The partition's DRC runs them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The

@@ -220,13 +220,25 @@ meet the partition's pins. The partition alone has no such marker, so the
 shape may come from the two levels' metal together. It was not followed
 further.
 
-The second run, on run 4's top, the database of record, began at 02:13.
-Five of its six rule parts ended with no marker in the deck's own output,
-the M3.d shape above included, the last at 05:54 after 12,972 s. The
-latch-up part (LU.c and LU.c1) had run for 3 h 50 min on one thread under
-the load of run 4's other steps when this record was written, and had not
-ended, so sign-off had given no verdict. The run is not recorded as
-passed.
+The run on run 4's top, the database of record, first began at 02:13
+beside run 4's other steps. Five of its six rule parts ended with no
+marker, the M3.d shape above included, the last after 12,972 s, but the
+latch-up part (LU.c and LU.c1) had not ended after 4 h 20 min when the
+machine stopped, so that attempt gave no verdict. The same ``make
+drc-extra`` in run 4's checkout, on the same 6_final.gds of the eco
+variant that sign-off read, ran again alone from 06:46 and passed in
+12,508 s (3 h 28 min), with no marker in the deck's output of any part. The
+latch-up part took 12,109 s of it on one thread.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12508 s
+           note: black boxes, not checked inside: rake_cluster (passed in .../signoff/rake_cluster/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 12108.93 seconds
 
 ``make density`` ran the kit's density rules first on the partition of
 release run 1 (849 s) and the top of run 3 (1,472 s), and again on both
@@ -375,10 +387,9 @@ and the top's 6:58 and 7:08. Run 3's ``make top-eco`` took 2,037 s. In run
 Not run or open
 ===============
 
-- The extra DRC of run 4's top, the database of record, had not ended
-  when this record was written. Five of its six parts had ended with no
-  marker, and the latch-up part was still running, so no verdict exists.
-  The kit's extra rules passed with a verdict on the candidate top only.
+- The extra DRC at the top reads the partitions and the memories as black
+  boxes. Inside the partition, its own sign-off DRC, which includes the
+  extra rules, stands for them. The kit's memories were not checked inside.
 - The views read input setup up to 0.244 ns pessimistic at slow, above the
   aim of 0.15 ns.
 - The top's own input pins have no diode. Run 4's stricter reading found
