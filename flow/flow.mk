@@ -41,7 +41,8 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_RESULTS)/3_place.s
   $(FLOW_ROOT)/flow/common/post_cts.tcl $(CLUSTER_SDC)
 
 CLUSTER_GLOBAL_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_CONFIG) \
-  $(FLOW_ROOT)/flow/rake_cluster/global_route.tcl $(addprefix $(FLOW_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl)
+  $(FLOW_ROOT)/flow/rake_cluster/global_route.tcl \
+  $(addprefix $(FLOW_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl port_diode_nets.tcl)
 
 # The tools' versions count as inputs too
 FLOW_TOOLS = { yosys -V; openroad -version; } 2>/dev/null

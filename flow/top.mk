@@ -127,11 +127,12 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS)
 TOP_DESIGN_LISTS := $(shell python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['files'] + d['macros']))" $(TOP_ROOT)/designs/faial_rake.json)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl clock_gates.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl unit_windows.tcl unit_regions.tcl clock_gates.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
 TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl) $(TOP_ROOT)/flow/common/spare_cells.tcl
+  $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/common/,spare_cells.tcl port_diodes.tcl)
 
 TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
   $(TOP_HOOKS)/detail_place.tcl $(addprefix $(TOP_ROOT)/flow/common/,resize.tcl detail_place.tcl)
@@ -169,7 +170,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CON
   $(ABSTRACT_WORK)/rake_cluster_slow.clock
 
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
-  $(TOP_HOOKS)/global_route.tcl $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl)
+  $(TOP_HOOKS)/global_route.tcl \
+  $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl port_diode_nets.tcl)
 
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/detail_place.done flow-force
 	$(call top_stamp,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb)
@@ -262,8 +264,8 @@ top-check-floorplan: $(TOP_STAMPS)/detail_place.done
 	$(TOP_CHECK_RUN) RUN_LOG_NAME_STEM=check_top_floorplan
 
 # The check must fail on a copy with a wide channel, a memory facing north,
-# a MAC pin on the north edge and its spare cells deleted but one, which is
-# out of its grid cell
+# a MAC pin on the north edge, its spare cells deleted but one, which is out
+# of its grid cell, and the AGC moved out of its window
 .PHONY: top-check-floorplan-test
 top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	rm -rf $(TOP_WORK)/broken
@@ -277,6 +279,7 @@ top-check-floorplan-test: $(TOP_STAMPS)/detail_place.done
 	@grep -q '^FAIL pins .*mac_start on north' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL spare_cells .* in 1 of 14 clusters' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@grep -q '^FAIL spare_spread .*1 outside .*spare_r0_c0_nand2' $(TOP_LOGS)/check_top_floorplan_broken.log
+	@grep -q '^FAIL unit_windows .*outside their windows: u_agc at ' $(TOP_LOGS)/check_top_floorplan_broken.log
 	@echo "check_top_floorplan failed the broken copy as it should"
 
 .PHONY: top-early

@@ -5,9 +5,9 @@
 
 # The copy in CHECK_RESULTS widens the channel west of the third partition
 # beyond its limit, mirrors the second capture memory so that its pins face
-# north, moves mac_start to the north edge and deletes the spare cells but
-# one, which moves into the next grid cell east. check_top_floorplan must
-# fail on all five.
+# north, moves mac_start to the north edge, deletes the spare cells but
+# one, which moves into the next grid cell east, and moves the AGC 2 mm east
+# of the ADC pins. check_top_floorplan must fail on all six.
 read_db $::env(CHECK_SOURCE)/3_place.odb
 
 set block [ord::get_db_block]
@@ -47,6 +47,13 @@ odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $height}] [$die yMax]
 
 source [file join [file dirname [info script]] break_spares.tcl]
+
+foreach inst [$block getInsts] {
+  if {[string match u_agc/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2000 * $dbu}] $y
+  }
+}
 
 file mkdir $::env(CHECK_RESULTS)
 write_db $::env(CHECK_RESULTS)/3_place.odb

@@ -311,28 +311,52 @@ source [file join [file dirname [info script]] check_spares.tcl]
 # Units as placed
 # ------------------------------------------------------------------------------
 
-# Centroids of each top unit's cells and of the partitions' sum pins, for
-# the floorplan description. They carry no verdict.
-set units {u_sample_in u_agc u_capture u_profile u_axi u_packet_ctrl u_clock u_combiner u_dfe}
+# Each top unit's centroid must lie in the window that its data flow gives
+# it (flow/faial_rake/unit_windows.tcl). The centroid counts the unit's own
+# logic. Buffers that repair and the clock tree add on a unit's long nets
+# carry its name but stand along the wire, so they are counted apart.
+source [file join [file dirname [info script]] .. flow faial_rake unit_windows.tcl]
+
+set flow_buffers {wire* max_length* fanout* place* split* rebuffer* hold* load_slew* clkbuf* clkload*}
+
+set units [dict keys $unit_windows]
 foreach unit $units {
-  set sum_x($unit) 0.0
-  set sum_y($unit) 0.0
-  set count($unit) 0
+  set unit_x($unit) 0.0
+  set unit_y($unit) 0.0
+  set count($unit)  0
+  set buffers($unit) 0
 }
 foreach inst [$block getInsts] {
-  set unit [lindex [split [$inst getName] /.] 0]
+  set unit [lindex [split [$inst getName] /] 0]
   if {![info exists count($unit)]} continue
+  set leaf [lindex [split [$inst getName] /] end]
+  if {[llength [lmap pattern $flow_buffers {if {![string match $pattern $leaf]} continue; set pattern}]]} {
+    incr buffers($unit)
+    continue
+  }
   set box [$inst getBBox]
-  set sum_x($unit) [expr {$sum_x($unit) + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-  set sum_y($unit) [expr {$sum_y($unit) + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  set unit_x($unit) [expr {$unit_x($unit) + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set unit_y($unit) [expr {$unit_y($unit) + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
   incr count($unit)
 }
+
+set outside {}
 foreach unit $units {
-  if {$count($unit)} {
-    puts [format "NOTE unit %-16s %6d cells, centroid %7.1f %7.1f um" $unit $count($unit) \
-      [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]]
+  lassign [dict get $unit_windows $unit] x0 y0 x1 y1
+  if {!$count($unit)} {
+    lappend outside "$unit has no cells"
+    continue
+  }
+  set x [expr {$unit_x($unit) / $count($unit)}]
+  set y [expr {$unit_y($unit) / $count($unit)}]
+  puts [format "NOTE unit %-16s %6d cells and %4d buffers, centroid %7.1f %7.1f um, window %7.1f %7.1f to %7.1f %7.1f um" \
+    $unit $count($unit) $buffers($unit) $x $y $x0 $y0 $x1 $y1]
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    lappend outside [format "%s at %.1f %.1f um" $unit $x $y]
   }
 }
+verdict unit_windows [expr {![llength $outside]}] \
+  [expr {[llength $outside] ? "outside their windows: [join $outside {, }]" : "[llength $units] units inside their windows"}]
 
 set pins_x 0.0
 set pins_y 0.0

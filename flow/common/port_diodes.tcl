@@ -1,6 +1,6 @@
 # ==============================================================================
 # port_diodes.tcl
-# Antenna cells beside a partition's input pins
+# Antenna cells at a level's input pins
 # ==============================================================================
 
 # A top net reaches an input pin on Metal4 and joins the partition's own wire
@@ -8,7 +8,8 @@
 # can join that wire through Metal5 only, so the stricter antenna reading of
 # the top counts the gate alone on both levels' Metal4. Each input pin but the
 # clock gets a diode at the pin, which the partition's wire then joins there.
-# The clock pin drives the tree's root buffers and takes no extra cell.
+# The clock pin drives the tree's root buffers and takes no extra cell. The
+# top does the same for the chip's wires into its own inputs.
 #
 # The diodes go in after global placement, so that legalisation makes room
 # for them among the input logic. Added before global routing, they landed

@@ -92,13 +92,23 @@ export CORE_MARGIN                 = 10
 export FLOORPLAN_WEST_MEMORIES = u_capture/*
 export FLOORPLAN_EAST_MEMORIES = u_profile/*
 
-export PRE_FLOORPLAN_TCL   = $(HOOKS)/floorplan.tcl
-export MAKE_TRACKS         = $(COMMON_HOOKS)/make_tracks.tcl
-export FASTROUTE_TCL       = $(COMMON_HOOKS)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
-export MACRO_PLACE_HALO    = 10 10
-export TAPCELL_TCL         = $(HOOKS)/tapcell.tcl
-export PDN_TCL             = $(HOOKS)/pdn.tcl
+# Each unit's window follows its data flow (unit_windows.tcl). The sample
+# register and the AGC are held within 400 um of the ADC pins through global
+# placement, leaving a band of 30 um at the pins to the port buffers. Other
+# windows reach 400 um either side of the landmark that they serve.
+export FLOORPLAN_ADC_UNITS  = u_sample_in u_agc
+export FLOORPLAN_ADC_DEPTH  = 400
+export FLOORPLAN_PIN_BAND   = 30
+export FLOORPLAN_UNIT_REACH = 400
+
+export PRE_FLOORPLAN_TCL    = $(HOOKS)/floorplan.tcl
+export MAKE_TRACKS          = $(COMMON_HOOKS)/make_tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_HOOKS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL  = $(HOOKS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS)/unit_regions.tcl
+export MACRO_PLACE_HALO     = 10 10
+export TAPCELL_TCL          = $(HOOKS)/tapcell.tcl
+export PDN_TCL              = $(HOOKS)/pdn.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -182,6 +192,10 @@ export MEMORY_DIODE_SPAN = 150
 export ANTENNA_RATIO_MARGIN = 30
 export PARTITION_DIODE      = sg13g2_antennanp
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
+
+# The top's own inputs get a diode at the pin, as the partition's do
+export PORT_DIODE          = sg13g2_antennanp
+export PORT_DIODE_DISTANCE = 50
 
 # Routed parasitics exceed the global route's estimate on the long strip
 # nets, as in the partition, so repair leaves margin in slew

@@ -1,9 +1,23 @@
 # ==============================================================================
 # global_place.tcl
-# Scan chains, regional clock gates and supplies after global placement
+# Regions, scan chains, clock gates and supplies after global placement
 # ==============================================================================
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# The ADC units' region has done its work once they are placed. The detailed
+# placer treats a region as a fence, which would push the repair, clock and
+# hold buffers of later stages out of it, so it is removed here.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -135,6 +149,14 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   utl::info FLW 983 "$name now passes a buffer of its own."
 }
+
+# ------------------------------------------------------------------------------
+# Antenna cells at the input pins
+# ------------------------------------------------------------------------------
+
+# A chip wire reaches each input pin before any diffusion of the block, so
+# every input but the clocks gets a diode at its pin, as in the partition
+source [file dirname [info script]]/../common/port_diodes.tcl
 
 # ------------------------------------------------------------------------------
 # Clock gates

@@ -77,4 +77,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+source [file join [file dirname [info script]] .. common port_diode_nets.tcl]
+
 source [file join [file dirname [info script]] .. common memory_diodes.tcl]
