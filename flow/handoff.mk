@@ -80,9 +80,11 @@ endef
 flow-force:
 
 # Session $(1) runs script $(2) with settings $(4) and must write $(3) anew.
-# Sessions take a lock, so that parallel jobs still run one at a time.
+# Sessions take a lock, so that parallel jobs still run one at a time. A
+# Python script runs in the tool's Python interpreter.
 handoff_session = @echo "$(1), log $(HANDOFF_LOGS)/$(1).log"; rm -f $(3); $(4) flock $(HANDOFF_WORK)/session.lock \
-  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/scripts/$(2) \
+  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) $(if $(filter %.py,$(2)),-python) -exit \
+  $(HANDOFF_ROOT)/scripts/$(2) \
   > $(HANDOFF_LOGS)/$(1).log 2>&1 && test -s $(3) || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -123,12 +125,16 @@ $(HANDOFF_STAMPS)/%_files.done: $(HANDOFF_STAMPS)/%_files.inputs
 # ------------------------------------------------------------------------------
 
 $(HANDOFF_STAMPS)/%_lef.inputs: flow-force
-	$(call handoff_stamp,$(HANDOFF_DATABASE_$*)/6_final.odb $(HANDOFF_ROOT)/scripts/handoff_lef.tcl,$(HANDOFF_DIR)/lef/$*.lef)
+	$(call handoff_stamp,$(HANDOFF_DATABASE_$*)/6_final.odb $(HANDOFF_ROOT)/scripts/handoff_lef.py,$(HANDOFF_DIR)/lef/$*.lef)
 
+# Each signal pin takes the antenna areas of its net from the database, and
+# the abstract without them stays in the work folder
 $(HANDOFF_STAMPS)/%_lef.done: $(HANDOFF_STAMPS)/%_lef.inputs
 	@mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_LOGS)
-	$(call handoff_session,$*_lef,handoff_lef.tcl,$(HANDOFF_DIR)/lef/$*.lef, \
-	  HANDOFF_ODB=$(HANDOFF_DATABASE_$*)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/lef/$*.lef)
+	$(call handoff_session,$*_lef,handoff_lef.py,$(HANDOFF_DIR)/lef/$*.lef, \
+	  HANDOFF_ODB=$(HANDOFF_DATABASE_$*)/6_final.odb HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract/$*.lef \
+	  HANDOFF_OUT=$(HANDOFF_DIR)/lef/$*.lef)
+	@grep '^NOTE' $(HANDOFF_LOGS)/$*_lef.log
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -237,10 +243,12 @@ handoff-check: handoff
 # that names a missing port, a top fast SDC with the slow corner's
 # latencies, a top GDS that defines a standard cell in a second structure, a
 # partition GDS with a standard cell's shapes twice, a partition LEF without
-# VDD, a top LEF of the wrong size, a partition typ view with a renamed pin
-# and empty top parasitics at typ
+# VDD, a top LEF of the wrong size with one input pin's antenna areas
+# removed, a partition typ view with a renamed pin and empty top parasitics
+# at typ
 HANDOFF_BROKEN      := $(HANDOFF_WORK)/broken
 HANDOFF_BROKEN_CELL := sg13g2_inv_1
+HANDOFF_BROKEN_PIN  := rst_bb_n
 
 handoff-check-test: handoff
 	rm -rf $(HANDOFF_BROKEN) $(HANDOFF_WORK)/broken_check
@@ -261,12 +269,18 @@ handoff-check-test: handoff
 	python3 $(HANDOFF_ROOT)/scripts/break_handoff_gds.py $(HANDOFF_DIR)/gds/rake_cluster.gds \
 	  $(HANDOFF_BROKEN)/gds/rake_cluster.gds --cell $(HANDOFF_BROKEN_CELL) --how shapes
 	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(HANDOFF_DIR)/lef/rake_cluster.lef > $(HANDOFF_BROKEN)/lef/rake_cluster.lef
-	sed 's/^  SIZE 3764.64 BY/  SIZE 3764.00 BY/' $(HANDOFF_DIR)/lef/faial_rake.lef > $(HANDOFF_BROKEN)/lef/faial_rake.lef
+	sed -e 's/^  SIZE 3764.64 BY/  SIZE 3764.00 BY/' \
+	  -e '/^  PIN $(HANDOFF_BROKEN_PIN)$$/,/^  END $(HANDOFF_BROKEN_PIN)$$/{/ANTENNA/d}' \
+	  $(HANDOFF_DIR)/lef/faial_rake.lef > $(HANDOFF_BROKEN)/lef/faial_rake.lef
 	sed 's/pin("rst_n")/pin("rst_b")/' $(HANDOFF_DIR)/lib/rake_cluster_typ.lib > $(HANDOFF_BROKEN)/lib/rake_cluster_typ.lib
 	touch $(HANDOFF_BROKEN)/spef/faial_rake_typ.spef
 	! cmp -s $(HANDOFF_DIR)/sdc/faial_rake_func_fast.sdc $(HANDOFF_BROKEN)/sdc/faial_rake_func_fast.sdc
 	! grep -q 'PIN VDD' $(HANDOFF_BROKEN)/lef/rake_cluster.lef
 	! cmp -s $(HANDOFF_DIR)/lef/faial_rake.lef $(HANDOFF_BROKEN)/lef/faial_rake.lef
+	sed -n '/^  PIN $(HANDOFF_BROKEN_PIN)$$/,/^  END $(HANDOFF_BROKEN_PIN)$$/p' $(HANDOFF_DIR)/lef/faial_rake.lef \
+	  | grep -q ANTENNAGATEAREA
+	! sed -n '/^  PIN $(HANDOFF_BROKEN_PIN)$$/,/^  END $(HANDOFF_BROKEN_PIN)$$/p' $(HANDOFF_BROKEN)/lef/faial_rake.lef \
+	  | grep -q ANTENNA
 	! cmp -s $(HANDOFF_DIR)/lib/rake_cluster_typ.lib $(HANDOFF_BROKEN)/lib/rake_cluster_typ.lib
 	@if $(HANDOFF_CHECK) --handoff $(HANDOFF_BROKEN) --work $(HANDOFF_WORK)/broken_check \
 	  > $(HANDOFF_LOGS)/check_broken.log 2>&1; then \
@@ -283,7 +297,11 @@ handoff-check-test: handoff
 	@grep -q '^FAIL gds_rake_cluster_kit_cells .*differ from the kit: $(HANDOFF_BROKEN_CELL) ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_rake_cluster_VDD .*missing' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lef_faial_rake_size ' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL lef_faial_rake_antenna .*input $(HANDOFF_BROKEN_PIN) without ANTENNAGATEAREA' \
+	  $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^FAIL lef_faial_rake_antenna_values .*$(HANDOFF_BROKEN_PIN) ANTENNAGATEAREA none against' \
+	  $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL lib_rake_cluster_typ .*names differ' $(HANDOFF_LOGS)/check_broken.log
 	@grep -q '^FAIL file_spef/faial_rake_typ.spef .*empty' $(HANDOFF_LOGS)/check_broken.log
-	@grep -q '^handoff_check FAIL .* 10 failures' $(HANDOFF_LOGS)/check_broken.log
+	@grep -q '^handoff_check FAIL .* 12 failures' $(HANDOFF_LOGS)/check_broken.log
 	@echo "handoff_check failed the broken copy as it should"

@@ -19,8 +19,11 @@ SUPPLY  = {"VDD": "POWER", "VSS": "GROUND"}
 TIMEOUT = 900
 LISTED  = 5
 
-# The SDCs give latencies to four decimals of a ns, as the arrival tables do
+# The SDCs give latencies to four decimals of a ns, as the arrival tables do,
+# and the LEF views give antenna areas to four decimals of a um2, as the
+# kit's cell LEF does
 LATENCY_TOLERANCE = 0.00005
+AREA_TOLERANCE    = 0.00005 + 1e-9
 
 failures = []
 
@@ -39,12 +42,12 @@ def expected_files(level):
     return files
 
 
-def run_tool(command, script, log):
-    """Runs a Tcl script in sta or openroad: its output, or None and the reason."""
-    with open(log + ".tcl", "w") as handle:
+def run_tool(command, script, log, suffix=".tcl"):
+    """Runs a Tcl or Python script in sta or openroad: its output, or None and the reason."""
+    with open(log + suffix, "w") as handle:
         handle.write(script)
     try:
-        result = subprocess.run(command + [log + ".tcl"], capture_output=True, text=True,
+        result = subprocess.run(command + [log + suffix], capture_output=True, text=True,
                                 timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return None, f"timed out after {TIMEOUT} s"
@@ -119,6 +122,9 @@ def check_gds(level, path, kit):
 # LEF
 # ------------------------------------------------------------------------------
 
+AREAS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff"}
+
+
 def read_lef(path):
     macro = {"name": None, "size": None, "pins": {}, "obstructions": collections.Counter()}
     pin = None
@@ -134,11 +140,19 @@ def read_lef(path):
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"use": "SIGNAL", "shapes": collections.Counter()}
+                pin = {"use": "SIGNAL", "direction": None, "shapes": collections.Counter(),
+                       "gate": [], "diff": [], "unparsed": []}
                 macro["pins"][words[1]] = pin
                 section = "pin"
             elif words[0] == "USE" and section == "pin":
                 pin["use"] = words[1]
+            elif words[0] == "DIRECTION" and section == "pin":
+                pin["direction"] = words[1]
+            elif words[0] in AREAS and section == "pin":
+                if len(words) == 4 and words[2] == "LAYER" and re.fullmatch(r"\d+(\.\d+)?", words[1]):
+                    pin[AREAS[words[0]]].append((float(words[1]), words[3]))
+                else:
+                    pin["unparsed"].append(line.strip())
             elif words[0] == "OBS":
                 section = "obs"
             elif words[0] == "LAYER":
@@ -153,8 +167,9 @@ def read_lef(path):
     return macro
 
 
-def check_lef(level, path, die):
+def check_lef(level, path, database):
     macro = read_lef(path)
+    die = database["die"] if database else None
     verdict(macro["name"] == level, f"lef_{level}_macro", f"MACRO {macro['name']}")
     for name, use in SUPPLY.items():
         pin = macro["pins"].get(name)
@@ -178,25 +193,121 @@ def check_lef(level, path, die):
               f"supply pins {entry['supply']} ({entry['supply shapes']} shapes), "
               f"obstructions {macro['obstructions'][layer]}")
 
+    check_antenna(level, macro, database["pins"] if database else None)
 
-DIE_SCRIPT = """
-read_db {%s}
-set block [ord::get_db_block]
-set die   [$block getDieArea]
-set unit  [expr {double([$block getDbUnitsPerMicron])}]
-puts "DIE [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}]"
-puts {SCRIPT DONE}
+
+# Every signal pin carries antenna areas on its port's layers, an input its
+# gate area and an output its diffusion area. An input whose net reaches no
+# gate has no gate area to give.
+def check_antenna(level, macro, known):
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in SUPPLY.values()}
+    problems = []
+    quiet = []
+    for name, pin in sorted(signals.items()):
+        problems += [f"{name} unparsed '{line}'" for line in pin["unparsed"]]
+        for kind, keyword in (("gate", "ANTENNAGATEAREA"), ("diff", "ANTENNADIFFAREA")):
+            layers = {layer for _, layer in pin[kind]}
+            if layers and layers != set(pin["shapes"]):
+                problems.append(f"{name} {keyword} on {' '.join(sorted(layers))}, "
+                                f"its port on {' '.join(sorted(pin['shapes']))}")
+        entry = (known or {}).get(name)
+        if pin["direction"] == "INPUT" and not pin["gate"]:
+            if entry is not None and entry["gate"] == 0.0:
+                quiet.append(name)
+            else:
+                problems.append(f"input {name} without ANTENNAGATEAREA")
+        elif pin["direction"] == "OUTPUT" and not pin["diff"]:
+            problems.append(f"output {name} without ANTENNADIFFAREA")
+        elif pin["direction"] not in ("INPUT", "OUTPUT") and not (pin["gate"] or pin["diff"]):
+            problems.append(f"{(pin['direction'] or 'undirected').lower()} {name} without antenna area")
+    problems += [f"supply pin {name} with antenna area" for name, pin in sorted(macro["pins"].items())
+                 if name not in signals and (pin["gate"] or pin["diff"] or pin["unparsed"])]
+
+    inputs = [pin for pin in signals.values() if pin["direction"] == "INPUT" and pin["gate"]]
+    outputs = [pin for pin in signals.values() if pin["direction"] == "OUTPUT" and pin["diff"]]
+    if not signals:
+        problems.append("no signal pin")
+    if problems:
+        detail = f"{len(problems)} problem{'s' if len(problems) > 1 else ''}: {listing(problems)}"
+    else:
+        detail = (f"{len(inputs)} inputs with gate area, {sum(1 for pin in inputs if pin['diff'])} of them with "
+                  f"diffusion, {len(outputs)} outputs with diffusion area")
+        if quiet:
+            detail += f", {len(quiet)} inputs reach no gate: {listing(quiet)}"
+    verdict(not problems, f"lef_{level}_antenna", detail)
+
+    # Each pin's areas against the sums over its net in the database
+    name = f"lef_{level}_antenna_values"
+    if known is None:
+        verdict(False, name, "the database's areas are unknown")
+        return
+    differ = []
+    for pin_name in sorted(set(signals) | set(known)):
+        pin = signals.get(pin_name)
+        entry = known.get(pin_name)
+        if pin is None or entry is None:
+            differ.append(f"{pin_name} {'not in the LEF' if pin is None else 'not in the database'}")
+            continue
+        for kind, keyword in (("gate", "ANTENNAGATEAREA"), ("diff", "ANTENNADIFFAREA")):
+            values = sorted({value for value, _ in pin[kind]}) or [0.0]
+            if len(values) > 1 or abs(values[0] - entry[kind]) > AREA_TOLERANCE:
+                given = " and ".join(f"{value:.4f}" for value in values) if pin[kind] else "none"
+                differ.append(f"{pin_name} {keyword} {given} against {entry[kind]:.4f} in the database")
+    if not known:
+        differ.append("the database holds no signal pin")
+    detail = (f"{len(differ)} differ from the database: {listing(differ)}" if differ
+              else f"all {len(known)} signal pins as their nets in the database, within rounding")
+    verdict(not differ, name, detail)
+
+
+# The die and, for each signal pin, the gate and diffusion area of every
+# master pin on its net. A master pin may give an area on several layers,
+# each the area that joins by that layer, so the largest stands for the
+# whole pin.
+DATABASE_SCRIPT = """
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, %r)
+block = database.getChip().getBlock()
+unit = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+print(f"DIE {die.dx() / unit} {die.dy() / unit}")
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if bterm.getSigType() in ("POWER", "GROUND") or net is None or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    print(f"PIN {bterm.getName()}")
+    for iterm in net.getITerms():
+        mterm = iterm.getMTerm()
+        gate = mterm.getDefaultAntennaModel().getGateArea() if mterm.hasDefaultAntennaModel() else []
+        diff = mterm.getDiffArea()
+        print(f"TERM {bterm.getName()} {max((area for area, _ in gate), default=0.0)} "
+              f"{max((area for area, _ in diff), default=0.0)}")
+print("SCRIPT DONE")
 """
 
 
-def database_die(level, path, work):
-    output, problem = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"],
-                               DIE_SCRIPT % path, os.path.join(work, f"die_{level}.log"))
+def database_facts(level, path, work):
+    name = f"lef_{level}_database"
+    output, problem = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-python", "-exit"],
+                               DATABASE_SCRIPT % path, os.path.join(work, f"database_{level}.log"), ".py")
     match = re.search(r"^DIE (\S+) (\S+)$", output or "", re.M)
     if match is None:
-        verdict(False, f"lef_{level}_die", problem or "no die in the log")
+        verdict(False, name, problem or "no die in the log")
         return None
-    return float(match.group(1)), float(match.group(2))
+    pins = {}
+    try:
+        for line in output.splitlines():
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                pins[words[1]] = {"gate": 0.0, "diff": 0.0}
+            elif words[:1] == ["TERM"]:
+                pins[words[1]]["gate"] += float(words[2])
+                pins[words[1]]["diff"] += float(words[3])
+    except (IndexError, KeyError, ValueError):
+        verdict(False, name, f"unparsed '{line.strip()}'")
+        return None
+    return {"die": (float(match.group(1)), float(match.group(2))), "pins": pins}
 
 
 # ------------------------------------------------------------------------------
@@ -397,7 +508,7 @@ def main():
     for level in LEVELS:
         path = os.path.join(root, "lef", f"{level}.lef")
         if os.path.isfile(path):
-            check_lef(level, path, database_die(level, databases[level], args.work))
+            check_lef(level, path, database_facts(level, databases[level], args.work))
 
     for level in LEVELS:
         netlist = os.path.join(root, "verilog", f"{level}.v")
