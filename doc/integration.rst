@@ -738,7 +738,8 @@ File                       Content
 =========================  ====================================================
 gds/LEVEL.gds              layout, each cell defined once and each standard
                            cell as the kit's cell library defines it
-lef/LEVEL.lef              abstract with the pins and one obstruction a layer
+lef/LEVEL.lef              abstract with the pins, their antenna areas and
+                           one obstruction a layer
 verilog/LEVEL.v            netlist of the sign-off run, with antenna diodes
 lib/LEVEL_CORNER.lib       timing view
 spef/LEVEL_CORNER.spef     parasitics of the sign-off run
@@ -747,10 +748,34 @@ sdc/LEVEL_MODE_CORNER.sdc  stand-alone constraints, whose _reference clocks
 =========================  ====================================================
 
 A session at one corner reads that corner's Liberty, SPEF and SDC files
-together. ``make handoff-check`` fails on a missing or empty file, on an SDC
-whose latency differs from the mean arrival measured at its corner, and on a
-GDS that defines a structure name twice or a standard cell otherwise than
-the kit.
+together.
+
+Each signal pin of both LEF files carries the antenna areas of its net
+inside the level, on the layer of its port, in the statements of the kit's
+cell LEF. ``make handoff`` sums them over the cells on the net in the
+level's database of record, from the cells' own antenna data. The table
+gives the statements by kind of pin.
+
+===================  ===============  =========================================
+Pin                  Statement        Area
+===================  ===============  =========================================
+input                ANTENNAGATEAREA  gates of all cell inputs on the net
+input with a diode   ANTENNADIFFAREA  diffusion of the diodes and drivers on
+                                      the net, besides the gate area
+output               ANTENNADIFFAREA  diffusion of the driver
+VDD, VSS             none
+===================  ===============  =========================================
+
+The top's inputs s_axi_araddr[1:0] and s_axi_awaddr[1:0] reach no gate,
+since the address bits [1:0] are ignored, and carry no gate area. A
+diffusion area counts every diode on the net, also one that antenna repair
+placed away from the pin.
+
+``make handoff-check`` fails on a missing or empty file, on an SDC whose
+latency differs from the mean arrival measured at its corner, on a GDS that
+defines a structure name twice or a standard cell otherwise than the kit,
+and on a LEF signal pin without its antenna area or with areas that differ
+from the database's sums by more than rounding.
 
 Assumptions and open points
 ===========================
@@ -765,13 +790,13 @@ checked, and the chip's own checks cover those at its boundary.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The
-  partition's abstract gives the top the gate area behind each input, but
-  not the partition's own wire up to the pin. Each partition input but
-  clk_bb therefore has an antenna diode inside the partition, at most 50 um
-  from its pin, which any wire into the pin joins near the pin. The top's
-  own input pins have no such diode, and the hand-off LEF gives them no
-  antenna values, so the chip's antenna check must take the first gate
-  behind each of them from the netlist.
+  hand-off LEF gives the chip the gate and diffusion on each pin's net
+  (section Hand-off views), but not the level's own wire up to the pin.
+  Each partition input but clk_bb therefore has an antenna diode inside the
+  partition, at most 50 um from its pin, which any wire into the pin joins
+  near the pin. From release 1.2 the top's own inputs carry such diodes at
+  their pins too. The diode's area is part of the pin's ANTENNADIFFAREA,
+  so the chip's antenna check needs no netlist for the block's pins.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs held each TopMetal2 strap at the ideal supply along its whole
