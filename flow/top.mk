@@ -288,6 +288,48 @@ top-early: $(TOP_STAMPS)/detail_place.done
 	  --out $(TOP_WORK)/signoff_early -j $(TOP_CORES)
 
 # ------------------------------------------------------------------------------
+# faial_rake repair buffers
+# ------------------------------------------------------------------------------
+
+# The database of record unless REPAIR_BUFFERS_DATABASE names another. The
+# target builds nothing, so that it reads any top as it stands.
+REPAIR_BUFFERS_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
+REPAIR_BUFFERS_WORK     ?= $(TOP_WORK)/repair_buffers
+REPAIR_BUFFERS_BOUND    := $(shell sed -n 's/^export REPAIR_MAX_WIRE_LENGTH *= *//p' $(TOP_CONFIG))
+REPAIR_BUFFERS_MASTER   := $(shell sed -n 's/^export PARTITION_MASTER *= *//p' $(TOP_CONFIG))
+
+repair_buffers = openroad -python -no_splash -threads 1 -exit $(TOP_ROOT)/scripts/repair_buffers.py \
+  --odb $(1) --table $(2)/repair_groups.tsv --kinds $(2)/repair_kinds.tsv \
+  --max-wire-length $(REPAIR_BUFFERS_BOUND) --partition-master $(REPAIR_BUFFERS_MASTER)
+
+.PHONY: top-repair-buffers top-repair-buffers-test
+
+top-repair-buffers:
+	@mkdir -p $(REPAIR_BUFFERS_WORK)
+	$(call repair_buffers,$(REPAIR_BUFFERS_DATABASE),$(REPAIR_BUFFERS_WORK)) 2>&1 \
+	  | tee $(REPAIR_BUFFERS_WORK)/repair_buffers.log; exit $${PIPESTATUS[0]}
+
+# The report must fail on a copy of the database cut short and on a
+# missing one
+REPAIR_BUFFERS_BROKEN = $(REPAIR_BUFFERS_WORK)/broken
+
+top-repair-buffers-test:
+	rm -rf $(REPAIR_BUFFERS_BROKEN)
+	mkdir -p $(REPAIR_BUFFERS_BROKEN)
+	head -c 1000000 $(REPAIR_BUFFERS_DATABASE) > $(REPAIR_BUFFERS_BROKEN)/cut.odb
+	@if $(call repair_buffers,$(REPAIR_BUFFERS_BROKEN)/cut.odb,$(REPAIR_BUFFERS_BROKEN)) \
+	  > $(REPAIR_BUFFERS_BROKEN)/cut.log 2>&1; then \
+	  echo "repair_buffers read a database cut short"; exit 1; \
+	fi
+	@grep -q '^FAIL repair_buffers .*/cut.odb cannot be read' $(REPAIR_BUFFERS_BROKEN)/cut.log
+	@if $(call repair_buffers,$(REPAIR_BUFFERS_BROKEN)/missing.odb,$(REPAIR_BUFFERS_BROKEN)) \
+	  > $(REPAIR_BUFFERS_BROKEN)/missing.log 2>&1; then \
+	  echo "repair_buffers read a missing database"; exit 1; \
+	fi
+	@grep -q '^FAIL repair_buffers .*/missing.odb not found' $(REPAIR_BUFFERS_BROKEN)/missing.log
+	@echo "repair_buffers failed the cut and the missing database as it should"
+
+# ------------------------------------------------------------------------------
 # faial_rake picture
 # ------------------------------------------------------------------------------
 

@@ -45,6 +45,7 @@ release_1_1 (run 3)                6084c49   faial_rake    eco 6_final  +0.126  
 release_1_1 (run 4, release)       8627554   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
 release_1_1 (run 4, release)       8627554   faial_rake    eco 6_final  +0.090    0.000      +0.036    0         0          300,813
 release_1_1 (run 4, extra DRC)     8627554   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
+top_repair_buffers                 8627554   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       n/a        300,813
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
