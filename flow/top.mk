@@ -341,15 +341,21 @@ TOP_LEFS   := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_std
 top_space := $(subst ,, )
 top_comma := ,
 
+# Cells are coloured by these units in this order, and every other cell in
+# one more colour
+TOP_UNITS := u_sample_in u_agc u_capture u_profile u_axi u_packet_ctrl u_clock u_combiner u_dfe
+
+top_image = klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(1) \
+  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$(2) -rd size=1200x540 \
+  -rd units=$(subst $(top_space),$(top_comma),$(TOP_UNITS))
+
 $(TOP_REPORTS)/3_place.png: $(TOP_STAMPS)/detail_place.done $(TOP_ROOT)/flow/common/layout_image.py
 	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_ORFS) 3_place.odb.def
-	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/3_place.odb.def \
-	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@ -rd size=1200x540
+	$(call top_image,$(TOP_RESULTS)/3_place.odb.def,$@)
 
 $(TOP_REPORTS)/6_final.png: $(TOP_STAMPS)/eco.done $(TOP_ROOT)/flow/common/layout_image.py
-	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd layout=$(TOP_ECO_RESULTS)/6_final.def \
-	  -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) -rd image=$@ -rd size=1200x540
+	$(call top_image,$(TOP_ECO_RESULTS)/6_final.def,$@)
 
 .PHONY: top-image top-final-image top-all top-clean
 top-image:       $(TOP_REPORTS)/3_place.png
