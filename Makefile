@@ -167,6 +167,46 @@ current-density-test:
 	@echo "current_density failed the scaled currents as it should"
 
 # ------------------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------------------
+
+# Sign-off feeds each level at the points that signoff/LEVEL.sources.toml
+# lists, which power-sources writes from both databases of record
+POWER_WORK            := build/power
+SOURCES_TOP_ODB       ?= $(TOP_ECO_RESULTS)/6_final.odb
+SOURCES_PARTITION_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+
+POWER_SOURCES = openroad -python -no_splash -threads 1 -exit scripts/power_sources.py \
+  --top-odb $(SOURCES_TOP_ODB) --partition-odb $(SOURCES_PARTITION_ODB)
+
+.PHONY: power-sources power-sources-check power-sources-check-test
+
+power-sources:
+	$(POWER_SOURCES) --out signoff
+
+power-sources-check:
+	rm -rf $(POWER_WORK)/sources
+	$(POWER_SOURCES) --out $(POWER_WORK)/sources --committed signoff
+
+# The check must fail on committed files with the top's missing and the
+# partition's first VSS point left out
+POWER_STALE = $(POWER_WORK)/stale
+
+power-sources-check-test:
+	rm -rf $(POWER_STALE)
+	mkdir -p $(POWER_STALE)/committed
+	cp signoff/rake_cluster.sources.toml $(POWER_STALE)/committed/
+	sed -i '/^sources.VSS = \[$$/{n;d}' $(POWER_STALE)/committed/rake_cluster.sources.toml
+	! cmp -s signoff/rake_cluster.sources.toml $(POWER_STALE)/committed/rake_cluster.sources.toml
+	@if $(POWER_SOURCES) --out $(POWER_STALE)/run --committed $(POWER_STALE)/committed > $(POWER_STALE).log 2>&1; then \
+	  echo "power_sources passed stale feed points"; exit 1; \
+	fi
+	@grep -q '^FAIL power_sources faial_rake: .*/faial_rake.sources.toml is missing' $(POWER_STALE).log
+	@grep -q '^FAIL power_sources rake_cluster: .* differs from the database from line [0-9]*' \
+	  $(POWER_STALE).log
+	@echo "power_sources failed the stale feed points as it should"
+
+# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
@@ -501,9 +541,9 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=build/signoff/rake_cluster
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
-SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake scan-shift reset-four-state reset-four-state-netlist \
-  top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing current-density-levels \
-  antenna-strict
+SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake power-sources-check scan-shift reset-four-state \
+  reset-four-state-netlist top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing \
+  current-density-levels antenna-strict
 
 # Each step's wall time goes to build/signoff_steps.log
 signoff:

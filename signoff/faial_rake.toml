@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/faial_rake.limits.toml"
+# Locked limits, then the feed points that make power-sources writes
+include = ["signoff/faial_rake.limits.toml", "signoff/faial_rake.sources.toml"]
 design  = "designs/faial_rake.json"
 
 related_clocks = [["clk_bb", "clk_cfg"]]

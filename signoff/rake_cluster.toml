@@ -3,7 +3,8 @@
 # Sign-off configuration of the finger-cluster partition
 # ==============================================================================
 
-include = "signoff/rake_cluster.limits.toml"
+# Locked limits, then the feed points that make power-sources writes
+include = ["signoff/rake_cluster.limits.toml", "signoff/rake_cluster.sources.toml"]
 design  = "designs/rake_cluster.json"
 
 [[macro]]
