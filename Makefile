@@ -167,7 +167,7 @@ current-density-test:
 	@echo "current_density failed the scaled currents as it should"
 
 # ------------------------------------------------------------------------------
-# Supply feed points
+# Supply feed points and summed IR drop
 # ------------------------------------------------------------------------------
 
 # Sign-off feeds each level at the points that signoff/LEVEL.sources.toml
@@ -179,7 +179,7 @@ SOURCES_PARTITION_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
 POWER_SOURCES = openroad -python -no_splash -threads 1 -exit scripts/power_sources.py \
   --top-odb $(SOURCES_TOP_ODB) --partition-odb $(SOURCES_PARTITION_ODB)
 
-.PHONY: power-sources power-sources-check power-sources-check-test
+.PHONY: power-sources power-sources-check power-sources-check-test ir-sum ir-sum-test
 
 power-sources:
 	$(POWER_SOURCES) --out signoff
@@ -205,6 +205,48 @@ power-sources-check-test:
 	@grep -q '^FAIL power_sources rake_cluster: .* differs from the database from line [0-9]*' \
 	  $(POWER_STALE).log
 	@echo "power_sources failed the stale feed points as it should"
+
+# The top's drop at the partition's feed points plus the partition's own
+# worst drop, per rail, against 3% of 1.2 V
+IR_SUM_TOP       ?= $(TOP_SIGNOFF)
+IR_SUM_PARTITION ?= build/signoff/rake_cluster
+
+IR_SUM = openroad -python -no_splash -threads 1 -exit scripts/ir_sum.py \
+  --top-sources signoff/faial_rake.sources.toml --partition-sources signoff/rake_cluster.sources.toml
+
+ir-sum:
+	mkdir -p $(POWER_WORK)
+	$(IR_SUM) --top-run $(IR_SUM_TOP) --partition-run $(IR_SUM_PARTITION) | tee $(POWER_WORK)/ir_sum.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on the partition's VDD drops scaled twentyfold, on a
+# top run without its VSS currents, and on a VSS feed point moved off its via
+IR_SUM_BROKEN = $(POWER_WORK)/ir_sum_broken
+
+ir-sum-test:
+	rm -rf $(IR_SUM_BROKEN)
+	mkdir -p $(IR_SUM_BROKEN)/top
+	python3 scripts/break_ir_sum.py --ir $(IR_SUM_PARTITION)/ir --out $(IR_SUM_BROKEN)/partition/ir \
+	  --scale VDD --factor 20
+	python3 scripts/break_ir_sum.py --ir $(IR_SUM_TOP)/ir --out $(IR_SUM_BROKEN)/top/ir --leave-out VSS.current.csv
+	ln -s $(abspath $(IR_SUM_TOP)/layout) $(IR_SUM_BROKEN)/top/layout
+	@if $(IR_SUM) --top-run $(IR_SUM_BROKEN)/top --partition-run $(IR_SUM_BROKEN)/partition \
+	  > $(IR_SUM_BROKEN).log 2>&1; then \
+	  echo "ir_sum passed scaled drops and missing currents"; exit 1; \
+	fi
+	@grep -q '^FAIL ir_sum VDD [0-9.]* mV, [0-9.]*% of 1.2 V, limit 3% (36.0 mV)' $(IR_SUM_BROKEN).log
+	@grep -q '^FAIL ir_sum VSS .*/VSS.current.csv not found' $(IR_SUM_BROKEN).log
+	@grep -q '^FAIL ir_sum 0 of 2 rails' $(IR_SUM_BROKEN).log
+	sed '/^sources.VSS = \[$$/{n;s/.*/  ["TopMetal1", 1.000, 1.000],/}' signoff/rake_cluster.sources.toml \
+	  > $(IR_SUM_BROKEN)/rake_cluster.sources.toml
+	@if $(IR_SUM) --top-run $(IR_SUM_TOP) --partition-run $(IR_SUM_PARTITION) \
+	  --partition-sources $(IR_SUM_BROKEN)/rake_cluster.sources.toml > $(IR_SUM_BROKEN)_point.log 2>&1; then \
+	  echo "ir_sum passed a feed point with no via"; exit 1; \
+	fi
+	@grep -q '^unmatched VSS feed point u_cluster0 (11.080, 12.340) ' $(IR_SUM_BROKEN)_point.log
+	@grep -q '^FAIL ir_sum VSS 4 feed points unmatched' $(IR_SUM_BROKEN)_point.log
+	@grep -q '^PASS ir_sum VDD ' $(IR_SUM_BROKEN)_point.log
+	@echo "ir_sum failed the scaled drops, the missing currents and the moved point as it should"
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -541,7 +583,7 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=build/signoff/rake_cluster
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
-SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake power-sources-check scan-shift reset-four-state \
+SIGNOFF_STEPS = signoff-rake_cluster signoff-faial_rake power-sources-check ir-sum scan-shift reset-four-state \
   reset-four-state-netlist top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing \
   current-density-levels antenna-strict
 
