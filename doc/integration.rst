@@ -45,6 +45,11 @@ density run            ``make density`` on release run 4, the drc check
                        levels, folders build/signoff/density_rake_cluster
                        and build/signoff/density_faial_rake
 boundary check         ``make boundary-timing`` of the same ``make signoff``
+feed-point IR runs     ``signoff run --only ir`` at both levels on the
+                       databases of record, fed at the points of ``make
+                       power-sources``, folders build/ir_cluster and
+                       build/ir_top (runs record "Supply feed points")
+summed drop            ``make ir-sum`` on the feed-point IR runs
 =====================  ========================================================
 
 Outline
@@ -461,21 +466,67 @@ The top's macros are the four partitions and its five memories, which take
 0.33 mW together (top sign-off, power instance table). Leakage is below
 0.005 mW at each level.
 
+Feed points
+-----------
+
+No layer of the stack lies above TopMetal2, so the chip reaches the block's
+supply only at its edge. Each level's IR run therefore holds its supply at
+fixed feed points and nowhere else. The top is fed at both ends of each
+TopMetal2 strap, where the chip's straps join it at the die edge (section
+Supplies). Each partition is fed where the top's TopMetal2 straps cross its
+TopMetal1 straps and join them through vias.
+
+``make power-sources`` writes the feed points from the databases of record,
+and each level's sign-off configuration includes them. The table gives
+their number and place at each level.
+
+=============  ====  ======  ==================================================
+Level          Net   Points  Place
+=============  ====  ======  ==================================================
+faial_rake     VDD   52      both ends of the 26 TopMetal2 straps
+faial_rake     VSS   52      both ends of the 26 TopMetal2 straps
+rake_cluster   VDD   228     the 12 TopMetal1 straps under 19 TopMetal2 straps
+rake_cluster   VSS   228     the 12 TopMetal1 straps under 19 TopMetal2 straps
+=============  ====  ======  ==================================================
+
+The four partitions stand in one row at the same height, and the top's vias
+fall on the same points of each. ``make power-sources-check`` fails when the
+committed feed points no longer match the databases.
+
 IR drop
 -------
 
 The static IR drop limit of 3% is shared as 1.5% for each level, since the
-drops add. The table gives the worst drop of each level and net, with ideal
-supplies over the level's supply pins (top and partition sign-off).
+drops add. The table gives the worst drop of each level and net, with the
+feed points held at the ideal supply (feed-point IR runs).
 
-=============  ====  ================  =================================
+=============  ====  ================  ====================================
 Level          Net   Drop              Worst at
-=============  ====  ================  =================================
-rake_cluster   VDD   0.175%, 2.10 mV   delaybuf_15_clk_bb
-rake_cluster   VSS   0.159%, 1.91 mV   clkbuf_4_5_0_clk_bb_regs
-faial_rake     VDD   0.093%, 1.12 mV   clk_bb_trunk_leaf3_buffer
-faial_rake     VSS   0.080%, 0.96 mV   clk_bb_trunk_centre_west_buffer
-=============  ====  ================  =================================
+=============  ====  ================  ====================================
+rake_cluster   VDD   0.177%, 2.13 mV   delaybuf_15_clk_bb
+rake_cluster   VSS   0.160%, 1.92 mV   clkbuf_4_5_0_clk_bb_regs
+faial_rake     VDD   0.560%, 6.72 mV   u_cluster1, its supply pins
+faial_rake     VSS   0.558%, 6.69 mV   u_cluster2, its supply pins
+=============  ====  ================  ====================================
+
+The top's solver joins the supply pins of each partition copy at one node
+and draws the copy's current there, so the top's worst drop lies at a copy.
+
+The two levels' drops add at the partition's feed points. ``make ir-sum``
+takes the top's worst drop over the feed points of all four copies, along the
+TopMetal2 strap and through the via, and adds the partition's own worst
+drop. The table gives the sum of each rail against 3% of 1.2 V, 36 mV
+(summed drop).
+
+=====  =======================  =============  ===============
+Rail   Top at the feed points   Partition      Sum
+=====  =======================  =============  ===============
+VDD    6.58 mV, u_cluster1      2.13 mV        8.70 mV, 0.73%
+VSS    6.53 mV, u_cluster2      1.92 mV        8.45 mV, 0.70%
+=====  =======================  =============  ===============
+
+The worst feed points lie in the two middle copies, farthest from the strap
+ends.
 
 Supply from the chip
 --------------------
@@ -483,9 +534,10 @@ Supply from the chip
 The chip's grid delivers VDD at 1.2 V, within the range of the sign-off
 corners, to the 26 VDD straps and takes VSS from the 26 VSS straps, joined at
 their west and east ends. At the workload the block draws 177 mA, its total
-power divided by 1.2 V. The sign-off took the straps as ideal supplies, so
-the drop in the chip's grid and along the straps comes on top of the figures
-above.
+power divided by 1.2 V. A strap end carries at most 14.7 mA, 0.09 of the
+DC current density limit of TopMetal2 (feed-point IR runs, ``make
+current-density``). The IR runs hold the strap ends at the ideal supply, so
+the drop in the chip's grid up to them comes on top of the figures above.
 
 Partition timing views
 ======================
@@ -799,9 +851,12 @@ checked, and the chip's own checks cover those at its boundary.
   so the chip's antenna check needs no netlist for the block's pins.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
-- The IR runs held each TopMetal2 strap at the ideal supply along its whole
-  length. The drop along the straps when the chip feeds them at their ends
-  was not computed.
+- The IR runs hold the ends of each TopMetal2 strap at the ideal supply.
+  The top's solver draws each partition copy's current at one node joined
+  to the middle of each TopMetal1 pin, which crowds it into the straps
+  nearest that node and the pins nearest the strap ends. The top's drops
+  near the partitions and the via term of the summed drop therefore read
+  higher than a spread load would give.
 - The power activity comes from a run without cell delays, so glitch power is
   left out. Only the workload at the typical corner was measured.
 - The offset between clk_bb and clk_cfg that the domain crossings tolerate

@@ -436,7 +436,9 @@ At the top, TopMetal1 straps cover the strip and TopMetal2 straps cross the
 whole die, joined to the partitions' TopMetal1 pins by vias alone. TopMetal2
 lines wider than 5 um keep 5 um to a parallel neighbour (rule TM2.bR), rings
 included. The static IR drop limit of 3% is shared as 1.5% at each level, since
-the drops add.
+the drops add. Sign-off feeds the top at both ends of each TopMetal2 strap,
+where the chip joins it, and each partition only at the top's vias onto its
+TopMetal1 straps. The two levels' drops summed at those vias stay within 3%.
 
 Port budgets
 ============
@@ -593,6 +595,12 @@ TopMetal2 spacing                      rule TM2.bR on the flattened GDS, straps 
 (``make tm2-spacing``)
 current density                        the IR run's resistor currents of each supply against the
 (``make current-density``)             technology LEF's DC limits, per micron of width or per cut
+feed points                            the top's TopMetal2 strap ends and its vias over each
+(``make power-sources-check``)         partition copy, read from both databases, against the lists
+                                       that the sign-off configurations include
+summed IR drop (``make ir-sum``)       the top's drop at every copy's feed points, from its sign-off
+                                       currents along TopMetal2 and through the via, plus the
+                                       partition's own worst drop, per rail, within 3% of 1.2 V
 =====================================  ===========================================================
 
 The SDCs set no slew limit on clock paths, so no clock-path slew check is

@@ -70,3 +70,7 @@ since the partition's input-pin diodes moved its setup slack from +1.249 to
 +1.074 ns and the top's hold slack from +0.086 to +0.036 ns, with the cell
 area, power, wire length and endpoint counts of both levels. The message
 of commit 2b2d3c0, which holds that record, calls the run release run 2.
+
+The runs record "Supply feed points" holds no flow run. Its sign-off ir
+checks fed both levels of release run 4 at their feed points, and renew no
+row of runs/signoff.csv, which records no IR figure.
