@@ -71,8 +71,8 @@ $(ABSTRACT_STAMPS)/parasitics.done: $(ABSTRACT_STAMPS)/parasitics.inputs
 	@test -f $(ABSTRACT_SPEF_typ) || { echo "sign-off wrote no partition parasitics"; exit 1; }
 	@touch $@
 
-# The views read setup at the transition that the top's constraints allow
-# at a partition input, which both modes give alike
+# The views table setup up to the transition that the top's constraints
+# allow at a partition input, which both modes give alike
 ABSTRACT_TOP_SDCS        := $(addprefix $(TOP_ROOT)/constraints/faial_rake/,func.sdc shift.sdc)
 ABSTRACT_TRANSITIONS     := $(sort $(shell sed -n 's/^set partition_input_transition *//p' $(ABSTRACT_TOP_SDCS)))
 ABSTRACT_INPUT_TRANSITION = $(if $(filter 1,$(words $(ABSTRACT_TRANSITIONS))),$(ABSTRACT_TRANSITIONS),$(error \

@@ -56,11 +56,11 @@ set_load 0.015 [all_outputs]
 # Partition inputs
 # ------------------------------------------------------------------------------
 
-# The partition's timing views read setup at this edge on every input pin,
-# so a slower edge at a partition pin would leave them optimistic. The timer
-# takes set_max_transition on ports and clocks only, so the views carry the
-# value as each input pin's max_transition, and the flow writes them from
-# this line.
+# The partition's timing views table setup up to this edge on every input
+# pin, so a slower edge at a partition pin would leave them optimistic. The
+# timer takes set_max_transition on ports and clocks only, so the views
+# carry the value as each input pin's max_transition, and the flow writes
+# them from this line.
 set partition_input_transition 0.35
 
 # ------------------------------------------------------------------------------

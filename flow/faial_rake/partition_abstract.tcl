@@ -56,11 +56,13 @@ set_clock_latency -source 0 [all_clocks]
 # Input edges
 # ------------------------------------------------------------------------------
 
-# Setup is read at the slowest edge that the top's constraints allow at a
-# partition pin and hold at an ideal edge, so that neither check reads
-# better than the pin's real edge would give
+# Hold is read at an ideal edge and setup at the slowest edge that the top's
+# constraints allow at a partition pin, so that neither reads better than
+# the pin's real edge would give. Setup is then tabled against the edge
+# below.
+set limit       $::env(ABSTRACT_INPUT_TRANSITION)
 set data_inputs [all_inputs -no_clocks]
-set_input_transition -max $::env(ABSTRACT_INPUT_TRANSITION) $data_inputs
+set_input_transition -max $limit $data_inputs
 set_input_transition -min 0.0 $data_inputs
 
 # ------------------------------------------------------------------------------
@@ -81,85 +83,202 @@ set view $::env(ABSTRACT_DIR)/rake_cluster_$corner.lib
 write_timing_model -library_name rake_cluster_$corner -cell_name rake_cluster $view
 
 # ------------------------------------------------------------------------------
+# Setup against the input edge
+# ------------------------------------------------------------------------------
+
+# A setup value read at the limit stood up to 0.16 ns above its value at
+# the edge that the top's nets deliver, 0.04 to 0.21 ns at slow. The model
+# is therefore written again at steps of about 25 ps from an ideal edge to
+# the limit, and each input's setup values become a table over the pin's
+# own transition, which the top reads at the pin's real edge.
+proc setup_values {file} {
+  set values [dict create]
+  set pin    ""
+  set type   ""
+  set edge   ""
+  set reader [open $file]
+  foreach line [split [read $reader] "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> name]} {
+      set type [expr {[string match setup_* $name] ? $name : ""}]
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> which]} {
+      set edge $which
+    } elseif {$type ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
+      dict set values [list $pin $type $edge] $value
+    }
+  }
+  close $reader
+  return $values
+}
+
+# Slacks and arrivals of each input
+proc input_timing {ports} {
+  set timing [dict create]
+  foreach port $ports {
+    set values {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend values [get_property $port $property]
+    }
+    foreach property {arrival_max_rise arrival_max_fall} {
+      lappend values [get_property [sta::get_port_pin $port] $property]
+    }
+    dict set timing [get_name $port] $values
+  }
+  return $timing
+}
+
+set points      [expr {max(1, round($limit / 0.025))}]
+set transitions {}
+for {set point 0} {$point <= $points} {incr point} {
+  lappend transitions [format %.5f [expr {$limit * $point / $points}]]
+}
+set last_point [lindex $transitions end]
+
+set point_view $::env(ABSTRACT_DIR)/rake_cluster_${corner}_point.lib
+set setup      [dict create]
+set derated    [dict create]
+foreach transition $transitions {
+  set_input_transition -max $transition $data_inputs
+  write_timing_model -library_name rake_cluster_${corner}_[lsearch $transitions $transition] \
+    -cell_name rake_cluster $point_view
+  dict set setup $transition [setup_values $point_view]
+  dict set derated $transition [input_timing $data_inputs]
+}
+file delete $point_view
+
+unset_timing_derate
+set plain [dict create]
+foreach transition $transitions {
+  set_input_transition -max $transition $data_inputs
+  dict set plain $transition [input_timing $data_inputs]
+}
+
+# ------------------------------------------------------------------------------
 # Derates in the check arcs
 # ------------------------------------------------------------------------------
 
 # The model is written without the SDC's derates, and the top derates only
 # its delay arcs. Each input's setup and hold values therefore grow by the
 # slack that the derates cost the input's worst path inside the partition.
-# The timer takes a transition limit on ports and clocks only, so the top's
-# limit at the partition inputs goes into the view as each pin's own.
-proc input_slacks {ports} {
-  set slacks [dict create]
-  foreach port $ports {
-    set values {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      lappend values [get_property $port $property]
-    }
-    dict set slacks [get_name $port] $values
-  }
-  return $slacks
+# The input delays hang on a register's clock pin, so the derates move the
+# port's own arrival too, by 5% of that register's insertion. Setup leaves
+# this share out, since the top derates its own launch. Hold keeps it: the
+# model's ideal clock edge reads the partition's tree early, and without
+# the share hold read up to 7 ps better than flat at slow.
+proc finite_time {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e6}
 }
 
-set derated [input_slacks $data_inputs]
-unset_timing_derate
-set plain [input_slacks $data_inputs]
-
-proc derate_cost {pin check edge} {
+proc derate_cost {pin check edge transition} {
   global derated plain
-  if {![dict exists $derated $pin]} {
+  if {![dict exists $derated $transition $pin]} {
     return 0.0
   }
-  set index [expr {($check eq "hold" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
-  set with    [lindex [dict get $derated $pin] $index]
-  set without [lindex [dict get $plain $pin] $index]
-  if {![string is double -strict $with] || ![string is double -strict $without]
-      || abs($with) > 1e6 || abs($without) > 1e6} {
+  set with    [dict get $derated $transition $pin]
+  set without [dict get $plain $transition $pin]
+  set index   [expr {($check eq "hold" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
+  if {![finite_time [lindex $with $index]] || ![finite_time [lindex $without $index]]} {
     return 0.0
   }
-  return [expr {max(0.0, $without - $with)}]
+  set cost  [expr {[lindex $without $index] - [lindex $with $index]}]
+  set index [expr {$edge eq "fall" ? 5 : 4}]
+  if {$check eq "setup" && [finite_time [lindex $with $index]] && [finite_time [lindex $without $index]]} {
+    set cost [expr {$cost - ([lindex $with $index] - [lindex $without $index])}]
+  }
+  return [expr {max(0.0, $cost)}]
 }
 
+# A table point takes the largest value of itself and its neighbours. The
+# value moves one way within a step, so the top's interpolation between two
+# points never reads below the partition's own value.
+proc setup_table {pin type edge} {
+  global setup transitions
+  set values {}
+  foreach transition $transitions {
+    if {![dict exists $setup $transition [list $pin $type $edge]]} {
+      utl::error FLW 935 "The model at $transition ns holds no $type $edge value of $pin."
+    }
+    lappend values [expr {[dict get $setup $transition [list $pin $type $edge]]
+                          + [derate_cost $pin setup $edge $transition]}]
+  }
+  set last  [expr {[llength $values] - 1}]
+  set table {}
+  for {set point 0} {$point <= $last} {incr point} {
+    set neighbours [lrange $values [expr {max(0, $point - 1)}] [expr {min($last, $point + 1)}]]
+    lappend table [format %.5f [tcl::mathfunc::max {*}$neighbours]]
+  }
+  return $table
+}
+
+# The timer takes a transition limit on ports and clocks only, so the top's
+# limit at the partition inputs goes into the view as each pin's own
 set file  [open $view]
 set lines [split [read $file] "\n"]
 close $file
 
-set pin     ""
-set check   ""
-set edge    ""
-set patched 0
-set limited 0
-set largest 0.0
-set output  {}
+set template input_transition
+set written  0
+set pin      ""
+set check    ""
+set type     ""
+set edge     ""
+set tabled   0
+set patched  0
+set limited  0
+set largest  0.0
+set growth   0.0
+set output   {}
 foreach line $lines {
+  if {!$written && [regexp {^(\s*)(lu_table_template|type|cell)\s*\(} $line -> indent]} {
+    lappend output "${indent}lu_table_template($template) \{" \
+      "${indent}  variable_1 : constrained_pin_transition;" \
+      "${indent}  index_1(\"[join $transitions {, }]\");" "${indent}\}"
+    set written 1
+  }
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-    set pin $name
+    set pin   $name
     set check ""
-  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $derated $pin]
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $plain $last_point $pin]
             && $pin ni {VDD VSS}} {
-    lappend output $line "${indent}max_transition : $::env(ABSTRACT_INPUT_TRANSITION);"
+    lappend output $line "${indent}max_transition : $limit;"
     incr limited
     continue
-  } elseif {[regexp {timing_type : (setup|hold)_(rising|falling)} $line -> type]} {
-    set check $type
-  } elseif {[regexp {timing_type} $line]} {
-    set check ""
-  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> which]} {
-    set edge $which
-  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
-    set cost [derate_cost $pin $check $edge]
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    set check [expr {[regexp {^(setup|hold)_(rising|falling)$} $type -> kind] ? $kind : ""}]
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(\w+\)(.*)$} $line -> indent edge tail]} {
+    if {$check eq "setup"} {
+      set line "${indent}${edge}_constraint($template)$tail"
+    }
+  } elseif {$check eq "hold" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    set cost [derate_cost $pin hold $edge $last_point]
     set line [format "%s%.5f%s" $head [expr {$value + $cost}] $tail]
     set largest [expr {max($largest, $cost)}]
     incr patched
+  } elseif {$check eq "setup" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    set table [setup_table $pin $type $edge]
+    set point [dict get $setup $last_point [list $pin $type $edge]]
+    if {abs($value - $point) > 1e-5} {
+      utl::error FLW 936 "The model at $limit ns gives $pin $type $edge as $point, the view as $value."
+    }
+    set line    "$head[join $table {, }]$tail"
+    set largest [expr {max($largest, [derate_cost $pin setup $edge $last_point])}]
+    set growth  [expr {max($growth, [lindex $table end] - [lindex $table 0])}]
+    incr tabled
   }
   lappend output $line
+}
+if {!$written} {
+  utl::error FLW 937 "The $corner view has no line that its table template could precede."
 }
 
 set file [open $view w]
 puts -nonewline $file [join $output "\n"]
 close $file
-utl::info FLW 932 [format "%d check values of the %s view carry the derates, the largest by %.3f ns." $patched $corner $largest]
-utl::info FLW 933 "$limited input pins of the $corner view take a transition limit of $::env(ABSTRACT_INPUT_TRANSITION) ns."
+utl::info FLW 932 [format "%d setup tables of %d points and %d hold values of the %s view carry the derates, the largest by %.3f ns." \
+  $tabled [llength $transitions] $patched $corner $largest]
+utl::info FLW 938 [format "Setup of the %s view grows by up to %.3f ns from an ideal edge to %s ns." $corner $growth $limit]
+utl::info FLW 933 "$limited input pins of the $corner view take a transition limit of $limit ns."
 
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
