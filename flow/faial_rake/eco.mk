@@ -3,10 +3,15 @@
 # Margins of the top's routed-database repair
 # ==============================================================================
 
+# The ECO repairs setup against sign-off's own parasitics up to 0.5 ns,
+# above the aim of 0.4 ns for the top, since the wires of its own
+# changes shift the slack once more. With 0.1 the combiner's weak first
+# gates, which drive 55 to 60 fF across the unit, were left in place.
+#
 # A repair buffer is placed by estimate and then routed. With margins of 10%
 # the routed wires of the new buffers on the load and sample buses came out
 # up to 33% over the capacitance limit, so capacitance and slew keep 40%.
-export ECO_SETUP_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.5
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_CAP_MARGIN   = 40
 export ECO_SLEW_MARGIN  = 40
