@@ -130,11 +130,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
   $(addprefix $(TOP_HOOKS)/,floorplan.tcl macros.tcl unit_windows.tcl unit_regions.tcl clock_gates.tcl tapcell.tcl pdn.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,make_tracks.tcl fastroute.tcl)
 
-TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
+# Every stage from global placement on times the partitions by their views,
+# so a new view reruns them even where synthesis maps the same netlist
+TOP_GLOBAL_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(ABSTRACT_VIEWS) \
   $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl clock_gates.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,spare_cells.tcl port_diodes.tcl)
 
-TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
+TOP_DETAIL_PLACE_INPUTS = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(ABSTRACT_VIEWS) \
   $(TOP_HOOKS)/detail_place.tcl $(addprefix $(TOP_ROOT)/flow/common/,resize.tcl detail_place.tcl)
 
 $(TOP_STAMPS)/synth.inputs: $(ABSTRACT_STAMPS)/abstract.done flow-force
@@ -165,11 +167,11 @@ $(TOP_STAMPS)/detail_place.done: $(TOP_STAMPS)/detail_place.inputs
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $@
 
-TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) \
   $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/post_cts.tcl \
   $(ABSTRACT_WORK)/rake_cluster_slow.clock
 
-TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
+TOP_GLOBAL_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(ABSTRACT_VIEWS) \
   $(TOP_HOOKS)/global_route.tcl \
   $(addprefix $(TOP_ROOT)/flow/common/,fastroute.tcl global_route_antennas.tcl memory_diodes.tcl port_diode_nets.tcl)
 
@@ -214,7 +216,7 @@ include $(TOP_HOOKS)/eco.mk
 TOP_ECO_WORK        := $(TOP_WORK)/eco_parasitics
 TOP_ECO1_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco1
 TOP_ECO_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
-TOP_ECO_SETTINGS     = $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC)
+TOP_ECO_SETTINGS     = $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC) $(ABSTRACT_VIEWS)
 
 # Round $(1): parasitics of variant $(2), whose results are in $(3), and
 # the repaired database as variant $(4)
