@@ -18,4 +18,5 @@ export ECO_SLEW_MARGIN  = 40
 
 # With those margins the repair still chose sg13g2_buf_1 for bus branches of
 # over 1 mm, which routed to 361 fF against a limit of 300 fF
-export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+export ECO_DONT_USE    = sg13g2_buf_1 sg13g2_buf_2
+export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -54,11 +54,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Repair buffers are placed by estimate and then routed longer, so the
-# weakest buffers are left out
-set_dont_use [concat $::env(DONT_USE_CELLS) $::env(ECO_DONT_USE)]
+# weakest buffers are left out. Without them the repair took delay cells as
+# the weakest buffers left and strung two on a sample word net at 1.1 and
+# 1.3 ns, so those stay out of design and setup repair. Hold repair gets
+# them back.
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(ECO_DONT_USE) $::env(ECO_DELAY_CELLS)]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
   -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+
+unset_dont_use $::env(ECO_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 detailed_placement
