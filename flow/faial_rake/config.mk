@@ -101,6 +101,10 @@ export FLOORPLAN_ADC_DEPTH  = 400
 export FLOORPLAN_PIN_BAND   = 30
 export FLOORPLAN_UNIT_REACH = 400
 
+# North pins stop this far from a memory's edge, its 10 um keep-out and as
+# much again for the pins' own buffers
+export FLOORPLAN_PIN_CLEARANCE = 20
+
 export PRE_FLOORPLAN_TCL    = $(HOOKS)/floorplan.tcl
 export MAKE_TRACKS          = $(COMMON_HOOKS)/make_tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_HOOKS)/fastroute.tcl

@@ -16,17 +16,27 @@ set zone   [expr {$::env(FLOORPLAN_MIDDLE_ZONE) / 2.0}]
 set strip_bottom [$block getCoreArea]
 set strip_bottom [$strip_bottom yMin]
 set strip_top    [$die yMax]
+set east_memory  [$die xMax]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
+  set box [$inst getBBox]
   if {[$master getName] eq $::env(PARTITION_MASTER)} {
-    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+    set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
   } else {
-    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    set strip_top [expr {min($strip_top, [$box yMin])}]
+    if {[$box xMin] > $middle * $dbu} {
+      set east_memory [expr {min($east_memory, [$box xMin])}]
+    }
   }
 }
 set strip_bottom [expr {double($strip_bottom) / $dbu + 20}]
 set strip_top    [expr {double($strip_top) / $dbu - 20}]
+
+# The register pins end clear of the keep-out of the first table memory.
+# Their port buffers and antenna cells cannot stand under it, and
+# legalisation put the last ones 55 um from their pins.
+set register_end [expr {min($middle + $zone, double($east_memory) / $dbu - $::env(FLOORPLAN_PIN_CLEARANCE))}]
 
 # ------------------------------------------------------------------------------
 # Interfaces
@@ -41,7 +51,7 @@ set interfaces [list \
   mac_fec  {mac_* fec_*}             right:$strip_bottom-$strip_top \
   clocks   {clk_* scan_clk}          top:[expr {$middle - 5}]-[expr {$middle + 5}] \
   control  {rst_* test_* scan_*}     top:[expr {$middle - $zone}]-[expr {$middle - 10}] \
-  register {s_axi_* cfg_*}           top:[expr {$middle + 10}]-[expr {$middle + $zone}]]
+  register {s_axi_* cfg_*}           top:[expr {$middle + 10}]-$register_end]
 
 set members [dict create]
 foreach bterm [$block getBTerms] {
