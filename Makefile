@@ -437,6 +437,7 @@ boundary-timing:
 # The check must fail on a view without the setup arc of one sample pin, on
 # a view whose setup arc at that pin takes more than a period, on a view
 # without the sums' clock-to-output arcs, on missing partition parasitics,
+# on a flat session without the top-only session's port references,
 # on sessions that left no paths, and on a view whose check arc is 50 ps
 # optimistic at one pin
 BOUNDARY_BROKEN = $(BOUNDARY_WORK)/broken
@@ -458,7 +459,7 @@ boundary_optimistic_compare = BOUNDARY_WORK=$(BOUNDARY_OPTIMISTIC)/$(1) BOUNDARY
 
 boundary-timing-test:
 	rm -rf $(BOUNDARY_BROKEN)
-	mkdir -p $(addprefix $(BOUNDARY_BROKEN)/,missing_arc slow_arc no_outputs parasitics empty)
+	mkdir -p $(addprefix $(BOUNDARY_BROKEN)/,missing_arc slow_arc no_outputs parasitics references empty)
 	mkdir -p $(addprefix $(BOUNDARY_OPTIMISTIC)/,clean views broken)
 	python3 scripts/break_partition_view.py $(BOUNDARY_VIEWS)/rake_cluster_slow.lib \
 	  $(BOUNDARY_BROKEN)/missing_arc/rake_cluster_slow.lib --pins 'sample_in\[34\]' --timing-type setup_rising
@@ -483,6 +484,11 @@ boundary-timing-test:
 	  echo "boundary_timing passed missing partition parasitics"; exit 1; \
 	fi
 	@grep -q '^FAIL boundary_timing flat slow: .*/parasitics/slow_1p08V_125C.spef is missing' $(BOUNDARY_BROKEN)/parasitics.log
+	@if $(call boundary_broken,references,BOUNDARY_STEP=flat); then \
+	  echo "boundary_timing ran a flat session without the top-only session's port references"; exit 1; \
+	fi
+	@grep -q '^FAIL boundary_timing flat slow: .*/references_slow.tsv from the top-only session is missing' \
+	  $(BOUNDARY_BROKEN)/references.log
 	@if $(call boundary_broken,empty,BOUNDARY_STEP=compare BOUNDARY_CORNERS=slow); then \
 	  echo "boundary_timing compared sessions that left no paths"; exit 1; \
 	fi

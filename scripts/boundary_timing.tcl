@@ -440,7 +440,57 @@ if {$step eq "flat"} {
 }
 
 set clock_tree_built 1
-read_sdc [file join $root constraints $top func.sdc]
+set constraints [file join $root constraints $top func.sdc]
+
+# The port budgets refer to the register nearest the mean clock arrival. The
+# flat mean also counts the partitions' registers, which moved the reference
+# by 16 ps and made the scan inputs' views read up to 14 ps better than
+# flat. The flat session therefore reads a copy of the constraints whose
+# budgets refer to the register that the top-only session chose.
+set references [file join $work references_$corner.tsv]
+if {$step eq "flat"} {
+  if {![file readable $references]} {
+    fail "flat $corner: $references from the top-only session is missing"
+  }
+  set channel [open $references]
+  set reference_pins [dict create]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] clock pin
+    if {[find_pin $pin] eq "NULL" || [find_pin $pin] eq ""} {
+      fail "flat $corner: reference pin $pin of $clock is not in the flat netlist"
+    }
+    dict set reference_pins $clock $pin
+  }
+  close $channel
+
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach clock [dict keys $reference_pins] {
+    incr count [regsub -all "\\\[at_mean_arrival $clock\\\]" $text \
+      "\[list -clock $clock -reference_pin \[get_pins {[dict get $reference_pins $clock]}\]\]" text]
+  }
+  set left [regexp -all {\[at_mean_arrival } $text]
+  if {$left || !$count} {
+    fail "flat $corner: $count port references replaced and $left left in $constraints"
+  }
+  set constraints [file join $work flat_func_$corner.sdc]
+  set channel [open $constraints w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+read_sdc $constraints
+
+if {$step eq "top"} {
+  set channel [open $references w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    puts $channel "$clock\t$pin"
+  }
+  close $channel
+}
 
 set unannotated [lmap pin [unannotated_drivers] {get_full_name $pin}]
 verdict parasitics_annotated [expr {![llength $unannotated]}] \
