@@ -111,3 +111,46 @@ H6     The hand-off GDS defines 44 standard cells twice,      minor     The merg
        once from the kit and once from the partition's                  only.
        GDS, which a chip's merge may reject.
 =====  =====================================================  ========  ===========================================================  ======================================================
+
+Findings on release 1.1
+=======================
+
+A reading of release 1.1 as the chip's integration and a physical design
+reviewer would read it found the faults below. Release 1.2 fixes them on the
+same RTL in a new layout of the top, and each is covered by a check that
+``make signoff``, ``make handoff-check`` or ``make test`` runs, or by a
+recorded run. K7 and K8 were found in the trial builds and the first
+sign-off of release 1.2.
+
+=====  =====================================================  ========  ===========================================================  ======================================================
+Item   Failing case                                           Severity  Fix                                                          Covered by
+=====  =====================================================  ========  ===========================================================  ======================================================
+K1     The top's worst setup path (+0.090 ns) runs 2.2 mm     serious   Each top unit has a window derived from its data flow, and   ``make top-check-floorplan`` (unit_windows) in ``make
+       from the sample register at the west pins to the                 the floorplan holds the sample register and the AGC within   signoff`` and its break test in ``make test``, which
+       AGC east of the middle through long-wire buffers,                400 um of the ADC pins through global placement.             moves the AGC 2 mm east
+       since no region holds the AGC by its data.
+K2     IR drop is read with every TopMetal2 strap of the      serious   The top is fed at both ends of each TopMetal2 strap and the  ``make power-sources-check`` and ``make ir-sum`` in
+       top and every TopMetal1 strap of the partition                   partition where the top's straps join its own through vias,  ``make signoff``, with their tests
+       held ideal, so 0.09% and 0.17% show only the drop                as the sign-off configurations' supply sources. The sum of
+       below the pin layer.                                             both levels' drops is held to 3% per rail.
+K3     The top's hand-off LEF pins carry no antenna values    serious   Each top input pin but the clocks gets a diode at the pin,   ``make handoff-check`` (LEF antenna items) and its
+       and its inputs no diode, so the chip's router                    and both hand-off LEFs give every signal pin its gate and    test, ``make antenna-strict`` in ``make signoff``
+       cannot judge its wires into them.                                diffusion areas from the database.
+K4     The partition's views read up to 0.244 ns              minor     Each input's setup value is tabled over the pin's own        ``make boundary-timing`` in ``make signoff``, runs
+       pessimistic at slow setup on the sample inputs,                  transition from an ideal edge to 0.35 ns, and the derate     record "Partition views: setup at the pin's own edge"
+       over the aim of 0.15 ns.                                         share leaves out the input delay's reference register.
+K5     The top's cell area grew 14% over release 1.0,         minor     ``make top-repair-buffers`` reports the nets that carry      ``make top-repair-buffers``, runs record "Release 1.2
+       mostly in repair buffers, 1,682 of them on long                  long-wire buffers by unit. After K1 they number 1,793 on     rebuild", section Repair buffers
+       wires.                                                           620 nets, each set by the 400 um repair bound, so none
+                                                                        could be removed and the area fell by 956 um2 only.
+K6     The README's routed picture shows filler only, and     minor     Both pictures are drawn from the 1.2 database, the routed    ``make top-final-image`` and ``make top-image``
+       the placed picture is release 1.0's.                             one with the top's units coloured by module.
+K7     The ECO's fanout and slew repair, barred from the      serious   The ECO keeps the delay cells out of design and setup        runs record "Release 1.2 rebuild", trial 2
+       two weakest buffers, took delay cells instead and                repair and gives them back to hold repair, and repairs
+       strung two on a sample word net, 1.12 and 1.34 ns.               setup to +0.5 ns against sign-off's parasitics.
+K8     The boundary check's flat session referred the port    minor     The flat session reads the constraints with the register     ``make boundary-timing`` and its test, which fails on a
+       budgets to a register 16 ps later than the top-only              that the top-only session chose.                             flat session without the top-only session's register
+       session did, since its mean counts the partitions'
+       registers, so paths from the scan ports read the
+       views up to 14 ps optimistic.
+=====  =====================================================  ========  ===========================================================  ======================================================

@@ -363,38 +363,68 @@ Top
 The top is a rectangle about twice as wide as tall. The four partitions sit
 in a row along the south edge in orientation R0, 30 um apart against a limit
 of 40 um, with their pins facing north into a strip of about 420 um. The
-strip holds the top's logic and its five macros.
+strip holds the top's logic and its five macros, laid out along the data
+flow from the ADC pins in the west to the MAC and FEC pins in the east.
 
-- The ADC pins and the input register bank at the west end of the strip,
-  with the three capture macros on the north edge facing south.
+- The ADC pins, the input register bank and the AGC at the west end of the
+  strip, with the three capture macros on the north edge facing south. The
+  AGC reads all 96 sample bits every cycle and drives adc_gain back to the
+  west pins, so it belongs beside the register bank.
 - The clock, reset, test and AXI pins at the middle of the north edge, with
   the scan muxes, the trunk root, the AXI block and the packet controller
-  below them.
+  below them. The packet controller drives the enables of the regional
+  gates, which lie along the trunk on the strip's south boundary. The
+  register pins stop 20 um west of the first table memory, so that their
+  port buffers and antenna cells stand clear of its keep-out.
 - The profile and tap macros on the north edge east of the middle, facing
-  south, with the AGC and the profile logic below them.
-- The combiner below the tables, at the centroid of the four partitions'
-  sum pins, and the DFE east of it, between the combiner and the MAC and FEC
-  pins on the east edge.
+  south, with the profile logic below them.
+- The combiner over the four partitions' sum pins, and the DFE east of it,
+  between the combiner and the MAC and FEC pins on the east edge.
 
-No region holds them. The placer puts the combiner and the DFE where their
-wires are shortest. The 144 sum pins lie over the east half of each
-partition, so their centroid falls east of the die's middle, and the combiner
-settles there. The DFE reads the combined sum and the tap table and drives
-the fec outputs, so it lies between the combiner, the tables and the east
-edge. The
-table gives the centroids measured on the database of record by the
-floorplan check (``make top-check-floorplan``, NOTE lines), with x from the
-west edge and y from the south edge.
+Each unit has a window derived from these landmarks, which the floorplan
+script finds by query of the placed partitions, memories and die. Every
+window spans the strip's height. A reach of 400 um either side of a
+landmark keeps each unit within one repair wire length (400 um) of what it
+serves.
+
+==================================  ============================================================
+Unit                                Window (x)
+==================================  ============================================================
+u_sample_in, u_agc                  within 400 um of the west core edge
+u_capture                           the extent of the capture macros
+u_profile                           the extent of the table macros, widened by 400 um each side
+u_axi, u_packet_ctrl, u_clock       400 um either side of the die's middle
+u_combiner                          400 um either side of the centroid of the partitions' sum pins
+u_dfe                               from the sum pins' centroid to the east core edge
+==================================  ============================================================
+
+The floorplan holds the sample register and the AGC in a region from 30 um
+to 400 um east of the west core edge and from the partitions' top to the
+capture macros' keep-out, through global placement. The 30 um band at the
+pins is left to the port buffers and antenna cells. Global placement then
+releases the region, since the detailed placer treats a region as a fence
+that would push later repair and clock buffers out of it. The other units
+are placed where their wires are shortest, which puts them in their
+windows. The floorplan check (``make top-check-floorplan``) fails when the
+centroid of a unit's logic leaves its window. Buffers that repair and the
+clock tree add on a unit's long nets carry the unit's name but stand along
+the wire, so the centroid counts them apart. The table gives the centroids
+of the units' logic measured on the database of record of release 1.2 by
+the floorplan check (NOTE lines), with x from the west edge and y from the
+south edge.
 
 =====================================  ===============  ===============
 Unit or pins                           x (um)           y (um)
 =====================================  ===============  ===============
 partition sum pins, 144                2,240.6          1,156.3
-u_combiner, 1,665 cells                2,366.4          1,229.8
-u_dfe, 7,030 cells                     2,960.3          1,356.2
-u_profile, 2,031 cells                 2,151.2          1,286.2
-u_packet_ctrl, 964 cells               1,897.9          1,377.6
-u_capture, 982 cells                   861.0            1,423.9
+u_sample_in, 192 cells                 145.3            1,299.0
+u_agc, 1,015 cells                     338.9            1,338.3
+u_capture, 741 cells                   887.8            1,428.8
+u_packet_ctrl, 796 cells               1,889.6          1,358.7
+u_axi, 917 cells                       1,977.5          1,428.1
+u_profile, 1,710 cells                 2,172.8          1,275.7
+u_combiner, 1,283 cells                2,450.9          1,235.8
+u_dfe, 6,058 cells                     2,966.2          1,338.1
 mac and fec pins                       3,764.3          1,345 to 1,365
 =====================================  ===============  ===============
 
