@@ -22,15 +22,16 @@ names.
 =====================  ========================================================
 Short name             Run
 =====================  ========================================================
-database of record     routed top after its second ECO round, built by
-                       release run 4 (runs record "Release 1.1 rebuild"),
-                       build/faial_rake/results/ihp-sg13g2/faial_rake/eco
+database of record     routed top after its second ECO round, built by the
+                       release run of release 1.2 (runs record "Release 1.2
+                       rebuild"), build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
-                       build/signoff/faial_rake, SIGNOFF PASS
+                       build/signoff/faial_rake, SIGNOFF PASS, its IR check fed
+                       at the points of ``make power-sources``
 partition sign-off     ``signoff run signoff/rake_cluster.toml`` of the same
                        ``make signoff``, folder build/signoff/rake_cluster,
-                       SIGNOFF PASS
+                       SIGNOFF PASS, its IR check fed at the same points
 pin tables             scripts/pin_table.py on the database of record
 floorplan report       2_floorplan_size.rpt of the top flow that built the
                        database of record
@@ -40,16 +41,13 @@ trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
                        signoff``, flat with sign-off's parasitics
 scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
-density run            ``make density`` on release run 4, the drc check
-                       with the kit's density deck on the routed GDS of both
-                       levels, folders build/signoff/density_rake_cluster
-                       and build/signoff/density_faial_rake
+density run            ``make density``, the drc check with the kit's density
+                       deck on the routed GDS, folders
+                       build/signoff/density_faial_rake (release 1.2) and
+                       build/signoff/density_rake_cluster (release run 4 of
+                       release 1.1, whose partition release 1.2 keeps)
 boundary check         ``make boundary-timing`` of the same ``make signoff``
-feed-point IR runs     ``signoff run --only ir`` at both levels on the
-                       databases of record, fed at the points of ``make
-                       power-sources``, folders build/ir_cluster and
-                       build/ir_top (runs record "Supply feed points")
-summed drop            ``make ir-sum`` on the feed-point IR runs
+summed drop            ``make ir-sum`` of the same ``make signoff``
 =====================  ========================================================
 
 Outline
@@ -99,33 +97,33 @@ range runs from bit 0 to its highest bit.
 ==================  ===  ======  ====================
 Pin                 Dir  Layer   Position (um)
 ==================  ===  ======  ====================
-rst_bb_n            in   Metal4  1,684.32
-rst_cfg_n           in   Metal4  1,685.28
-scan_en             in   Metal4  1,686.24
-scan_in[11:0]       in   Metal4  1,687.20 to 1,697.76
-scan_out[11:0]      out  Metal4  1,698.72 to 1,709.28
-test_mode           in   Metal4  1,710.24
-clk_bb              in   Metal4  1,884.96
-clk_cfg             in   Metal4  1,885.92
-scan_clk            in   Metal4  1,886.88
-cfg_irq             out  Metal4  1,978.08
-s_axi_araddr[12:0]  in   Metal4  1,979.04 to 1,990.56
-s_axi_arready       out  Metal4  1,991.52
-s_axi_arvalid       in   Metal4  1,992.48
-s_axi_awaddr[12:0]  in   Metal4  1,993.44 to 2,004.96
-s_axi_awready       out  Metal4  2,005.92
-s_axi_awvalid       in   Metal4  2,006.88
-s_axi_bready        in   Metal4  2,007.84
-s_axi_bresp[1:0]    out  Metal4  2,008.80 to 2,009.76
-s_axi_bvalid        out  Metal4  2,010.72
-s_axi_rdata[31:0]   out  Metal4  2,011.68 to 2,041.44
-s_axi_rready        in   Metal4  2,042.40
-s_axi_rresp[1:0]    out  Metal4  2,043.36 to 2,044.32
-s_axi_rvalid        out  Metal4  2,045.28
-s_axi_wdata[31:0]   in   Metal4  2,046.24 to 2,076.00
-s_axi_wready        out  Metal4  2,076.96
-s_axi_wstrb[3:0]    in   Metal4  2,077.92 to 2,080.80
-s_axi_wvalid        in   Metal4  2,081.76
+rst_bb_n            in   Metal4  1,738.08
+rst_cfg_n           in   Metal4  1,739.04
+scan_en             in   Metal4  1,740.00
+scan_in[11:0]       in   Metal4  1,740.96 to 1,751.52
+scan_out[11:0]      out  Metal4  1,752.48 to 1,763.04
+test_mode           in   Metal4  1,764.00
+clk_bb              in   Metal4  1,879.20
+clk_cfg             in   Metal4  1,880.16
+scan_clk            in   Metal4  1,881.12
+cfg_irq             out  Metal4  1,958.88
+s_axi_araddr[12:0]  in   Metal4  1,959.84 to 1,971.36
+s_axi_arready       out  Metal4  1,972.32
+s_axi_arvalid       in   Metal4  1,973.28
+s_axi_awaddr[12:0]  in   Metal4  1,974.24 to 1,985.76
+s_axi_awready       out  Metal4  1,986.72
+s_axi_awvalid       in   Metal4  1,987.68
+s_axi_bready        in   Metal4  1,988.64
+s_axi_bresp[1:0]    out  Metal4  1,989.60 to 1,990.56
+s_axi_bvalid        out  Metal4  1,991.52
+s_axi_rdata[31:0]   out  Metal4  1,992.48 to 2,022.24
+s_axi_rready        in   Metal4  2,023.20
+s_axi_rresp[1:0]    out  Metal4  2,024.16 to 2,025.12
+s_axi_rvalid        out  Metal4  2,026.08
+s_axi_wdata[31:0]   in   Metal4  2,027.04 to 2,056.80
+s_axi_wready        out  Metal4  2,057.76
+s_axi_wstrb[3:0]    in   Metal4  2,058.72 to 2,061.60
+s_axi_wvalid        in   Metal4  2,062.56
 ==================  ===  ======  ====================
 
 The east edge holds 24 pins, each 0.20 um wide and 0.72 um deep, 0.84 um apart
@@ -230,7 +228,7 @@ its partition's regional gate, whose output is the partition's clk_bb pin.
 The capture, tables and detect gates hang on leaves 1, 2 and 3, and the top's
 ungated registers form one group a leaf, each behind a sg13g2_buf_8. The
 trees below the leaves are padded with sg13g2_buf_4 stages to the
-partitions' mean register arrival, which was 2.859 ns at the slow corner
+partitions' mean register arrival, which was 2.858 ns at the slow corner
 (trunk report).
 
 clk_cfg has its own tree below its mux, padded in the same way to the mean
@@ -248,18 +246,18 @@ mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.212           0.133           0.121           0.080
-trunk root buffer               0.364           0.227           0.201           0.132
-H-tree centre buffers           0.524 to 0.527  0.331 to 0.333  0.295 to 0.297  0.199 to 0.200
-middle repeaters                0.719 to 0.724  0.461 to 0.470  0.413 to 0.422  0.282 to 0.291
-leaf buffers                    0.889 to 0.922  0.580 to 0.597  0.520 to 0.536  0.362 to 0.371
-partition clock pins            1.358 to 1.471  0.892 to 0.973  0.801 to 0.874  0.554 to 0.608
-partition registers, mean       2.696 to 2.809  1.750 to 1.831  1.579 to 1.653  1.098 to 1.152
-capture region registers, mean  2.662           1.708           1.541           1.062
-detect region registers, mean   2.759           1.781           1.607           1.109
-tables region registers, mean   2.686           1.758           1.587           1.108
-ungated groups, mean            2.625 to 2.815  1.683 to 1.785  1.519 to 1.611  1.052 to 1.112
-clk_cfg registers, mean         2.912           1.809           1.631           1.094
+clk_bb scan mux output          0.210           0.132           0.120           0.080
+trunk root buffer               0.365           0.227           0.201           0.132
+H-tree centre buffers           0.519 to 0.524  0.325 to 0.328  0.290 to 0.293  0.194 to 0.196
+middle repeaters                0.726 to 0.731  0.463 to 0.471  0.414 to 0.422  0.282 to 0.290
+leaf buffers                    0.932 to 0.947  0.610 to 0.615  0.548 to 0.552  0.381 to 0.382
+partition clock pins            1.392 to 1.472  0.917 to 0.972  0.824 to 0.873  0.571 to 0.606
+partition registers, mean       2.729 to 2.809  1.775 to 1.830  1.601 to 1.651  1.115 to 1.149
+capture region registers, mean  2.769           1.775           1.602           1.102
+detect region registers, mean   2.746           1.776           1.603           1.107
+tables region registers, mean   2.655           1.727           1.559           1.083
+ungated groups, mean            2.646 to 2.816  1.693 to 1.788  1.528 to 1.613  1.052 to 1.115
+clk_cfg registers, mean         2.932           1.817           1.639           1.096
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -268,18 +266,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.662           0.388           0.351           0.218
-trunk root buffer               0.814           0.481           0.432           0.270
-H-tree centre buffers           0.974 to 0.977  0.586 to 0.587  0.526 to 0.527  0.336 to 0.337
-middle repeaters                1.169 to 1.174  0.716 to 0.725  0.643 to 0.652  0.420 to 0.428
-leaf buffers                    1.339 to 1.372  0.834 to 0.852  0.751 to 0.766  0.500 to 0.509
-partition clock pins            1.808 to 1.921  1.147 to 1.228  1.031 to 1.105  0.692 to 0.746
-partition registers, mean       3.146 to 3.259  2.005 to 2.086  1.810 to 1.883  1.236 to 1.289
-capture region registers, mean  3.111           1.962           1.772           1.200
-detect region registers, mean   3.209           2.035           1.837           1.247
-tables region registers, mean   3.136           2.013           1.817           1.246
-ungated groups, mean            3.075 to 3.265  1.938 to 2.039  1.749 to 1.841  1.190 to 1.250
-clk_cfg registers, mean         3.226           1.986           1.791           1.197
+clk_bb scan mux output          0.668           0.392           0.354           0.220
+trunk root buffer               0.823           0.486           0.436           0.273
+H-tree centre buffers           0.977 to 0.982  0.585 to 0.587  0.525 to 0.527  0.335 to 0.336
+middle repeaters                1.184 to 1.189  0.722 to 0.731  0.649 to 0.657  0.423 to 0.430
+leaf buffers                    1.390 to 1.405  0.870 to 0.874  0.783 to 0.786  0.521 to 0.522
+partition clock pins            1.850 to 1.930  1.176 to 1.231  1.058 to 1.108  0.712 to 0.746
+partition registers, mean       3.187 to 3.267  2.034 to 2.089  1.836 to 1.886  1.255 to 1.290
+capture region registers, mean  3.227           2.034           1.837           1.242
+detect region registers, mean   3.204           2.035           1.837           1.248
+tables region registers, mean   3.113           1.986           1.793           1.223
+ungated groups, mean            3.104 to 3.274  1.952 to 2.047  1.762 to 1.848  1.193 to 1.255
+clk_cfg registers, mean         3.232           1.985           1.790           1.194
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours
@@ -296,17 +294,17 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.589      1.674      1.159
-clk_cfg    func   AXI master                      2.770      1.720      1.153
-scan_clk   shift  tester                          3.023      1.913      1.300
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.582      1.669      1.154
+clk_cfg    func   AXI master                      2.788      1.728      1.155
+scan_clk   shift  tester                          3.024      1.913      1.297
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
 budget of the block's inputs and from the hold margin at its own inputs. One
 clocked earlier spends it from the setup budget of the block's outputs and
 from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
-block's own port registers lie within 0.103 ns of the clk_bb mean, 0.009 ns of
-the clk_cfg mean and 0.109 ns of the scan_clk mean at the slow corner, which
+block's own port registers lie within 0.201 ns of the clk_bb mean, 0.009 ns of
+the clk_cfg mean and 0.195 ns of the scan_clk mean at the slow corner, which
 sign-off has already counted (top sign-off, clock check).
 
 In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
@@ -399,18 +397,19 @@ Scan chains
 
 The block has twelve chains, which shift in parallel. The table gives each
 chain's ports, its number of flops, and the units that it passes in order
-from scan_in, each with its count (scan-shift run). Chains 4 to 11 pass
+from scan_in, each with its count (scan-shift run). A unit is listed where
+the chain first enters it. Chains 4 to 11 pass
 only through their partition, and the two chains of each partition are alike.
 
 =====  ===========  ============  =====  ==========  ========================================
 Chain  Scan in      Scan out      Flops  Level       Units from scan_in, with flops
 =====  ===========  ============  =====  ==========  ========================================
 0      scan_in[0]   scan_out[0]   407    top         u_sample_in 96, u_profile 134,
-                                                     u_reset_bb 6, u_axi 165, u_reset_cfg 6
+                                                     u_axi 165, u_reset_cfg 6, u_reset_bb 6
 1      scan_in[1]   scan_out[1]   407    top         u_profile 244, u_packet_ctrl 153,
                                                      u_dfe 10
 2      scan_in[2]   scan_out[2]   407    top         u_dfe 407
-3      scan_in[3]   scan_out[3]   404    top         u_clock 7, u_capture 112, u_agc 54,
+3      scan_in[3]   scan_out[3]   404    top         u_clock 7, u_agc 54, u_capture 112,
                                                      u_combiner 78, u_dfe 153
 4      scan_in[4]   scan_out[4]   700    u_cluster0  u_delay 392, u_window 184, u_cfg 88,
                                                      u_sum 36
@@ -455,11 +454,11 @@ table gives each level's power by part (top and partition sign-off).
 Part                   faial_rake      rake_cluster
                        (mW)            (mW)
 =====================  ==============  ================
-clock network          6.23            10.66
-sequential             4.55            10.14
-combinational          6.10            6.54
+clock network          5.76            10.66
+sequential             4.56            10.14
+combinational          5.81            6.54
 macros                 196.01          21.58
-total                  212.89          48.92
+total                  212.14          48.92
 =====================  ==============  ================
 
 The top's macros are the four partitions and its five memories, which take
@@ -498,7 +497,7 @@ IR drop
 
 The static IR drop limit of 3% is shared as 1.5% for each level, since the
 drops add. The table gives the worst drop of each level and net, with the
-feed points held at the ideal supply (feed-point IR runs).
+feed points held at the ideal supply (top and partition sign-off).
 
 =============  ====  ================  ====================================
 Level          Net   Drop              Worst at
@@ -521,7 +520,7 @@ drop. The table gives the sum of each rail against 3% of 1.2 V, 36 mV
 =====  =======================  =============  ===============
 Rail   Top at the feed points   Partition      Sum
 =====  =======================  =============  ===============
-VDD    6.58 mV, u_cluster1      2.13 mV        8.70 mV, 0.73%
+VDD    6.57 mV, u_cluster1      2.13 mV        8.70 mV, 0.72%
 VSS    6.53 mV, u_cluster2      1.92 mV        8.45 mV, 0.70%
 =====  =======================  =============  ===============
 
@@ -535,7 +534,7 @@ The chip's grid delivers VDD at 1.2 V, within the range of the sign-off
 corners, to the 26 VDD straps and takes VSS from the 26 VSS straps, joined at
 their west and east ends. At the workload the block draws 177 mA, its total
 power divided by 1.2 V. A strap end carries at most 14.7 mA, 0.09 of the
-DC current density limit of TopMetal2 (feed-point IR runs, ``make
+DC current density limit of TopMetal2 (top sign-off, ``make
 current-density``). The IR runs hold the strap ends at the ideal supply, so
 the drop in the chip's grid up to them comes on top of the figures above.
 
@@ -544,13 +543,19 @@ Partition timing views
 
 The top is timed with a Liberty view of the partition at each corner,
 written from the routed partition with sign-off's parasitics of that corner.
-Two settings keep a view from reading a path across the partition's edge
+Three settings keep a view from reading a path across the partition's edge
 better than flat timing does.
 
-- Every data input carries its setup value at an input transition of
-  0.35 ns and its hold value at an ideal edge. The setup and hold values
-  include the 5% derates on the partition's own cells and wires, which the
-  top does not apply to a check arc.
+- Every data input carries its setup value as a table over the pin's own
+  transition, from an ideal edge to 0.35 ns in steps of 25 ps, and its hold
+  value at an ideal edge. The model is written at each point, and each point
+  holds the largest value of itself and its two neighbours, so the top's
+  interpolation between points never reads below the partition's own value.
+- The setup and hold values include the 5% derates on the partition's own
+  cells and wires, which the top does not apply to a check arc. The setup
+  share leaves out the derate on the clock arrival of the register that the
+  partition's input delays refer to, which moves the port's arrival and not
+  the path.
 - The views' delay arcs, clock to output, take an early derate of 0.90 at
   the top. A view holds one delay for both checks, and hold from a
   partition output read up to 68 ps better than flat at 0.95.
@@ -561,60 +566,58 @@ clocks only. The top's constraints name the value, and the flow writes the
 views from it. The chip that reuses the views must hold every partition
 input to that limit.
 
-The value follows from the first cell behind most partition inputs, a hold
-delay cell (sg13g2_dlygate4sd3_1). At the slow corner its delay grows by
-about 0.17 ns from an ideal edge to 0.35 ns. A limit above every edge that
-the top delivers keeps each view pessimistic, and a lower one cuts the
-pessimism but needs more repair buffers on the top's nets to the partition
-pins, which release 1.0 drove at 0.5 to 0.8 ns. Sign-off's electrical check
-holds every partition pin of the routed top to 0.35 ns, and passed.
+Release 1.1 read every setup value at 0.35 ns. The first cell behind most
+partition inputs is a hold delay cell (sg13g2_dlygate4sd3_1), whose delay at
+the slow corner grows by about 0.15 ns from the 0.06 ns edge that the top's
+nets deliver to 0.35 ns, so its views read up to 0.244 ns pessimistic (runs
+record "Partition views: setup at the pin's own edge"). Sign-off's
+electrical check holds every partition pin of the routed top to 0.35 ns.
 
 The table gives the pessimism, flat slack less the view's slack, over the
-pins of all four copies (boundary check). ``make
-boundary-timing`` fails where a view reads more than 10 ps better than flat
-at any pin group, copy, corner and check.
+pins of all four copies (boundary check). ``make boundary-timing`` fails
+where a view reads more than 10 ps better than flat at any pin group, copy,
+corner and check. Its flat sessions refer the port budgets to the register
+that the top-only session chose, so that paths from the top's ports compare
+alike.
 
 ======  =====  ========  ====  =======  =======  =======
 Corner  Check  Group     Pins  Most     Typical  Least
 ======  =====  ========  ====  =======  =======  =======
-slow    setup  sample    384   +0.244   +0.193   +0.147
-slow    setup  load      112   +0.240   +0.189   +0.148
-slow    setup  sum       144   +0.083   +0.045   +0.037
-slow    setup  scan_in   8     +0.204   +0.167   +0.159
-slow    setup  scan_out  8     +0.026   +0.026   +0.025
-slow    hold   sample    384   +0.135   +0.091   +0.055
-slow    hold   load      112   +0.133   +0.101   +0.061
-slow    hold   sum       144   +0.065   +0.059   +0.029
-slow    hold   scan_in   8     +0.110   +0.107   +0.079
-slow    hold   scan_out  8     +0.102   +0.100   +0.099
-typ     setup  sample    384   +0.196   +0.156   +0.127
-typ     setup  load      112   +0.194   +0.160   +0.128
-typ     setup  sum       144   +0.056   +0.033   +0.025
-typ     setup  scan_in   8     +0.156   +0.130   +0.128
-typ     setup  scan_out  8     +0.028   +0.028   +0.027
-typ     hold   sample    384   +0.084   +0.059   +0.039
-typ     hold   load      112   +0.084   +0.065   +0.042
-typ     hold   sum       144   +0.038   +0.035   +0.019
-typ     hold   scan_in   8     +0.076   +0.074   +0.057
-typ     hold   scan_out  8     +0.054   +0.053   +0.052
-fast    setup  sample    384   +0.154   +0.121   +0.104
-fast    setup  load      112   +0.147   +0.126   +0.107
+slow    setup  sample    384   +0.051   +0.039   +0.035
+slow    setup  load      112   +0.041   +0.038   +0.036
+slow    setup  sum       144   +0.083   +0.045   +0.044
+slow    setup  scan_in   8     +0.048   +0.043   +0.040
+slow    setup  scan_out  8     +0.010   +0.010   +0.010
+slow    hold   sample    384   +0.133   +0.093   +0.057
+slow    hold   load      112   +0.131   +0.097   +0.059
+slow    hold   sum       144   +0.067   +0.059   +0.029
+slow    hold   scan_in   8     +0.099   +0.094   +0.071
+slow    hold   scan_out  8     +0.115   +0.114   +0.113
+typ     setup  sample    384   +0.034   +0.026   +0.021
+typ     setup  load      112   +0.027   +0.025   +0.022
+typ     setup  sum       144   +0.056   +0.033   +0.030
+typ     setup  scan_in   8     +0.032   +0.029   +0.026
+typ     setup  scan_out  8     +0.011   +0.011   +0.010
+typ     hold   sample    384   +0.082   +0.060   +0.040
+typ     hold   load      112   +0.084   +0.062   +0.041
+typ     hold   sum       144   +0.039   +0.035   +0.018
+typ     hold   scan_in   8     +0.061   +0.059   +0.048
+typ     hold   scan_out  8     +0.069   +0.068   +0.067
+fast    setup  sample    384   +0.026   +0.017   +0.015
+fast    setup  load      112   +0.019   +0.017   +0.016
 fast    setup  sum       144   +0.036   +0.024   +0.022
-fast    setup  scan_in   8     +0.121   +0.105   +0.101
-fast    setup  scan_out  8     +0.025   +0.025   +0.025
-fast    hold   sample    384   +0.055   +0.040   +0.029
-fast    hold   load      112   +0.051   +0.043   +0.031
+fast    setup  scan_in   8     +0.024   +0.020   +0.018
+fast    setup  scan_out  8     +0.010   +0.010   +0.009
+fast    hold   sample    384   +0.054   +0.040   +0.029
+fast    hold   load      112   +0.051   +0.042   +0.031
 fast    hold   sum       144   +0.024   +0.022   +0.013
-fast    hold   scan_in   8     +0.054   +0.052   +0.043
-fast    hold   scan_out  8     +0.030   +0.030   +0.029
+fast    hold   scan_in   8     +0.041   +0.039   +0.034
+fast    hold   scan_out  8     +0.044   +0.044   +0.043
 ======  =====  ========  ====  =======  =======  =======
 
-The sample, load and scan_in setup rows exceed the aim of 0.15 ns by up to
-0.1 ns at the slow corner. The gap between 0.35 ns and the pin's real edge,
-times the delay cell's slope, makes most of it. It costs the top no
-closure, since the worst of those paths keeps 0.70 ns of setup slack in the
-view. The view
-is never more than 0.25 ns pessimistic at any corner.
+Every group reads pessimistic, by 0.009 to 0.133 ns, within the aim of
+0.15 ns. The most at setup is 0.083 ns on the sums at the slow corner. The
+tables' steps of 25 ps add up to 16 ps of their own.
 
 Spare cells
 ===========
@@ -818,8 +821,11 @@ output               ANTENNADIFFAREA  diffusion of the driver
 VDD, VSS             none
 ===================  ===============  =========================================
 
-The top's inputs s_axi_araddr[1:0] and s_axi_awaddr[1:0] reach no gate,
-since the address bits [1:0] are ignored, and carry no gate area. A
+On the database of record the top's LEF gives 186 inputs their gate area,
+184 of them with diffusion, and 76 outputs their diffusion area. The two
+without diffusion are clk_bb and clk_cfg, which take no diode. The top's
+inputs s_axi_araddr[1:0] and s_axi_awaddr[1:0] reach no gate, since the
+address bits [1:0] are ignored, and carry no gate area. A
 diffusion area counts every diode on the net, also one that antenna repair
 placed away from the pin.
 
@@ -836,9 +842,11 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. They ran on their own on the top's database of
-  record and passed with no marker (runs record "Release 1.1 rebuild",
-  section Extra DRC and density). The partition's DRC runs them.
+  over 10,000 cells does. They ran on their own on the database of record
+  of release 1.1 and passed with no marker (runs record "Release 1.1
+  rebuild", section Extra DRC and density). They were not run on release
+  1.2, whose top differs from 1.1 in placement and routing. The
+  partition's DRC runs them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The
@@ -846,9 +854,10 @@ checked, and the chip's own checks cover those at its boundary.
   (section Hand-off views), but not the level's own wire up to the pin.
   Each partition input but clk_bb therefore has an antenna diode inside the
   partition, at most 50 um from its pin, which any wire into the pin joins
-  near the pin. From release 1.2 the top's own inputs carry such diodes at
-  their pins too. The diode's area is part of the pin's ANTENNADIFFAREA,
-  so the chip's antenna check needs no netlist for the block's pins.
+  near the pin. Each of the top's own inputs but clk_bb and clk_cfg, 188 in
+  all, carries such a diode at its pin too, the farthest 37.5 um from its
+  pin. The diode's area is part of the pin's ANTENNADIFFAREA, so the chip's
+  antenna check needs no netlist for the block's pins.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs hold the ends of each TopMetal2 strap at the ideal supply.

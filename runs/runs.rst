@@ -46,6 +46,12 @@ release_1_1 (run 4, release)       8627554   rake_cluster  6_final      +1.074  
 release_1_1 (run 4, release)       8627554   faial_rake    eco 6_final  +0.090    0.000      +0.036    0         0          300,813
 release_1_1 (run 4, extra DRC)     8627554   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
 top_repair_buffers                 8627554   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       n/a        300,813
+release_1_2 (trial 1)              32e0762   faial_rake    eco 6_final  +0.212    0.000      +0.074    0         not run    n/a
+release_1_2 (trial 2)              4ea3946   faial_rake    eco 6_final  +0.221    0.000      +0.074    0         not run    n/a
+release_1_2 (trial 3)              485ddef   faial_rake    5_1 failed   n/a       n/a        not run   not run   not run    n/a
+release_1_2 (trial 4)              398c6d1   faial_rake    eco 6_final  +0.501    0.000      +0.092    0         0          299,857
+release_1_2 (release run)          398c6d1   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
+release_1_2 (release run)          398c6d1   faial_rake    eco 6_final  +0.501    0.000      +0.092    0         0          299,857
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -74,3 +80,14 @@ of commit 2b2d3c0, which holds that record, calls the run release run 2.
 The runs record "Supply feed points" holds no flow run. Its sign-off ir
 checks fed both levels of release run 4 at their feed points, and renew no
 row of runs/signoff.csv, which records no IR figure.
+
+The record was renewed at both levels by ``make record`` in the release run
+of release 1.2 (runs record "Release 1.2 rebuild"). The partition's rows
+came out as before. The top's moved with the new floorplan, the tabled
+views and the deeper ECO: setup slack from +0.090 to +0.501 ns, hold slack
+from +0.036 to +0.092 ns, cell area from 300,813 to 299,857 um2, power from
+212.89 to 212.14 mW, and its wire length and endpoint counts.
+
+The runs records "Partition views: setup at the pin's own edge" and "Repair
+buffers of the release 1.1 top" hold no flow run either. They read release
+run 4's databases and renew no row.
