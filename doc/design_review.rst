@@ -133,9 +133,9 @@ K2     IR drop is read with every TopMetal2 strap of the      serious   The top 
        top and every TopMetal1 strap of the partition                   partition where the top's straps join its own through vias,  ``make signoff``, with their tests
        held ideal, so 0.09% and 0.17% show only the drop                as the sign-off configurations' supply sources. The sum of
        below the pin layer.                                             both levels' drops is held to 3% per rail.
-K3     The top's hand-off LEF pins carry no antenna values    serious   Each top input pin but the clocks gets a diode at the pin,   ``make handoff-check`` (LEF antenna items) and its
-       and its inputs no diode, so the chip's router                    and both hand-off LEFs give every signal pin its gate and    test, ``make antenna-strict`` in ``make signoff``
-       cannot judge its wires into them.                                diffusion areas from the database.
+K3     The top's hand-off LEF pins carry no antenna values    serious   Each top input pin but clk_bb and clk_cfg gets a diode       ``make handoff-check`` (LEF antenna items) and its
+       and its inputs no diode, so the chip's router                    at the pin, and both hand-off LEFs give every signal pin     test, ``make antenna-strict`` in ``make signoff``
+       cannot judge its wires into them.                                its gate and diffusion areas from the database.
 K4     The partition's views read up to 0.244 ns              minor     Each input's setup value is tabled over the pin's own        ``make boundary-timing`` in ``make signoff``, runs
        pessimistic at slow setup on the sample inputs,                  transition from an ideal edge to 0.35 ns, and the derate     record "Partition views: setup at the pin's own edge"
        over the aim of 0.15 ns.                                         share leaves out the input delay's reference register.
