@@ -734,50 +734,56 @@ maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  29.14%          1         29.140%
-AFil.g1    Activ      die                  max 55.00%  29.14%          0
-AFil.g2    Activ      800 x 800            min 25.00%  29.14%          0
-AFil.g3    Activ      800 x 800            max 65.00%  29.14%          0
-GFil.g     GatPoly    die                  min 15.00%  18.43%          0
-M1.j       Metal1     die                  min 35.00%  23.65%          1         23.647%
-M1.k       Metal1     die                  max 60.00%  23.65%          0
-M2.j       Metal2     die                  min 35.00%  15.53%          1         15.530%
+AFil.g     Activ      die                  min 35.00%  29.13%          1         29.125%
+AFil.g1    Activ      die                  max 55.00%  29.13%          0
+AFil.g2    Activ      800 x 800            min 25.00%  29.13%          0
+AFil.g3    Activ      800 x 800            max 65.00%  29.13%          0
+GFil.g     GatPoly    die                  min 15.00%  18.42%          0
+M1.j       Metal1     die                  min 35.00%  23.64%          1         23.635%
+M1.k       Metal1     die                  max 60.00%  23.64%          0
+M2.j       Metal2     die                  min 35.00%  15.53%          1         15.529%
 M2.k       Metal2     die                  max 60.00%  15.53%          0
-M3.j       Metal3     die                  min 35.00%  17.72%          1         17.719%
-M3.k       Metal3     die                  max 60.00%  17.72%          0
-M4.j       Metal4     die                  min 35.00%  12.82%          1         12.819%
+M3.j       Metal3     die                  min 35.00%  17.86%          1         17.861%
+M3.k       Metal3     die                  max 60.00%  17.86%          0
+M4.j       Metal4     die                  min 35.00%  12.82%          1         12.816%
 M4.k       Metal4     die                  max 60.00%  12.82%          0
-M5.j       Metal5     die                  min 35.00%  6.51%           1         6.507%
-M5.k       Metal5     die                  max 60.00%  6.51%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  23.65%          18        18.895%
-M1Fil.k    Metal1     800 x 800            max 75.00%  23.65%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  15.53%          27        7.404%
+M5.j       Metal5     die                  min 35.00%  6.52%           1         6.521%
+M5.k       Metal5     die                  max 60.00%  6.52%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  23.64%          18        18.954%
+M1Fil.k    Metal1     800 x 800            max 75.00%  23.64%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.53%          27        7.401%
 M2Fil.k    Metal2     800 x 800            max 75.00%  15.53%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  17.72%          25        8.538%
-M3Fil.k    Metal3     800 x 800            max 75.00%  17.72%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.422%
+M3Fil.h    Metal3     800 x 800            min 25.00%  17.86%          25        8.379%
+M3Fil.k    Metal3     800 x 800            max 75.00%  17.86%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.443%
 M4Fil.k    Metal4     800 x 800            max 75.00%  12.82%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.51%           27        1.276%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.51%           0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.52%           27        1.439%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.52%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.56%           1         5.560%
 TM1.d      TopMetal1  die                  max 70.00%  5.56%           0
 TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
 TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.65%          0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.64%          0
 Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.53%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.72%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.86%          0
 Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.82%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.51%           0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.52%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 =========  =========  ===================  ==========  ==============  ========  =======
 
 .. End of the tables that scripts/density_table.py generates
 
-No rule of the partition is broken over a maximum, and no wide plate lacks
+No rule of either level is broken over a maximum, and no wide plate lacks
 its slits. The densest layers against their maxima are Activ at 31.32% of
-55% and Metal1 at 25.72% of 60%. GatPoly meets its minimum without fill.
+55% and Metal1 at 25.72% of 60% in the partition. GatPoly meets its minimum
+without fill. The top's first density run of release 1.2 started while the
+partition's sign-off run was being rewritten, so it found no passing
+partition run to treat as a black box and checked the partitions' memories
+inside. It reported 4,136 M2.b and 16 NW.b markers, all at one height
+within the area of the partitions' two-port history memories. The run above, made once the partition's run had passed,
+has none.
 
 Hand-off views
 ==============

@@ -233,6 +233,26 @@ repair bound of 400 um, which splits each longer net (design review, H3).
 floorplan no longer needs, so none was removed, and the top's cell area
 fell only by 956 um2.
 
+Density
+=======
+
+``make density`` on the release top found no window over a maximum and the
+same twelve rules under their minima as release 1.1, M5Fil.h the lowest at
+1.44%. Its first run started while ``make signoff`` was rewriting the
+partition's sign-off folder, so it found no passing partition run to treat
+as a black box and checked the partitions inside.
+
+.. code-block:: text
+
+   fail rule/M2.b 4136 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (3112.15, 366.62) ...
+   fail rule/NW.b 16 of '5.1.NW.b : Min. NWell space or notch (same net). ...' at (964.31, 366.62) ...
+
+Every marker lies at one height, inside the area of the partitions'
+two-port history memories, which a partition's own runs treat as the kit's
+black boxes. The run was made again once the partition's run had passed,
+and its only failures were the minima. The partition's density run of
+release 1.1 stands for release 1.2.
+
 Not run and open
 ================
 
