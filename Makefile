@@ -19,6 +19,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/drc_extra.mk
 include flow/antenna.mk
+include flow/saturation.mk
 
 # The top's partition views come from the partition's routed database, or
 # from its placed one in CI

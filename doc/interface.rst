@@ -296,6 +296,13 @@ below 0) when the saturated count exceeds AGC_THRESHOLD.saturated, and
 otherwise raised by one (not above 63) when the low count exceeds
 AGC_THRESHOLD.low. With the AGC disabled, the gain follows AGC_GAIN.
 
+Every window whose saturated count exceeds AGC_THRESHOLD.saturated sets
+STATUS.saturation, whether the AGC is enabled or not, whether the gain is
+held and whether it is already at 0. The bit is set at the same clock edge
+at which such a window would lower the gain, 4 cycles after the last cycle
+of the window, and it is set between packets, with every region closed, as
+well as during a packet. A count equal to the threshold sets nothing.
+
 The first window starts in the first cycle after the clk_bb reset ends, and
 a gain step appears at adc_gain 4 cycles after the last cycle of its window.
 
@@ -352,10 +359,11 @@ Offset   Name            Bits     Reset   Domain    Access  Meaning
                          [1]      0       clk_bb    W1C     stop_ignored
                          [2]      0       clk_bb    W1C     finger_disabled
                          [3]      0       clk_bb    W1C     capture_done
+                         [4]      0       clk_bb    W1C     saturation
                          [8]      0       clk_bb    RO      packet_active (controller not idle)
                          [9]      0       clk_bb    RO      capture_armed
                          [10]     0       clk_bb    RO      capture_busy
-0x00C    IRQ_ENABLE      [3:0]    0       clk_cfg   RW      enables of STATUS[3:0] onto cfg_irq
+0x00C    IRQ_ENABLE      [4:0]    0       clk_cfg   RW      enables of STATUS[4:0] onto cfg_irq
 0x010    CODE12          [23:0]   0       clk_cfg   RW      12-chip code, 2 bits a chip
 0x014    CODE6           [11:0]   0       clk_cfg   RW      6-chip code, 2 bits a chip
 0x018    SCALE           [3:0]    0       clk_cfg   RW      combine_shift
@@ -368,7 +376,7 @@ Offset   Name            Bits     Reset   Domain    Access  Meaning
 =======  ==============  =======  ======  ========  ======  =============================================
 
 A STATUS bit that is set by an event in the same cycle as a write of 1
-clears it stays set. cfg_irq is high while any STATUS[3:0] bit and its
+clears it stays set. cfg_irq is high while any STATUS[4:0] bit and its
 IRQ_ENABLE bit are both 1.
 
 Clock regions seen from the port
