@@ -24,3 +24,23 @@ eco-sources:
 	@mkdir -p $(SATURATION_SOURCES)
 	@rsync -rc --delete $(SATURATION_SOURCES).new/ $(SATURATION_SOURCES)/
 	@rm -rf $(SATURATION_SOURCES).new
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The netlist that sign-off's equivalence check holds the ECO'd top to. It
+# is never placed, since the layout of record is the ECO on release 1.2.
+SATURATION_DESIGN := $(TOP_ROOT)/designs/faial_rake_saturation.json
+SATURATION_RTL     = $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(SATURATION_DESIGN)))
+SATURATION_SYNTH  := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/saturation_synth
+
+$(TOP_STAMPS)/saturation_synth.inputs: eco-sources $(ABSTRACT_STAMPS)/abstract.done flow-force
+	$(call top_stamp,$(SATURATION_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS),$(SATURATION_SYNTH)/1_2_yosys.v)
+
+$(TOP_STAMPS)/saturation_synth.done: $(TOP_STAMPS)/saturation_synth.inputs
+	$(TOP_ORFS) FLOW_VARIANT=saturation_synth DESIGN_JSON=$(SATURATION_DESIGN) do-yosys-canonicalize do-yosys
+	@touch $@
+
+.PHONY: saturation-synth
+saturation-synth: $(TOP_STAMPS)/saturation_synth.done
