@@ -5,7 +5,7 @@
 
 # Locked limits, then the feed points that make power-sources writes
 include = ["signoff/faial_rake.limits.toml", "signoff/faial_rake.sources.toml"]
-design  = "designs/faial_rake.json"
+design  = "designs/faial_rake_saturation.json"
 
 related_clocks = [["clk_bb", "clk_cfg"]]
 
@@ -90,13 +90,22 @@ reason = "rst_cfg_n is released through the two-stage synchronizer of rake_reset
 [decks]
 extra_rules = false
 
-# The database of record is the routed top after its second ECO round. The
-# flow reads sign-off's parasitics of the database before each round, with
-# variant = "base" and then "eco1".
+# Release 1.3 is the metal-only ECO of the STATUS saturation flag on the
+# routed top of release 1.2, whose own database comes from the frozen RTL
+# after its second timing ECO round. The flow reads sign-off's parasitics of
+# that database before each round, with variant = "base" and then "eco1".
 [vars]
-variant = "eco"
+variant = "saturation"
 
 [files]
-synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/1_2_yosys.v"
+synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/saturation_synth/1_2_yosys.v"
 odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.odb"
 gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.gds"
+
+# Only metal and via layers up to Metal5 may change. The spare cells that
+# the patch uses change their connections alone and keep their places.
+[frozen]
+start  = "build/faial_rake/results/ihp-sg13g2/faial_rake/eco/6_final.odb"
+keep   = ["base_layers", "ports", "pins", "outline"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+reason = "release 1.3 is a metal-only change of release 1.2's top"
