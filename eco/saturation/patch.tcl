@@ -22,7 +22,6 @@ set saturation_nets {
   u_axi/irq_enable_write
   u_axi/irq_enable_next[4]
   u_axi/irq_enable[4]
-  u_axi/irq_enable_read_n[4]
   u_axi/irq_enable_read[4]
   u_axi/register_word[4]
   u_axi/irq_pending_n[4]
@@ -45,13 +44,13 @@ set tapped(net11650)            hold11653/X
 set tapped(u_packet_ctrl/_0634_) u_packet_ctrl/_1156_/Y
 # register write of IRQ_ENABLE
 set tapped(u_axi/_0786_)        u_axi/_1344_/Y
-# byte strobe 0 after its hold delay
-set tapped(net11098)            fanout11101/X
+# byte strobe 0 after its hold delay, ahead of its fanout buffer, which
+# already drives the eight loads that Liberty allows
+set tapped(net11680)            hold11683/X
 # write data bit 4
 set tapped(bb_write_data[4])    {u_axi/bb_write_data[4]$_DFFE_PN0P_/Q}
-# IRQ_ENABLE word of the local read, in two parts
-set tapped(u_axi/_0347_)        u_axi/_0829_/Y
-set tapped(u_axi/_0405_)        u_axi/_0893_/Y
+# IRQ_ENABLE word of the local read, inverted
+set tapped(u_axi/_0784_)        u_axi/_1342_/Y
 # local read word bit 4 of CODE12, CODE6 and AGC_THRESHOLD
 set tapped(u_axi/_0461_)        u_axi/_0953_/Y
 # next state of cfg_irq from STATUS[3:0]
@@ -99,7 +98,7 @@ reconnect u_packet_ctrl/_1160_/A1 u_packet_ctrl/register_word[4]
 # ------------------------------------------------------------------------------
 
 reconnect spare_r1_c3_and2/A     u_axi/_0786_
-reconnect spare_r1_c3_and2/B     net11098
+reconnect spare_r1_c3_and2/B     net11680
 reconnect spare_r1_c3_and2/X     u_axi/irq_enable_write
 
 reconnect spare_r1_c3_mux2/A0    u_axi/irq_enable[4]
@@ -114,17 +113,14 @@ reconnect spare_r1_c3_flop/RESET_B u_axi/net8111
 reconnect spare_r1_c3_flop/SCE     net11282
 
 # Read word at 0x00C
-reconnect spare_r1_c3_nand2/A    u_axi/_0405_
-reconnect spare_r1_c3_nand2/B    u_axi/irq_enable[4]
-reconnect spare_r1_c3_nand2/Y    u_axi/irq_enable_read_n[4]
-
-reconnect spare_r1_c3_nor2/A     u_axi/_0347_
-reconnect spare_r1_c3_nor2/B     u_axi/irq_enable_read_n[4]
-reconnect spare_r1_c3_nor2/Y     u_axi/irq_enable_read[4]
-
 reconnect spare_r1_c3_or2/A      u_axi/_0461_
-reconnect spare_r1_c3_or2/B      u_axi/irq_enable_read[4]
-reconnect spare_r1_c3_or2/X      u_axi/register_word[4]
+reconnect spare_r1_c3_or2/B      u_axi/irq_enable[4]
+reconnect spare_r1_c3_or2/X      u_axi/irq_enable_read[4]
+
+reconnect spare_r0_c3_mux2/A0    u_axi/irq_enable_read[4]
+reconnect spare_r0_c3_mux2/A1    u_axi/_0461_
+reconnect spare_r0_c3_mux2/S     u_axi/_0784_
+reconnect spare_r0_c3_mux2/X     u_axi/register_word[4]
 reconnect u_axi/_0954_/A         u_axi/register_word[4]
 
 # ------------------------------------------------------------------------------
