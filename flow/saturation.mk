@@ -44,3 +44,27 @@ $(TOP_STAMPS)/saturation_synth.done: $(TOP_STAMPS)/saturation_synth.inputs
 
 .PHONY: saturation-synth
 saturation-synth: $(TOP_STAMPS)/saturation_synth.done
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# The routed top of release 1.2 takes the spare cell patch, and its finish
+# and GDS steps run as flow variant saturation, the top's database of
+# record from release 1.3 on
+SATURATION_PATCH  := $(TOP_ROOT)/eco/saturation/patch.tcl
+SATURATION_SCRIPT := $(TOP_HOOKS)/saturation_eco.tcl
+
+$(TOP_STAMPS)/saturation.inputs: $(TOP_STAMPS)/eco.done flow-force
+	$(call top_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(SATURATION_PATCH) $(SATURATION_SCRIPT) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS),$(TOP_RECORD_RESULTS)/6_final.gds)
+
+$(TOP_STAMPS)/saturation.done: $(TOP_STAMPS)/saturation.inputs
+	rm -rf $(TOP_RECORD_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=saturation run RUN_SCRIPT=$(SATURATION_SCRIPT) RUN_LOG_NAME_STEM=6_saturation \
+	  SATURATION_BASE=$(TOP_ECO_RESULTS) SATURATION_PATCH=$(SATURATION_PATCH)
+	@test -f $(TOP_RECORD_RESULTS)/5_route.odb || { echo "the saturation ECO wrote no database"; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=saturation do-finish do-gds
+	@touch $@
+
+.PHONY: top-saturation
+top-saturation: $(TOP_STAMPS)/saturation.done
