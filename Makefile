@@ -31,7 +31,7 @@ endif
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check own-check-tests signoff clean
 
-all: cluster-all cluster-final top-all top-eco top-final-image
+all: cluster-all cluster-final top-all top-eco top-saturation top-final-image
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -48,15 +48,17 @@ model-check:
 # Function: lock, design, bench, coverage and mutants at both levels
 # ------------------------------------------------------------------------------
 
-bench:
+bench: eco-sources
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
-mutants:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
-	done
+# The top's faults are planted in the release 1.3 logic
+FUNCTION_CHECKS_rake_cluster := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_faial_rake   := lock,design,bench,coverage,mutants,faults
+
+mutants: eco-sources
+	set -e; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(FUNCTION_CHECKS_$(level));)
 
 # ------------------------------------------------------------------------------
 # Test: what CI runs on every landing
@@ -78,7 +80,7 @@ clean:
 # ------------------------------------------------------------------------------
 
 RESET_WORK      := build/reset
-RESET_TOP       ?= $(TOP_ECO_RESULTS)/6_final.v
+RESET_TOP       ?= $(TOP_RECORD_RESULTS)/6_final.v
 RESET_PARTITION ?= $(CLUSTER_RESULTS)/6_final.v
 
 .PHONY: reset-four-state reset-four-state-netlist reset-four-state-test reset-four-state-netlist-test
@@ -122,7 +124,7 @@ reset-four-state-netlist-test:
 
 LAYOUT_WORK    := build/layout
 LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-TM2_GDS        ?= $(TOP_ECO_RESULTS)/6_final.gds
+TM2_GDS        ?= $(TOP_RECORD_RESULTS)/6_final.gds
 TM2_TOP        ?= faial_rake
 TM2_OPTIONS    ?= --require-topmetal2
 DENSITY_RUN    ?= build/signoff/faial_rake
@@ -174,7 +176,7 @@ current-density-test:
 # Sign-off feeds each level at the points that signoff/LEVEL.sources.toml
 # lists, which power-sources writes from both databases of record
 POWER_WORK            := build/power
-SOURCES_TOP_ODB       ?= $(TOP_ECO_RESULTS)/6_final.odb
+SOURCES_TOP_ODB       ?= $(TOP_RECORD_RESULTS)/6_final.odb
 SOURCES_PARTITION_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
 
 POWER_SOURCES = openroad -python -no_splash -threads 1 -exit scripts/power_sources.py \
@@ -261,8 +263,8 @@ SCAN_SHIFT := python3 $(FLOW_ROOT)/scripts/scan_shift.py
 cluster-scan-shift: $(CLUSTER_STAMPS)/final.done
 	$(SCAN_SHIFT) check $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/rake_cluster
 
-top-scan-shift: $(TOP_STAMPS)/eco.done $(CLUSTER_STAMPS)/final.done
-	$(SCAN_SHIFT) check $(TOP_ECO_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake
+top-scan-shift: $(TOP_RECORD_DONE) $(CLUSTER_STAMPS)/final.done
+	$(SCAN_SHIFT) check $(TOP_RECORD_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.v --work $(SCAN_WORK)/faial_rake
 
 # The placed top with the routed partition, until the top is routed
 top-scan-shift-place: $(TOP_STAMPS)/detail_place.done $(CLUSTER_STAMPS)/final.done
@@ -574,7 +576,7 @@ signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
 	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) | tee build/signoff_rake_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
 
-signoff-faial_rake: $(TOP_STAMPS)/eco.done
+signoff-faial_rake: $(TOP_RECORD_DONE)
 	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) | tee build/signoff_faial_rake.log
 	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
 
@@ -616,7 +618,7 @@ signoff:
 RECORD_LEVELS ?= $(LEVELS)
 
 .PHONY: record
-record: $(CLUSTER_STAMPS)/final.done $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_STAMPS)/eco.done)
+record: $(CLUSTER_STAMPS)/final.done $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_RECORD_DONE))
 	for level in $(RECORD_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee build/record_$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/record_$$level.log || exit 1; \

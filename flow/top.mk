@@ -300,7 +300,7 @@ top-early: $(TOP_STAMPS)/detail_place.done
 
 # The database of record unless REPAIR_BUFFERS_DATABASE names another. The
 # target builds nothing, so that it reads any top as it stands.
-REPAIR_BUFFERS_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
+REPAIR_BUFFERS_DATABASE ?= $(TOP_RECORD_RESULTS)/6_final.odb
 REPAIR_BUFFERS_WORK     ?= $(TOP_WORK)/repair_buffers
 REPAIR_BUFFERS_BOUND    := $(shell sed -n 's/^export REPAIR_MAX_WIRE_LENGTH *= *//p' $(TOP_CONFIG))
 REPAIR_BUFFERS_MASTER   := $(shell sed -n 's/^export PARTITION_MASTER *= *//p' $(TOP_CONFIG))
@@ -361,8 +361,8 @@ $(TOP_REPORTS)/3_place.png: $(TOP_STAMPS)/detail_place.done $(TOP_ROOT)/flow/com
 	$(TOP_ORFS) 3_place.odb.def
 	$(call top_image,$(TOP_RESULTS)/3_place.odb.def,$@)
 
-$(TOP_REPORTS)/6_final.png: $(TOP_STAMPS)/eco.done $(TOP_ROOT)/flow/common/layout_image.py
-	$(call top_image,$(TOP_ECO_RESULTS)/6_final.def,$@)
+$(TOP_REPORTS)/6_final.png: $(TOP_RECORD_DONE) $(TOP_ROOT)/flow/common/layout_image.py
+	$(call top_image,$(TOP_RECORD_RESULTS)/6_final.def,$@)
 
 .PHONY: top-image top-final-image top-all top-clean
 top-image:       $(TOP_REPORTS)/3_place.png
