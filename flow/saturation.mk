@@ -68,3 +68,36 @@ $(TOP_STAMPS)/saturation.done: $(TOP_STAMPS)/saturation.inputs
 
 .PHONY: top-saturation
 top-saturation: $(TOP_STAMPS)/saturation.done
+
+# ------------------------------------------------------------------------------
+# Paths through the patch
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, on sign-off's netlist
+# and parasitics of the top, in one session a corner
+PATHS_WORK := $(TOP_ROOT)/build/saturation_paths
+
+saturation_paths = PATHS_CORNER=$(1) PATHS_NETLIST=$(TOP_ROOT)/build/signoff/faial_rake/layout/final.v \
+  PATHS_SPEF=$(TOP_ROOT)/build/signoff/faial_rake/parasitics/$(2).spef PATHS_VIEWS=$(ABSTRACT_WORK) \
+  PATHS_PATCH=$(3) PATHS_SDC=$(TOP_ROOT)/constraints/faial_rake/func.sdc \
+  sta -no_splash -threads 4 -exit $(TOP_ROOT)/scripts/saturation_paths.tcl
+
+.PHONY: saturation-paths saturation-paths-test
+
+saturation-paths:
+	@mkdir -p $(PATHS_WORK)
+	$(call saturation_paths,slow,slow_1p08V_125C,$(SATURATION_PATCH)) 2>&1 | grep -v '^Warning' \
+	  | tee $(PATHS_WORK)/setup_slow.txt; exit $${PIPESTATUS[0]}
+	$(call saturation_paths,fast,fast_1p32V_m40C,$(SATURATION_PATCH)) 2>&1 | grep -v '^Warning' \
+	  | tee $(PATHS_WORK)/hold_fast.txt; exit $${PIPESTATUS[0]}
+
+# The report must fail on a patch that names a spare cell which the ECO
+# left unconnected, since no path passes it
+saturation-paths-test:
+	@mkdir -p $(PATHS_WORK)
+	{ cat $(SATURATION_PATCH); echo "reconnect spare_r0_c0_nand2/A u_agc/_0168_"; } > $(PATHS_WORK)/unused_spare.tcl
+	@if $(call saturation_paths,slow,slow_1p08V_125C,$(PATHS_WORK)/unused_spare.tcl) > $(PATHS_WORK)/unused_spare.log 2>&1; then \
+	  echo "saturation_paths passed a patch with an unconnected spare"; exit 1; \
+	fi
+	@grep -q '^FAIL spare_r0_c0_nand2/Y .*no timed path' $(PATHS_WORK)/unused_spare.log
+	@echo "saturation_paths failed the patch with an unconnected spare as it should"
