@@ -103,9 +103,12 @@ odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.odb"
 gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.gds"
 
 # Only metal and via layers up to Metal5 may change. The spare cells that
-# the patch uses change their connections alone and keep their places.
+# the patch uses change their connections alone and keep their places. The
+# clock tree keeps its cells and sinks but for the two spare flops, which
+# join a leaf each.
 [frozen]
 start  = "build/faial_rake/results/ihp-sg13g2/faial_rake/eco/6_final.odb"
-keep   = ["base_layers", "ports", "pins", "outline"]
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "release 1.3 is a metal-only change of release 1.2's top"
+except = ["spare_r0_c3_flop", "spare_r1_c3_flop"]
+reason = "release 1.3 is a metal-only change of release 1.2's top, and spare_r0_c3_flop (STATUS[4]) and spare_r1_c3_flop (IRQ_ENABLE[4]) move from their tie nets onto clock leaves"
