@@ -435,6 +435,27 @@ The placed top measures 3,764.64 x 1,591.38 um with a strip of 423.36 um and
 channels of 30.24 um, 30 um rounded up to whole sites so that every partition
 pin stays on its track (runs record "Top placement on the partition views").
 
+Metal-only changes
+==================
+
+A change to a block that has left for the chip is made in metal and via
+layers alone, from the spare cells that both levels place on a grid after
+global placement. The frozen RTL and flow rebuild the released database
+unchanged, and the change stands as a patch to the RTL and the bench in
+eco/, which make applies to a copy. A script connects the spare cells on the
+routed database of the release, and only the nets whose pins change are
+routed again, while every other net keeps its wires and the cells, fillers
+and the TopMetal layers stay as they were.
+
+Release 1.3 adds the STATUS saturation flag and its interrupt enable this
+way (interface specification, sections Gain control and Registers). Its
+patch takes 14 of the top's 168 spare cells, two of them flops, which join
+a leaf of their own clock beside them and a scan chain between two flops of
+the same clock tree (runs record "STATUS saturation flag, spare patch").
+From release 1.3 the top's database of record is this ECO, and its sign-off
+configuration holds it to release 1.2's database in a frozen table. The
+partition is unchanged.
+
 Size
 ====
 
