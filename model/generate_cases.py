@@ -364,6 +364,10 @@ class TopCase:
             series.append(values)
         return series
 
+    def windows(self, top):
+        """AGC windows of the case that its folder lists, none by default."""
+        return []
+
     def check_packets(self, top):
         assert len(top.packets) == len(self.plans), self.name
         for plan, packet in zip(self.plans, top.packets):
@@ -505,6 +509,9 @@ def write_top(case, cases):
     first = valid_cycles[0] if valid_cycles else 0xFFFF_FFFF
     params = [len(case.writes), len(case.lines), case.plans[0].lmax,
               case.plans[0].start, decisions, first]
+    windows = case.windows(top)
+    if windows:
+        params.append(len(windows))
 
     folder = case_folder(cases, case.name)
     write_lines(folder, "params.hex", params, 8)
@@ -512,6 +519,8 @@ def write_top(case, cases):
                 [(address << 32) | data for address, data in case.writes], 12)
     write_lines(folder, "stimulus.hex", [line.pack() for line in case.lines], 26)
     write_lines(folder, "expected.hex", expected, 4)
+    if windows:
+        write_lines(folder, "windows.hex", [rm.window_word(window) for window in windows], 11)
 
     errors, symbols, scaled_clips, soft_clips = statistics(case, top)
     lmax = "/".join(str(plan.lmax) for plan in case.plans)
@@ -813,6 +822,100 @@ def case_requests():
 
 
 # -----------------------------------------------------------------------------
+# Saturation case
+# -----------------------------------------------------------------------------
+
+SATURATION_THRESHOLD = 300
+LOW_THRESHOLD        = 5000
+HOLD_MARGIN          = 8
+
+# Saturated and low values of each window. Line 0 is the first cycle after
+# the clk_bb reset, so window k holds lines 256 k to 256 k + 255.
+SATURATION_WINDOWS = [
+    (120, 5200), (300, 5300), (301, 5500), (299, 900),
+    (6144, 0),   (2000, 1000), (300, 5800), (301, 100),
+    (300, 5844), (0, 0),       (302, 3000), (0, 6144),
+]
+
+OTHER_VALUES = [-7, -6, -5, -4, -3, -2, 2, 3, 4, 5, 6]
+
+
+def window_samples(source, saturated, low):
+    """One window of words with exact saturated and low counts at random places."""
+    slots = rm.AGC_WINDOW * 2 * rm.CHIPS_PER_WORD
+    kinds = source.shuffle([2] * saturated + [1] * low + [0] * (slots - saturated - low))
+    values = []
+    for kind in kinds:
+        if kind == 2:
+            values.append(-8 if source.uniform() < 0.5 else 7)
+        elif kind == 1:
+            values.append(source.integer(-1, 1))
+        else:
+            values.append(OTHER_VALUES[source.integer(0, len(OTHER_VALUES) - 1)])
+    words = []
+    for cycle in range(rm.AGC_WINDOW):
+        first = 2 * rm.CHIPS_PER_WORD * cycle
+        words.append(rm.pack_word([(values[first + 2 * chip], values[first + 2 * chip + 1])
+                                   for chip in range(rm.CHIPS_PER_WORD)]))
+    return words
+
+
+class SaturationCase(TopCase):
+    """AGC windows around one packet, with the AGC enabled by the setup."""
+
+    def setup(self):
+        super().setup()
+        self.writes.append((rm.REGISTER_AGC_THRESHOLD, (LOW_THRESHOLD << 16) | SATURATION_THRESHOLD))
+        self.writes.append((rm.REGISTER_CONTROL, 1))
+
+    def windows(self, top):
+        windows = top.agc(self.lines)
+        holds = rm.gain_holds(top.packets, len(self.lines))
+
+        # Both readings of a window that ends in a hold, by its last cycle or
+        # by its step, must give the same gain
+        for window in windows:
+            margin = rm.hold_margin(window, holds)
+            assert margin is None or margin >= HOLD_MARGIN, (self.name, window.index, margin)
+
+        levels = {"below": 0, "equal": 0, "above": 0}
+        for window in windows:
+            if window.saturated < SATURATION_THRESHOLD:
+                levels["below"] += 1
+            elif window.saturated == SATURATION_THRESHOLD:
+                levels["equal"] += 1
+            else:
+                levels["above"] += 1
+        self.notes.append("windows below/equal/above %d/%d/%d, held %d, gain %s"
+                          % (levels["below"], levels["equal"], levels["above"],
+                             sum(window.held for window in windows),
+                             " ".join(str(window.gain) for window in windows)))
+        return windows
+
+
+def case_saturation():
+    case = SaturationCase("saturation", 808, CODE12_MAIN, CODE6_MAIN)
+    source = case.source
+    plan = case.add(PacketPlan(17, 1, 1300, 550,
+                               full_link(source, [1, 3], [12, 9], 1.3, 0.6), 1.0, 0.8))
+    case.build_lines(rm.AGC_WINDOW * len(SATURATION_WINDOWS) + 8)
+    case.build_samples()
+    words = []
+    for saturated, low in SATURATION_WINDOWS:
+        words += window_samples(source, saturated, low)
+    for line, word in zip(case.lines, words):
+        line.sample = word
+
+    # The windows decide the samples, so SCALE and the taps follow their level
+    series = case.combined()
+    level = sum(abs(value) for value, _ in series[0]) / len(series[0])
+    combine_shift, soft_shift = choose_scale(level, 3000, 12)
+    case.scale_word = combine_shift | (soft_shift << 8)
+    case.taps[plan.link] = [source.integer(-300, 300) for _ in range(rm.DFE_TAPS)]
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Partition cases
 # -----------------------------------------------------------------------------
 
@@ -919,7 +1022,7 @@ def write_cases(cases):
     """Write every case into a folder and give one summary line each."""
     summaries = []
     for build in (case_workload, case_rate12, case_delays, case_review_r1,
-                  case_review_r2, case_review_r9, case_requests):
+                  case_review_r2, case_review_r9, case_requests, case_saturation):
         summaries.append(write_top(build(), cases))
     clusters = [case_cluster_workload(), case_cluster_reload()]
     for base, seed, rate6 in ((0, 1100, 1), (1, 1101, 0), (254, 1102, 1), (255, 1103, 0)):

@@ -21,17 +21,33 @@ START_LEAD     = 32
 PIPELINE_DEPTH = 15
 DRAIN_MARGIN   = 18
 CLUSTER_DEPTH  = 8
+GAIN_HOLD_LEAD = 2
 
-REGISTER_CODE12 = 0x010
-REGISTER_CODE6  = 0x014
-REGISTER_SCALE  = 0x018
-TAP_BASE        = 0x0400
-PROFILE_BASE    = 0x0800
+AGC_WINDOW     = 256
+AGC_STEP_DELAY = 4
+GAIN_RESET     = 32
+GAIN_MAX       = 63
+
+REGISTER_CONTROL       = 0x004
+REGISTER_IRQ_ENABLE    = 0x00C
+REGISTER_CODE12        = 0x010
+REGISTER_CODE6         = 0x014
+REGISTER_SCALE         = 0x018
+REGISTER_AGC_THRESHOLD = 0x01C
+TAP_BASE               = 0x0400
+PROFILE_BASE           = 0x0800
 
 REGISTER_MASKS = {
-    REGISTER_CODE12: 0x00FF_FFFF,
-    REGISTER_CODE6:  0x0000_0FFF,
-    REGISTER_SCALE:  0x0000_0F0F,
+    REGISTER_CONTROL:       0x0000_0001,
+    REGISTER_IRQ_ENABLE:    0x0000_001F,
+    REGISTER_CODE12:        0x00FF_FFFF,
+    REGISTER_CODE6:         0x0000_0FFF,
+    REGISTER_SCALE:         0x0000_0F0F,
+    REGISTER_AGC_THRESHOLD: 0x1FFF_1FFF,
+}
+
+REGISTER_RESETS = {
+    REGISTER_AGC_THRESHOLD: 0x1000_0040,
 }
 
 LOAD_MODE   = 4
@@ -149,6 +165,102 @@ class ChipStream:
         """y[j] = x[12 n - D + j] for j 0 to 11."""
         first = CHIPS_PER_WORD * reference - delay
         return [self.chip(first + j) for j in range(CHIPS_PER_WORD)]
+
+
+# -----------------------------------------------------------------------------
+# Gain control
+# -----------------------------------------------------------------------------
+
+def word_values(word):
+    """The 24 I and Q values of a sample word."""
+    return [value for chip in word_chips(word) for value in chip]
+
+
+def saturated_values(word):
+    return sum(value in (-8, 7) for value in word_values(word))
+
+
+def low_values(word):
+    return sum(-1 <= value <= 1 for value in word_values(word))
+
+
+class AgcWindow:
+    """One AGC window: its cycles, counts, flag and the gain after its step."""
+
+    def __init__(self, index, saturated, low, flag, gain, held):
+        self.index = index
+        self.saturated = saturated
+        self.low = low
+        self.flag = flag
+        self.gain = gain
+        self.held = held
+
+    @property
+    def first(self):
+        return AGC_WINDOW * self.index
+
+    @property
+    def last(self):
+        return self.first + AGC_WINDOW - 1
+
+    @property
+    def step(self):
+        """Cycle from which the gain step and the flag are seen."""
+        return self.last + AGC_STEP_DELAY
+
+
+def threshold_fields(word):
+    """(saturated, low) thresholds of an AGC_THRESHOLD word."""
+    return word & 0x1FFF, (word >> 16) & 0x1FFF
+
+
+def gain_holds(packets, cycles):
+    """Cycles [from, to) in which adc_gain holds, one pair a packet."""
+    holds = []
+    for packet in packets:
+        end = cycles if packet.stop is None else packet.idle_cycle()
+        holds.append((packet.start + GAIN_HOLD_LEAD, end))
+    return holds
+
+
+def held_at(cycle, holds):
+    return any(first <= cycle < end for first, end in holds)
+
+
+def agc_windows(samples, threshold_word, enable, gain=GAIN_RESET, holds=()):
+    """Every whole window of samples whose cycle 0 starts window 0.
+
+    A window whose step falls in a hold leaves the gain unchanged."""
+    saturated_threshold, low_threshold = threshold_fields(threshold_word)
+    windows = []
+    for index in range(len(samples) // AGC_WINDOW):
+        words = samples[AGC_WINDOW * index:AGC_WINDOW * (index + 1)]
+        saturated = sum(saturated_values(word) for word in words)
+        low = sum(low_values(word) for word in words)
+        flag = saturated > saturated_threshold
+        window = AgcWindow(index, saturated, low, flag, gain, False)
+        window.held = held_at(window.step, holds)
+        if enable and not window.held:
+            if flag:
+                gain = max(0, gain - 1)
+            elif low > low_threshold:
+                gain = min(GAIN_MAX, gain + 1)
+        window.gain = gain
+        windows.append(window)
+    return windows
+
+
+def hold_margin(window, holds):
+    """Cycles from the window's last cycle or step to the nearest hold boundary."""
+    edges = [edge for hold in holds for edge in hold]
+    if not edges:
+        return None
+    return min(abs(cycle - edge) for edge in edges for cycle in (window.last, window.step))
+
+
+def window_word(window):
+    """{flag, gain, saturated count, low count} of one window line."""
+    return (int(window.flag) << 40) | (window.gain << 32) | (window.saturated << 16) | window.low
 
 
 # -----------------------------------------------------------------------------
@@ -462,7 +574,8 @@ class RakeTop:
         self.memory[address] = data & 0xFFFF_FFFF
 
     def read(self, address):
-        return self.memory.get(address & 0x1FFC, 0)
+        address &= 0x1FFC
+        return self.memory.get(address, REGISTER_RESETS.get(address, 0))
 
     def start_packet(self, cycle, line):
         entries = [ProfileEntry.from_word(self.read(profile_address(line.link, entry)))
@@ -529,6 +642,16 @@ class RakeTop:
                 reference += 1
 
         return expected
+
+    def agc(self, lines):
+        """AGC windows of the stimulus, with line 0 the first cycle after the clk_bb reset."""
+        controller = RakeTop(self.fingers_per_cluster)
+        controller.memory = dict(self.memory)
+        controller.control(lines)
+        return agc_windows([line.sample for line in lines],
+                           self.read(REGISTER_AGC_THRESHOLD),
+                           bool(self.read(REGISTER_CONTROL) & 1),
+                           holds=gain_holds(controller.packets, len(lines)))
 
 
 # -----------------------------------------------------------------------------

@@ -332,6 +332,79 @@ def check_packet_sequence(check):
 
 
 # -----------------------------------------------------------------------------
+# Gain control
+# -----------------------------------------------------------------------------
+
+def counted_word(saturated, low):
+    """Word with the given numbers of saturated and low values, the rest 3."""
+    values = [7 if i % 2 else -8 for i in range(saturated)] + [(i % 3) - 1 for i in range(low)]
+    values += [3] * (2 * rm.CHIPS_PER_WORD - len(values))
+    return rm.pack_word([(values[2 * chip], values[2 * chip + 1])
+                         for chip in range(rm.CHIPS_PER_WORD)])
+
+
+def check_gain_control(check):
+    word = rm.pack_word([(7, -8), (6, -7), (1, -1), (0, 2)] + [(3, -3)] * 8)
+    check.expect("saturated values", rm.saturated_values(word), 2)
+    check.expect("low values", rm.low_values(word), 3)
+    check.expect("all saturated", rm.saturated_values(counted_word(24, 0)), 24)
+    check.expect("counted word", (rm.saturated_values(counted_word(5, 7)),
+                                  rm.low_values(counted_word(5, 7))), (5, 7))
+
+    one = [counted_word(1, 0)] * rm.AGC_WINDOW
+    threshold = (4096 << 16) | 256
+    windows = rm.agc_windows(one * 2 + one[:40], threshold, True)
+    check.expect("whole windows only", len(windows), 2)
+    check.expect("window steps", [window.step for window in windows], [259, 515])
+    check.expect("count equal to the threshold",
+                 [(window.saturated, window.flag, window.gain) for window in windows],
+                 [(256, False, 32), (256, False, 32)])
+    windows = rm.agc_windows(one, (4096 << 16) | 255, True)
+    check.expect("count over the threshold", (windows[0].flag, windows[0].gain), (True, 31))
+    windows = rm.agc_windows(one, (4096 << 16) | 255, False, gain=20)
+    check.expect("flag with the AGC disabled", (windows[0].flag, windows[0].gain), (True, 20))
+    windows = rm.agc_windows(one * 2, (4096 << 16) | 255, True, gain=1)
+    check.expect("flag at gain 0", [(w.flag, w.gain) for w in windows], [(True, 0), (True, 0)])
+
+    both = [counted_word(2, 10)] * rm.AGC_WINDOW
+    windows = rm.agc_windows(both, (100 << 16) | 100, True)
+    check.expect("saturated before low", (windows[0].flag, windows[0].gain), (True, 31))
+    windows = rm.agc_windows(both, (100 << 16) | 512, True, gain=63)
+    check.expect("low at gain 63", (windows[0].flag, windows[0].gain), (False, 63))
+    windows = rm.agc_windows(both, (2560 << 16) | 512, True)
+    check.expect("low count equal to its threshold", windows[0].gain, 32)
+
+    windows = rm.agc_windows(one * 3, (4096 << 16) | 255, True, holds=[(250, 300)])
+    check.expect("held window", [(w.flag, w.held, w.gain) for w in windows],
+                 [(True, True, 32), (True, False, 31), (True, False, 30)])
+    check.expect("hold margin", rm.hold_margin(windows[1], [(250, 300)]), 211)
+    check.expect("window word", rm.window_word(windows[1]), (1 << 40) | (31 << 32) | (256 << 16))
+
+    top = rm.RakeTop()
+    check.expect("AGC_THRESHOLD reset", rm.threshold_fields(top.read(rm.REGISTER_AGC_THRESHOLD)),
+                 (64, 4096))
+    top.write(rm.REGISTER_IRQ_ENABLE, 0xFFFF_FFFF)
+    top.write(rm.REGISTER_CONTROL, 0xFFFF_FFFF)
+    check.expect("IRQ_ENABLE and CONTROL masks",
+                 (top.read(rm.REGISTER_IRQ_ENABLE), top.read(rm.REGISTER_CONTROL)), (0x1F, 1))
+
+    # s = 100 and p = 400 with Lmax 3 hold the gain in cycles 102 to 420
+    top = small_top()
+    top.write(rm.REGISTER_CONTROL, 1)
+    lines = [rm.StimulusLine(sample=counted_word(1, 0)) for _ in range(3 * rm.AGC_WINDOW)]
+    lines[100].start = 1
+    lines[100].link = 2
+    lines[400].stop = 1
+    top.run(lines)
+    check.expect("gain holds of a packet", rm.gain_holds(top.packets, len(lines)), [(102, 421)])
+    top.write(rm.REGISTER_AGC_THRESHOLD, 255)
+    windows = top.agc(lines)
+    check.expect("packet holds the first window", [(w.flag, w.held, w.gain) for w in windows],
+                 [(True, True, 32), (True, False, 31), (True, False, 30)])
+    check.expect("packets kept after the AGC", len(top.packets), 1)
+
+
+# -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
 
@@ -348,6 +421,15 @@ def run_top(folder, fingers_per_cluster=rm.FINGERS_PER_CLUSTER):
         top.write(word >> 32, word & 0xFFFF_FFFF)
     lines = [rm.StimulusLine.unpack(word) for word in read_hex(os.path.join(folder, "stimulus.hex"))]
     return top, top.run(lines)
+
+
+def run_windows(folder):
+    """Window words of a case by the model, with line 0 the first window's first cycle."""
+    top = rm.RakeTop()
+    for word in read_hex(os.path.join(folder, "setup.hex")):
+        top.write(word >> 32, word & 0xFFFF_FFFF)
+    lines = [rm.StimulusLine.unpack(word) for word in read_hex(os.path.join(folder, "stimulus.hex"))]
+    return top, top.agc(lines)
 
 
 def run_cluster(folder, fingers_per_cluster=rm.FINGERS_PER_CLUSTER):
@@ -380,9 +462,14 @@ def check_case_files(check, cases):
             top, model = run_top(folder)
             valid = [c for c, word in enumerate(model) if word >> 14]
             decisions = sum(bin(word >> 14).count("1") for word in model)
-            check.expect(name + " params", params,
-                         [len(writes), len(stimulus), top.packets[0].lmax,
-                          top.packets[0].start, decisions, valid[0]])
+            wanted = [len(writes), len(stimulus), top.packets[0].lmax,
+                      top.packets[0].start, decisions, valid[0]]
+            if os.path.exists(os.path.join(folder, "windows.hex")):
+                windows = read_hex(os.path.join(folder, "windows.hex"))
+                wanted.append(len(windows))
+                check.expect(name + " windows",
+                             windows == [rm.window_word(w) for w in run_windows(folder)[1]], True)
+            check.expect(name + " params", params, wanted)
         check.expect(name + " lengths", len(expected), len(stimulus))
         check.expect(name + " expected", model == expected, True)
 
@@ -442,6 +529,25 @@ def check_case_promises(check, cases):
     check.expect("requests packets and flags",
                  (len(top.packets), top.start_ignored, top.stop_ignored), (3, True, True))
 
+    top, windows = run_windows(os.path.join(cases, "saturation"))
+    threshold, _ = rm.threshold_fields(top.read(rm.REGISTER_AGC_THRESHOLD))
+    packets, _ = run_top(os.path.join(cases, "saturation"))
+    holds = rm.gain_holds(packets.packets, len(read_hex(os.path.join(cases, "saturation", "stimulus.hex"))))
+    check.expect("saturation AGC enabled", top.read(rm.REGISTER_CONTROL), 1)
+    check.expect("saturation counts below, equal to and above the threshold",
+                 [any(w.saturated < threshold for w in windows),
+                  any(w.saturated == threshold for w in windows),
+                  any(w.saturated > threshold for w in windows)], [True] * 3)
+    check.expect("saturation flags in held and free windows",
+                 ({w.held for w in windows if w.flag}, any(w.held and not w.flag for w in windows)),
+                 ({True, False}, True))
+    check.expect("saturation gain steps down and up",
+                 sorted({b.gain - a.gain for a, b in zip(windows, windows[1:])}), [-1, 0, 1])
+    check.expect("saturation hold margins",
+                 min(rm.hold_margin(w, holds) for w in windows) >= 8, True)
+    check.expect("saturation flag once idle",
+                 any(w.flag and w.step >= holds[-1][1] for w in windows), True)
+
     # Without four fingers, some case must fail if unloaded entries were used
     if fingers == rm.ENTRIES_PER_CLUSTER:
         return
@@ -480,7 +586,9 @@ def check_fails_on_bad_input():
     probe.expect("base of 143 and 144 is 12, wrong on purpose",
                  rm.base_delay_rule(entries_with([(0, 11, 11, True),
                                                   (1, 12, 0, True)])).clusters[0].base, 12)
-    return probe.failures == 2
+    probe.expect("window at its threshold flagged, wrong on purpose",
+                 rm.agc_windows([counted_word(1, 0)] * rm.AGC_WINDOW, 256, True)[0].flag, True)
+    return probe.failures == 3
 
 
 def main():
@@ -489,7 +597,7 @@ def main():
           % (rm.FINGERS_PER_CLUSTER, os.path.relpath(rm.PACKAGE, ROOT), os.path.relpath(cases, ROOT)))
     steps = [(step.__name__, step)
              for step in (check_package, check_base_delay, check_despreading, check_saturation,
-                          check_equalizer, check_packet_sequence)]
+                          check_equalizer, check_packet_sequence, check_gain_control)]
     steps.append(("check_case_files", lambda check: check_case_files(check, cases)))
     steps.append(("check_case_promises", lambda check: check_case_promises(check, cases)))
 
