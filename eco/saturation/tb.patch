@@ -4,7 +4,7 @@
 # ==============================================================================
 
 diff --git a/tb/faial_rake_tb.sv b/tb/faial_rake_tb.sv
-index 946eb6b..2b572f0 100644
+index 946eb6b..05ba332 100644
 --- a/tb/faial_rake_tb.sv
 +++ b/tb/faial_rake_tb.sv
 @@ -31,6 +31,7 @@ module faial_rake_tb;
@@ -112,7 +112,7 @@ index 946eb6b..2b572f0 100644
      $display("case %s: %0d setup writes, %0d cycles", name, case_writes, case_cycles);
    endtask
  
-@@ -2630,6 +2667,380 @@ module faial_rake_tb;
+@@ -2630,6 +2667,385 @@ module faial_rake_tb;
      read_expect(ADDRESS_AGC_GAIN, 32'd20, 32'hFFFF_FFFF, "AGC_GAIN once idle");
    endtask
  
@@ -419,17 +419,22 @@ index 946eb6b..2b572f0 100644
 +    check_window(window, 1'b1, gain, settled, "while a packet holds the gain");
 +    wait_cycle(stop + DRAIN_MARGIN + 2);
 +
-+    // The clk_bb reset alone clears the flag and restarts the windows at its end
++    // The clk_bb reset alone clears the flag and restarts the windows at its
++    // end. Saturated samples run into it at threshold 0, so that a window
++    // that ended right after the reset would set the flag early.
++    write_register(ADDRESS_AGC_THRESHOLD, {16'd8191, 16'd0});
++    window = next_window(4);
++    set_adc(window_first(window), ADC_CONSTANT, saturated_word(24));
++    wait_cycle(window_first(window) + 24);
 +    check_irq(1'b1, "flag set before the clk_bb reset");
 +    from = cycle + 3;
 +    schedule_bb_reset(from, from + RESET_LOW_CYCLES);
 +    window_origin = bb_reset_end;
-+    one_window(0, 1);
++    set_adc(window_first(1), ADC_CONSTANT, saturated_word(0));
 +    wait_cfg_cycle(bb_reset_end);
 +    check_status(32'h0, STATUS_SATURATION_BIT, "after the clk_bb reset");
 +    read_expect(ADDRESS_IRQ_ENABLE, 32'h10, 32'hFFFF_FFFF, "IRQ_ENABLE after the clk_bb reset");
-+    check_window(0, 1'b1, AGC_GAIN_RESET - 1, bb_reset_act + IRQ_LAG_MAX + 1,
-+                 "first window after the clk_bb reset");
++    check_window(0, 1'b1, AGC_GAIN_RESET - 1, bb_reset_act + IRQ_LAG_MAX + 1, "first window after the clk_bb reset");
 +
 +    // The clk_cfg reset alone clears IRQ_ENABLE[4] and lowers cfg_irq
 +    check_irq(1'b1, "flag set before the clk_cfg reset");
@@ -493,7 +498,7 @@ index 946eb6b..2b572f0 100644
    // ---------------------------------------------------------------------------
    // Test capture_mode
    // ---------------------------------------------------------------------------
-@@ -2915,6 +3326,9 @@ module faial_rake_tb;
+@@ -2915,6 +3331,9 @@ module faial_rake_tb;
      gain_last  = adc_gain;
      gain_change_cycle.push_back(cycle);
      gain_change_value.push_back(adc_gain);
@@ -503,7 +508,7 @@ index 946eb6b..2b572f0 100644
      monitor_on = 1'b1;
      expect_quiet(cycle + 1, cycle + 8);
  
-@@ -2928,7 +3342,11 @@ module faial_rake_tb;
+@@ -2928,7 +3347,11 @@ module faial_rake_tb;
        "reset_both":   test_reset_both();
        "registers":    test_registers();
        "capture":      test_capture();
