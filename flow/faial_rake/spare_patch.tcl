@@ -1,0 +1,143 @@
+# ==============================================================================
+# spare_patch.tcl
+# Spare reconnection patch and the nets it changes
+# ==============================================================================
+
+# Pins of every signal net by name, ports as PIN/name
+proc spare_pin_sets {block} {
+  set sets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] {$iterm getName}]
+    foreach bterm [$net getBTerms] {
+      lappend pins PIN/[$bterm getName]
+    }
+    dict set sets [$net getName] [lsort $pins]
+  }
+  return $sets
+}
+
+# Master, place and orientation of every cell
+proc spare_placement {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+# ------------------------------------------------------------------------------
+# Network edits of the patch
+# ------------------------------------------------------------------------------
+
+# The patch runs in this namespace, so that its three commands come here
+# first. OpenROAD's make_net appends a serial number to the name that it is
+# given (eco_probe became eco_probe12535), and connect_pin and disconnect_pin
+# pass over an unknown name with a warning (STA-0143). These stop on any
+# such name and create a new net under the exact name.
+namespace eval spare_patch {
+  # A flat net whose name holds the divider is found with the divider
+  # escaped as well, as the netlist writes it
+  proc find_net {name} {
+    foreach candidate [list $name [string map [list / \\/] $name]] {
+      set nets [::get_nets -quiet $candidate]
+      if {[llength $nets] == 1} {
+        return $nets
+      }
+    }
+    utl::error FLW 1104 "The patch names net $name, which is not in the design."
+  }
+
+  proc find_pin {name} {
+    set pins [::get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      utl::error FLW 1105 "The patch names pin $name, which is not in the design."
+    }
+    return $pins
+  }
+
+  proc make_net {name} {
+    set block [ord::get_db_block]
+    if {[llength [::get_nets -quiet $name]] || [$block findNet $name] ne "NULL"} {
+      utl::error FLW 1106 "The patch makes net $name, which exists already."
+    }
+    odb::dbNet_create $block $name
+    find_net $name
+  }
+
+  proc connect_pin {net pin} {
+    ::connect_pin [find_net $net] [find_pin $pin]
+  }
+
+  proc disconnect_pin {net pin} {
+    set net [find_net $net]
+    set pin [find_pin $pin]
+    if {[::get_full_name [::get_nets -quiet -of_objects $pin]] ne [::get_full_name $net]} {
+      utl::error FLW 1107 "The patch disconnects [::get_full_name $pin] from [::get_full_name $net], which it is not on."
+    }
+    ::disconnect_pin $net $pin
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Patch and changed nets
+# ------------------------------------------------------------------------------
+
+# The spare cells and their tie nets are dont-touch from global placement
+# on, and odb refuses any edit of them (ODB-0370). The marks are lifted for the
+# patch and set again on every object that still exists.
+proc spare_patch_apply {block patch} {
+  set before [spare_pin_sets $block]
+  set placed [spare_placement $block]
+
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held_insts [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held_nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+
+  namespace eval ::spare_patch [list source $patch]
+
+  foreach name $held_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach name $held_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  set after   [spare_pin_sets $block]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      utl::error FLW 1101 "The patch removes net $name, which a metal-only ECO keeps."
+    }
+  }
+  if {[spare_placement $block] ne $placed} {
+    utl::error FLW 1103 "The patch adds, removes, moves or resizes a cell, which a metal-only ECO keeps."
+  }
+  if {[llength $changed] == 0} {
+    utl::error FLW 1102 "The patch $patch changes no net."
+  }
+  return [lsort $changed]
+}
