@@ -204,13 +204,19 @@ removed = sorted(set(old_nets) - set(new_nets))
 moved = sorted(name for name in set(old_nets) & set(new_nets)
                if name not in patched and old_nets[name] != new_nets[name])
 
-added_items = collections.Counter()
-removed_items = collections.Counter()
-for name in patched:
-    old_items = wiring(old_nets.get(name, []), cuts)
-    new_items = wiring(new_nets[name], cuts)
-    added_items.update(new_items - old_items)
-    removed_items.update(old_items - new_items)
+def changes(names):
+    added = collections.Counter()
+    removed = collections.Counter()
+    for name in names:
+        old_items = wiring(old_nets.get(name, []), cuts)
+        new_items = wiring(new_nets[name], cuts)
+        added.update(new_items - old_items)
+        removed.update(old_items - new_items)
+    return added, removed
+
+
+added_items, removed_items = changes(patched)
+moved_added, moved_removed = changes(moved)
 
 print(f"nets         {len(old_nets)} before, {len(patched)} with new pins or new, "
       f"{len(removed)} removed, {len(moved)} other nets with changed wiring")
@@ -223,14 +229,19 @@ if moved:
 if removed:
     failures.append(f"{len(removed)} nets removed")
 
-# Counts per layer of the patched nets' wiring, kind by kind
+# Counts per layer of the patched nets' wiring, kind by kind, and of the
+# nets outside the patch that moved
+def count(items, layer, kind):
+    return sum(number for item, number in items.items() if layer_of(item) == layer and item[0] == kind)
+
+
 print("")
-print(f"{'layer':<10} {'kind':<6} {'added':>7} {'removed':>8}")
-layers = sorted({(layer_of(item), item[0]) for item in list(added_items) + list(removed_items)})
+print(f"{'layer':<10} {'kind':<6} {'added':>7} {'removed':>8} {'moved, added':>13} {'moved, removed':>15}")
+layers = sorted({(layer_of(item), item[0])
+                 for items in (added_items, removed_items, moved_added, moved_removed) for item in items})
 for layer, kind in layers:
-    plus = sum(count for item, count in added_items.items() if layer_of(item) == layer and item[0] == kind)
-    minus = sum(count for item, count in removed_items.items() if layer_of(item) == layer and item[0] == kind)
-    print(f"{layer:<10} {kind:<6} {plus:>7} {minus:>8}")
+    print(f"{layer:<10} {kind:<6} {count(added_items, layer, kind):>7} {count(removed_items, layer, kind):>8} "
+          f"{count(moved_added, layer, kind):>13} {count(moved_removed, layer, kind):>15}")
 print("")
 
 if failures:

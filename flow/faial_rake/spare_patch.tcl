@@ -122,6 +122,8 @@ proc spare_patch_apply {block patch} {
   }
 
   set after   [spare_pin_sets $block]
+  set ::spare_patch::before $before
+  set ::spare_patch::after  $after
   set changed {}
   dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -140,4 +142,24 @@ proc spare_patch_apply {block patch} {
     utl::error FLW 1102 "The patch $patch changes no net."
   }
   return [lsort $changed]
+}
+
+# Pins that a net gained, where it lost none. Such a net keeps its wiring
+# and gains a branch; every other changed net is routed afresh.
+proc spare_added_pins {name} {
+  if {![dict exists $::spare_patch::before $name]} {
+    return {}
+  }
+  set old [dict get $::spare_patch::before $name]
+  set new [dict get $::spare_patch::after $name]
+  foreach pin $old {
+    if {$pin ni $new} {
+      return {}
+    }
+  }
+  set added [lmap pin $new {expr {$pin in $old ? [continue] : $pin}}]
+  if {[lsearch -glob $added PIN/*] >= 0} {
+    return {}
+  }
+  return $added
 }

@@ -34,8 +34,17 @@ if {$changed ne $spare_route_changed} {
 # Wiring of the changed nets
 # ------------------------------------------------------------------------------
 
-foreach {name ops} $spare_route_wires {
+set branches 0
+foreach {name kind ops} $spare_route_wires {
   set net [$block findNet $name]
+  if {$kind eq "branch"} {
+    if {![llength [spare_added_pins $name]]} {
+      utl::error FLW 1134 "Net $name has a branch from the held session but loses pins here."
+    }
+    spare_wire_build $block $net $ops append
+    incr branches
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -43,7 +52,7 @@ foreach {name ops} $spare_route_wires {
     spare_wire_build $block $net $ops
   }
 }
-utl::info FLW 1132 "[llength $changed] changed nets take the held session's wiring."
+utl::info FLW 1132 "[llength $changed] changed nets take the held session's wiring, $branches of them as a branch added to their own."
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -47,6 +47,114 @@ utl::info FLW 1121 "[llength $changed] nets changed by the patch: [join $changed
 step_time patch
 
 # ------------------------------------------------------------------------------
+# Branches
+# ------------------------------------------------------------------------------
+
+# A net that only gains loads keeps its wiring, which is held like any
+# other. Its new pins go on a branch net of this session alone, whose other
+# pin is the segment of the net's wiring nearest to them, on a routing
+# layer of the ECO and no shorter than the length below. The branch's
+# wiring is later added to the net's own. The pin stops short of the
+# segment's ends by the trim below, clear of the net's held vias there,
+# which here belong to another net.
+#
+# A net with no such segment, as one that runs on the upper layers alone
+# near its new loads, takes its pin on a segment of the layer just above
+# the ECO's. The branch then ends in a via up to that segment, which
+# changes the via's mask and leaves the upper metal as it is. Routed afresh
+# instead, such a net would lose its upper wiring, and those masks with it.
+set anchor_length 4000
+set anchor_trim   1000
+set bottom_level  [[$tech findLayer [lindex $::env(SPARE_ROUTE_LAYERS) 0]] getRoutingLevel]
+set top_level     [[$tech findLayer [lindex $::env(SPARE_ROUTE_LAYERS) end]] getRoutingLevel]
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+set paths [odb::new_dbWirePathItr]
+set path  [odb::new_dbWirePath]
+set piece [odb::new_dbWirePathShape]
+
+# The net's segment nearest to a point, on the routing levels given
+proc spare_anchor {net centre_x centre_y bottom_level top_level} {
+  global paths path piece anchor_length
+  set anchor   {}
+  set distance 1e30
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level < $bottom_level || $level > $top_level} continue
+      if {max([$shape getDX], [$shape getDY]) < $anchor_length} continue
+      set here [expr {max(0, [$shape xMin] - $centre_x, $centre_x - [$shape xMax])
+                    + max(0, [$shape yMin] - $centre_y, $centre_y - [$shape yMax])}]
+      if {$here < $distance} {
+        set distance $here
+        set anchor   [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $anchor
+}
+
+set branches [dict create]
+set anchors  [dict create]
+foreach name $changed {
+  set added [spare_added_pins $name]
+  if {![llength $added]} continue
+  set net      [$block findNet $name]
+  set loads    [lmap pin $added {$block findITerm $pin}]
+  set centre_x 0
+  set centre_y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set centre_x [expr {$centre_x + ([$box xMin] + [$box xMax]) / 2 / [llength $loads]}]
+    set centre_y [expr {$centre_y + ([$box yMin] + [$box yMax]) / 2 / [llength $loads]}]
+  }
+
+  set anchor [spare_anchor $net $centre_x $centre_y $bottom_level $top_level]
+  if {![llength $anchor]} {
+    set anchor [spare_anchor $net $centre_x $centre_y [expr {$top_level + 1}] [expr {$top_level + 1}]]
+  }
+  if {![llength $anchor]} {
+    utl::warn FLW 1125 "$name has no segment to branch from on the ECO's layers and is routed afresh."
+    continue
+  }
+
+  set branch [odb::dbNet_create $block spare_branch_[dict size $branches]]
+  $branch setSigType [$net getSigType]
+  set bterm [odb::dbBTerm_create $branch [$branch getName]]
+  $bterm setIoType INOUT
+  lassign $anchor layer x0 y0 x1 y1
+  if {$x1 - $x0 > $y1 - $y0} {
+    set pin [list [expr {$x0 + $anchor_trim}] $y0 [expr {$x1 - $anchor_trim}] $y1]
+  } else {
+    set pin [list $x0 [expr {$y0 + $anchor_trim}] $x1 [expr {$y1 - $anchor_trim}]]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$pin
+  $bpin setPlacementStatus FIRM
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict set branches $name $branch
+  dict set anchors  $name [list [[lindex $anchor 0] getName] {*}[lrange $anchor 1 end]]
+  utl::info FLW 1124 "$name gains a branch to [join $added {, }] from its segment [dict get $anchors $name]."
+}
+
+set routed {}
+foreach name $changed {
+  lappend routed [expr {[dict exists $branches $name] ? [[dict get $branches $name] getName] : $name}]
+}
+
+# ------------------------------------------------------------------------------
 # Held nets
 # ------------------------------------------------------------------------------
 
@@ -69,18 +177,16 @@ set held    0
 set shapes  0
 set patches 0
 set decoder [odb::new_dbWireDecoder]
-set paths   [odb::new_dbWirePathItr]
-set path    [odb::new_dbWirePath]
-set piece   [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {[$net getName] in $changed} {
+  if {[$net getName] in $routed} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     continue
   }
+  set anchor [expr {[dict exists $anchors [$net getName]] ? [dict get $anchors [$net getName]] : {}}]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
@@ -97,7 +203,10 @@ foreach net [$block getNets] {
           }
           odb::dbSBox_create $swire $via $x $y IOWIRE
         } else {
-          spare_hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {$box ne $anchor} {
+            spare_hold_box $swire [$shape getTechLayer] {*}[lrange $box 1 end]
+          }
         }
         incr shapes
       }
@@ -151,8 +260,12 @@ set out [open $work/wires.tcl w]
 puts $out [list set spare_route_changed $changed]
 puts $out "set spare_route_wires \{"
 foreach name $changed {
-  set net [$block findNet $name]
-  puts $out "  [list $name [spare_wire_ops $net]]"
+  if {[dict exists $branches $name]} {
+    set ops [lsearch -all -inline -not -glob [spare_wire_ops [dict get $branches $name]] {BTERM *}]
+    puts $out "  [list $name branch $ops]"
+  } else {
+    puts $out "  [list $name whole [spare_wire_ops [$block findNet $name]]]"
+  }
 }
 puts $out "\}"
 close $out

@@ -55,13 +55,17 @@ proc spare_wire_ops {net} {
   return $ops
 }
 
-# A new wire on the net from such a list. Junction numbers are mapped to
-# the encoder's own as the points and vias are added.
-proc spare_wire_build {block net ops} {
+# A new wire on the net from such a list, or paths added to its wire.
+# Junction numbers are mapped to the encoder's own as the points and vias
+# are added.
+proc spare_wire_build {block net ops {mode new}} {
   set tech    [[$block getDb] getTech]
-  set wire    [odb::dbWire_create $net]
   set encoder [odb::new_dbWireEncoder]
-  $encoder begin $wire
+  if {$mode eq "append" && [$net getWire] ne "NULL"} {
+    $encoder append [$net getWire]
+  } else {
+    $encoder begin [odb::dbWire_create $net]
+  }
   set ids [dict create]
   foreach op $ops {
     set args [lassign $op kind]

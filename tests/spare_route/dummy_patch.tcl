@@ -5,7 +5,8 @@
 
 # The function is of no account here. Three spare gates take loads on nearby
 # nets, one spare output drives another spare, and a spare buffer takes over
-# one load of an ordinary net.
+# one load of an ordinary net. net9572 runs on Metal4 and Metal5, so that
+# its tap shows whether the upper masks stay.
 
 # ------------------------------------------------------------------------------
 # Spare loads on existing nets
@@ -18,8 +19,8 @@ connect_pin    {lmax[5]}             spare_r0_c3_nand2/B
 
 disconnect_pin spare_r0_c3_low_0 spare_r0_c3_nor2/A
 disconnect_pin spare_r0_c3_low_0 spare_r0_c3_nor2/B
-connect_pin    u_packet_ctrl/net11953 spare_r0_c3_nor2/A
-connect_pin    net8152                spare_r0_c3_nor2/B
+connect_pin    net9572 spare_r0_c3_nor2/A
+connect_pin    net8152 spare_r0_c3_nor2/B
 
 disconnect_pin spare_r1_c3_low_1 spare_r1_c3_xor2/A
 disconnect_pin spare_r1_c3_low_1 spare_r1_c3_xor2/B
