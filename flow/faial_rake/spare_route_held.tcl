@@ -3,11 +3,11 @@
 # Changed nets routed with every other net held
 # ==============================================================================
 
-# The detailed router moves neighbours and clock trunks in an ECO, whatever
-# their wire type or dont-touch mark. This session therefore turns every net
-# that the patch leaves alone into a special net whose shapes are special
-# wires, which the router cannot move, routes the changed nets alone and
-# writes their wiring out. The session starts from the DEF. On the routed
+# The detailed router reroutes neighbours and clock trunks in an ECO, 27
+# nets outside a patch of twelve, 23 of them clock nets. This session
+# therefore turns every net that the patch leaves alone into a special net
+# whose shapes are special wires, which the router cannot move, routes the
+# changed nets alone and writes their wiring out. The session starts from the DEF. On the routed
 # database the router stops at the guides stored there (DRT-0155, a guide
 # above the layers allowed), and with those cleared at its stored access
 # points (DRT-0300).
