@@ -243,14 +243,35 @@ step_time global
 detailed_route -output_drc $work/drc.rpt -verbose 1
 step_time detail
 
-# Only the changed nets are regular nets here, so the check covers them alone.
-# A violation is mended by jumpers to the next layer up, never by a diode,
-# which would change the base layers.
-for {set round 0} {$round < 3 && [check_antennas -report_file $work/antennas.log]} {incr round} {
+# Only nets routed whole carry their driver here. A branch ends on a pin of
+# this session rather than at its net's driver, so the check read 779
+# against a limit of 200 on a branch of 700 um on Metal3 that its whole net
+# met. Branches are therefore judged on the release database, where the
+# whole net is checked. A violation is mended by jumpers to the next layer
+# up, never by a diode, which would change the base layers.
+proc spare_antennas {names} {
+  set violations 0
+  foreach name $names {
+    incr violations [check_antennas -net $name]
+  }
+  return $violations
+}
+
+set whole [lmap name $changed {expr {[dict exists $branches $name] ? [continue] : $name}}]
+for {set round 0} {$round < 3 && [spare_antennas $whole]} {incr round} {
   repair_antennas -jumper_only
   detailed_route -output_drc $work/drc.rpt -verbose 1
 }
 step_time antenna
+
+# A violation left by the router stops the ECO, which is then run with a
+# layer more rather than written
+set report     [open $work/drc.rpt]
+set violations [regexp -all -line {^violation type: } [read $report]]
+close $report
+if {$violations} {
+  utl::error FLW 1126 "$violations routing violations remain on $bottom to $top."
+}
 
 # ------------------------------------------------------------------------------
 # Wiring of the changed nets
