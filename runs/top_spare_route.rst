@@ -84,7 +84,10 @@ signal nets. The nand2 drives a new net to spare_r0_c3_buf2, and the
 buffer drives a new net that takes load C of u_packet_ctrl/_0715_ from
 u_packet_ctrl/_0255_. Twelve nets change. Patch A tapped
 u_packet_ctrl/net11953 with the nor2, patch B taps net9572 instead, which
-runs on Metal4 and Metal5 beside the spares.
+runs on Metal4 and Metal5 beside the spares. The long patch in the same
+folder moves both inputs of spare_r0_c3_and2 to u_combiner/_0004_ and
+u_combiner/_0002_, about 700 um east on Metal2 and Metal3, and changes
+three nets.
 
 Results
 =======
@@ -105,6 +108,7 @@ held, branches                 B      Metal2-3  0      35, 0       0        Via1
 held, branches and via up      B      Metal2-3  0      10, 0       0        Via1, Metal2, Via2, Metal3, Via3      26
 held, branches and via up      B      Metal2-4  0      13, 0       0        Via1, Metal2, Via2, Metal3, Via3,     21
                                                                             Metal4
+held, branches                 long   Metal2-3  0      19, 0       0        Metal2, Via2, Metal3                  29
 =============================  =====  ========  =====  ==========  =======  ====================================  =====
 
 Metal2 and Metal3 served. Opening Metal4 to the router put 2 shapes of
@@ -115,7 +119,9 @@ branch ending in a via up to its Metal4 segment, only Via3 was added to
 the masks of the local nets. Metal1 changed in the second run alone, by
 3 shapes of 0.053 um2, the lower enclosures of moved pin vias.
 
-The fourth run, the committed state, compared as follows.
+The fourth run compared as follows. The scripts as committed add the
+antenna change of the long taps below and a stop on any violation left by
+the router, neither of which acts on this patch.
 
 .. code-block:: text
 
@@ -174,6 +180,38 @@ DEF comparison                  7
 GDS comparison                  29
 ==============================  ========
 
+Sign-off
+========
+
+Sign-off's routing, antenna, LVS and DRC checks ran on the fourth run's
+database and GDS with the following command, in 1,934 s on 4 jobs.
+
+.. code-block:: text
+
+   signoff run signoff/faial_rake.toml --only drc,lvs,antenna,routing -D variant=spare_branch_up \
+     --out build/signoff_spare -j 4
+
+LVS compared 278,314 instances, 19,908 nets and 268 ports of the top and
+found no open and no short, so every branch and new net is connected as
+the patched database says. The routing and antenna checks passed. DRC
+failed on 4,136 markers of rule M2.b and 16 of rule NW.b, every one at
+y = 366.6 um inside the four partitions, where the layer comparison finds
+the layout identical to the release's. LVS gave an error on the inside of
+rake_cluster, since this build folder holds no sign-off of the partition.
+The release's sign-off, which had that, passed DRC on a checked layout of
+97.7 MB, against 125.5 MB here.
+
+Long taps
+=========
+
+The long patch's branches run about 700 um on Metal3. In the held session
+check_antennas read a cumulative ratio of 779 against a limit of 200 on
+such a branch, and three rounds of jumper repair did not mend it. The
+branch ends there on a pin of the session, not at its net's driver. On the
+release database the whole nets met the rule, with no violation in the
+design. The held session now checks only the nets that it routes whole,
+and the branches are judged on the whole net.
+
 Checks on bad inputs
 ====================
 
@@ -214,6 +252,10 @@ Each of these stopped or misled a run.
   so their offsets are read from the wire's data.
 - The router extends both ends of a special box of shape type NONE by half
   its width. Held shapes are of type IOWIRE.
+- check_antennas in the held session counts a branch without its net's
+  driver. Branches are checked on the release database instead.
+- Without the partition's own sign-off in the build folder, sign-off's DRC
+  checks inside the partitions and its LVS gives an error on them.
 - A branch anchored on an existing pin of its net left 6 to 8 violations
   after 40 passes, and one anchored on a whole segment left 7 after 23.
   The net's own via held there counts as another net's. The anchor pin now
@@ -222,9 +264,12 @@ Each of these stopped or misled a run.
 Unchecked
 =========
 
-Sign-off was not run on the ECO's database, so the kit's DRC deck, LVS
-and sign-off timing are open. The router checked the branches against
-every held shape, but the ends of each anchor segment are not held in that
-session, so a same-net rule between a branch and those ends is seen by the
-kit's deck alone. The jumper repair in the held session never ran, since no
-antenna violation arose. The real patch has not been routed.
+Sign-off timing was not run on the ECO's database. Whether the M2.b and
+NW.b markers inside the partitions also show on the release's layout in
+this build folder was not checked, and neither was the partition's own
+sign-off. The router checked the branches against every held shape, but
+the ends of each anchor segment are not held in that session, so a
+same-net rule between a branch and those ends is seen by the kit's deck
+alone, which found nothing at the top strip. Jumper repair ran only on
+the branches' false violations and has mended no real one. The real patch
+has not been routed.
