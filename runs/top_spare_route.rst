@@ -229,6 +229,14 @@ point of u_agc/_0255_ moved by one site (scripts/break_def_route.py).
      held net moved: u_agc/_0255_
    FAIL def_route_diff cells changed, 1 nets outside the patch changed their wiring
 
+The patch's commands stopped the held session on a patch that connects a
+net that does not exist and on one that makes a net that exists.
+
+.. code-block:: text
+
+   [ERROR FLW-1104] The patch names net u_packet_ctrl/no_such_net, which is not in the design.
+   [ERROR FLW-1106] The patch makes net u_packet_ctrl/loading, which exists already.
+
 Traps
 =====
 
