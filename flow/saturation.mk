@@ -49,25 +49,74 @@ saturation-synth: $(TOP_STAMPS)/saturation_synth.done
 # Metal-only ECO
 # ------------------------------------------------------------------------------
 
-# The routed top of release 1.2 takes the spare cell patch, and its finish
-# and GDS steps run as flow variant saturation, the top's database of
-# record from release 1.3 on
+# The routed top of release 1.2 takes the spare cell patch as flow variant
+# saturation, the top's database of record from release 1.3 on. A first
+# session routes the changed nets alone with every other net held as special
+# wiring, and a second one writes their wiring onto the release database,
+# whose other wires stay as they are. Metal2 and Metal3 serve, so that the
+# upper masks stay unchanged.
 SATURATION_PATCH  := $(TOP_ROOT)/eco/saturation/patch.tcl
-SATURATION_SCRIPT := $(TOP_HOOKS)/saturation_eco.tcl
+SATURATION_WORK   := $(TOP_WORK)/saturation_route
+SATURATION_LAYERS := Metal2 Metal3
+SATURATION_HOOKS   = $(addprefix $(TOP_HOOKS)/,spare_patch.tcl spare_wires.tcl spare_route_held.tcl spare_route.tcl)
+
+SATURATION_ENV = SPARE_ROUTE_HOOKS=$(TOP_HOOKS) SPARE_ROUTE_SOURCE=$(TOP_ECO_RESULTS) \
+  SPARE_ROUTE_PATCH=$(SATURATION_PATCH) SPARE_ROUTE_WORK=$(SATURATION_WORK)
 
 $(TOP_STAMPS)/saturation.inputs: $(TOP_STAMPS)/eco.done flow-force
-	$(call top_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(SATURATION_PATCH) $(SATURATION_SCRIPT) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS),$(TOP_RECORD_RESULTS)/6_final.gds)
+	$(call top_stamp,$(addprefix $(TOP_ECO_RESULTS)/6_final.,odb def sdc) $(SATURATION_PATCH) $(SATURATION_HOOKS) \
+	  $(TOP_CONFIG),$(TOP_RECORD_RESULTS)/6_final.gds,$(SATURATION_LAYERS))
 
 $(TOP_STAMPS)/saturation.done: $(TOP_STAMPS)/saturation.inputs
-	rm -rf $(TOP_RECORD_RESULTS)
-	$(TOP_ORFS) FLOW_VARIANT=saturation run RUN_SCRIPT=$(SATURATION_SCRIPT) RUN_LOG_NAME_STEM=6_saturation \
-	  SATURATION_BASE=$(TOP_ECO_RESULTS) SATURATION_PATCH=$(SATURATION_PATCH)
+	rm -rf $(TOP_RECORD_RESULTS) $(SATURATION_WORK)
+	$(TOP_ORFS) FLOW_VARIANT=saturation run RUN_SCRIPT=$(TOP_HOOKS)/spare_route_held.tcl \
+	  RUN_LOG_NAME_STEM=6_saturation_held $(SATURATION_ENV) SPARE_ROUTE_LAYERS="$(SATURATION_LAYERS)"
+	$(TOP_ORFS) FLOW_VARIANT=saturation run RUN_SCRIPT=$(TOP_HOOKS)/spare_route.tcl \
+	  RUN_LOG_NAME_STEM=6_saturation_route $(SATURATION_ENV)
 	@test -f $(TOP_RECORD_RESULTS)/5_route.odb || { echo "the saturation ECO wrote no database"; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=saturation do-finish do-gds
 	@touch $@
 
 .PHONY: top-saturation
 top-saturation: $(TOP_STAMPS)/saturation.done
+
+# ------------------------------------------------------------------------------
+# Changed masks and wires
+# ------------------------------------------------------------------------------
+
+# The GDS of the ECO against release 1.2's, layer by layer, and the DEF's
+# cells, ports, supplies and wires net by net. Each fails on a held layer,
+# cell or net that changed.
+MASKS_WORK := $(TOP_ROOT)/build/saturation_masks
+MASKS_TECH := $(TOP_PLATFORM)/lef/sg13g2_tech.lef
+
+.PHONY: saturation-masks saturation-masks-test
+
+saturation-masks: $(TOP_RECORD_DONE)
+	@mkdir -p $(MASKS_WORK)
+	$(LAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP_ECO_RESULTS)/6_final.gds --after $(TOP_RECORD_RESULTS)/6_final.gds \
+	  | tee $(MASKS_WORK)/masks.txt; exit $${PIPESTATUS[0]}
+	python3 scripts/def_route_diff.py --before $(TOP_ECO_RESULTS)/6_final.def --after $(TOP_RECORD_RESULTS)/6_final.def \
+	  --tech-lef $(MASKS_TECH) | tee $(MASKS_WORK)/nets.txt; exit $${PIPESTATUS[0]}
+
+# Both must fail on copies of the ECO with one TopMetal2 shape moved and
+# with one held net's first routed point moved
+saturation-masks-test: $(TOP_RECORD_DONE)
+	@mkdir -p $(MASKS_WORK)/broken
+	$(LAYOUT_PYTHON) scripts/break_gds_layer.py --gds $(TOP_RECORD_RESULTS)/6_final.gds --out $(MASKS_WORK)/broken/top_metal2.gds
+	@if $(LAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP_ECO_RESULTS)/6_final.gds \
+	  --after $(MASKS_WORK)/broken/top_metal2.gds > $(MASKS_WORK)/broken/masks.log 2>&1; then \
+	  cat $(MASKS_WORK)/broken/masks.log; echo "gds_layer_diff passed a moved TopMetal2 shape"; exit 1; \
+	fi
+	@grep -q '^FAIL gds_layer_diff .*TopMetal2' $(MASKS_WORK)/broken/masks.log
+	python3 scripts/break_def_route.py --def $(TOP_RECORD_RESULTS)/6_final.def --net clk_bb_trunk_root \
+	  --out $(MASKS_WORK)/broken/held_net.def
+	@if python3 scripts/def_route_diff.py --before $(TOP_ECO_RESULTS)/6_final.def --after $(MASKS_WORK)/broken/held_net.def \
+	  --tech-lef $(MASKS_TECH) > $(MASKS_WORK)/broken/nets.log 2>&1; then \
+	  cat $(MASKS_WORK)/broken/nets.log; echo "def_route_diff passed a moved held net"; exit 1; \
+	fi
+	@grep -q '^FAIL def_route_diff .*clk_bb_trunk_root' $(MASKS_WORK)/broken/nets.log
+	@echo "gds_layer_diff and def_route_diff failed the broken copies as they should"
 
 # ------------------------------------------------------------------------------
 # Paths through the patch

@@ -31,8 +31,7 @@ proc spare_placement {block} {
 # Network edits of the patch
 # ------------------------------------------------------------------------------
 
-# The patch runs in this namespace, so that its three commands come here
-# first. OpenROAD's make_net appends a serial number to the name that it is
+# The patch runs in this namespace, so that its commands come here first. OpenROAD's make_net appends a serial number to the name that it is
 # given (eco_probe became eco_probe12535), and connect_pin and disconnect_pin
 # pass over an unknown name with a warning (STA-0143). These stop on any
 # such name and create a new net under the exact name.
@@ -57,13 +56,36 @@ namespace eval spare_patch {
     return $pins
   }
 
+  # The database escapes a bus bit's brackets, as in the nets of its buses
   proc make_net {name} {
-    set block [ord::get_db_block]
-    if {[llength [::get_nets -quiet $name]] || [$block findNet $name] ne "NULL"} {
+    set block   [ord::get_db_block]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[llength [::get_nets -quiet $name]] || [$block findNet $escaped] ne "NULL"} {
       utl::error FLW 1106 "The patch makes net $name, which exists already."
     }
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block $escaped
     find_net $name
+  }
+
+  # A tapped net is found by its name in the release's database, so its
+  # driver is checked before any pin moves
+  proc check_driver {net pin} {
+    set drivers [::get_pins -quiet -of_objects [find_net $net] -filter "direction == output"]
+    set names   [lmap driver $drivers {::get_full_name $driver}]
+    if {$names ne [list $pin]} {
+      utl::error FLW 1108 "The patch taps net $net as driven by $pin, but $names drives it."
+    }
+  }
+
+  # The pin leaves whatever net it is on and joins the net named
+  proc reconnect {pin net} {
+    set pin     [find_pin $pin]
+    set target  [find_net $net]
+    set current [::get_nets -quiet -of_objects $pin]
+    if {$current ne "" && $current ne "NULL"} {
+      ::disconnect_pin $current $pin
+    }
+    ::connect_pin $target $pin
   }
 
   proc connect_pin {net pin} {
