@@ -97,7 +97,7 @@ saturation-masks: $(TOP_RECORD_DONE)
 	$(LAYOUT_PYTHON) scripts/gds_layer_diff.py --before $(TOP_ECO_RESULTS)/6_final.gds --after $(TOP_RECORD_RESULTS)/6_final.gds \
 	  | tee $(MASKS_WORK)/masks.txt; exit $${PIPESTATUS[0]}
 	python3 scripts/def_route_diff.py --before $(TOP_ECO_RESULTS)/6_final.def --after $(TOP_RECORD_RESULTS)/6_final.def \
-	  --tech-lef $(MASKS_TECH) | tee $(MASKS_WORK)/nets.txt; exit $${PIPESTATUS[0]}
+	  --tech-lef $(MASKS_TECH) --patch $(SATURATION_PATCH) | tee $(MASKS_WORK)/nets.txt; exit $${PIPESTATUS[0]}
 
 # Both must fail on copies of the ECO with one TopMetal2 shape moved and
 # with one held net's first routed point moved
@@ -112,7 +112,7 @@ saturation-masks-test: $(TOP_RECORD_DONE)
 	python3 scripts/break_def_route.py --def $(TOP_RECORD_RESULTS)/6_final.def --net clk_bb_trunk_root \
 	  --out $(MASKS_WORK)/broken/held_net.def
 	@if python3 scripts/def_route_diff.py --before $(TOP_ECO_RESULTS)/6_final.def --after $(MASKS_WORK)/broken/held_net.def \
-	  --tech-lef $(MASKS_TECH) > $(MASKS_WORK)/broken/nets.log 2>&1; then \
+	  --tech-lef $(MASKS_TECH) --patch $(SATURATION_PATCH) > $(MASKS_WORK)/broken/nets.log 2>&1; then \
 	  cat $(MASKS_WORK)/broken/nets.log; echo "def_route_diff passed a moved held net"; exit 1; \
 	fi
 	@grep -q '^FAIL def_route_diff .*clk_bb_trunk_root' $(MASKS_WORK)/broken/nets.log

@@ -151,7 +151,18 @@ parser.add_argument("--before", required=True, help="DEF of the release")
 parser.add_argument("--after", required=True, help="DEF of the ECO")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--listed", type=int, default=LISTED, help="objects listed by name")
+parser.add_argument("--patch", help="patch whose release lines name nets that it routes again")
 arguments = parser.parse_args()
+
+# Nets that the patch releases keep their pins and may take new wiring
+released = set()
+if arguments.patch:
+    if not os.path.isfile(arguments.patch):
+        fail(f"{arguments.patch} not found")
+    for line in open(arguments.patch):
+        words = line.split()
+        if len(words) == 2 and words[0] == "release":
+            released.add(words[1].strip("{}").replace("[", "\\[").replace("]", "\\]"))
 
 for path in (arguments.before, arguments.after, arguments.tech_lef):
     if not os.path.isfile(path):
@@ -202,7 +213,11 @@ patched = sorted(name for name in new_nets
                  if name not in old_nets or connections(old_nets[name]) != connections(new_nets[name]))
 removed = sorted(set(old_nets) - set(new_nets))
 moved = sorted(name for name in set(old_nets) & set(new_nets)
-               if name not in patched and old_nets[name] != new_nets[name])
+               if name not in patched and name not in released and old_nets[name] != new_nets[name])
+rerouted = sorted(name for name in released if name in new_nets and old_nets.get(name) != new_nets[name])
+unknown = sorted(name for name in released if name not in old_nets)
+if unknown:
+    fail(f"the patch releases nets that the release DEF lacks: {', '.join(unknown)}")
 
 def changes(names):
     added = collections.Counter()
@@ -215,13 +230,15 @@ def changes(names):
     return added, removed
 
 
-added_items, removed_items = changes(patched)
+added_items, removed_items = changes(patched + rerouted)
 moved_added, moved_removed = changes(moved)
 
 print(f"nets         {len(old_nets)} before, {len(patched)} with new pins or new, "
       f"{len(removed)} removed, {len(moved)} other nets with changed wiring")
 for name in patched[:arguments.listed]:
     print(f"  patched net: {name}")
+for name in rerouted:
+    print(f"  released net routed again: {name}")
 for name in moved[:arguments.listed]:
     print(f"  held net moved: {name}")
 if moved:
@@ -246,5 +263,5 @@ print("")
 
 if failures:
     fail(", ".join(failures))
-print(f"PASS def_route_diff {len(patched)} patched nets rewired on {len({layer for layer, kind in layers})} layers, "
+print(f"PASS def_route_diff {len(patched)} patched and {len(rerouted)} released nets rewired on {len({layer for layer, kind in layers})} layers, "
       f"every other net, cell, port and supply shape unchanged")

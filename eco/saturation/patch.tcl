@@ -130,9 +130,23 @@ reconnect spare_r1_c3_a21oi/A2   {u_axi/irq_enable[4]}
 reconnect spare_r1_c3_a21oi/B1   u_axi/_0000_
 reconnect spare_r1_c3_a21oi/Y    {u_axi/irq_pending_n[4]}
 
-reconnect spare_r1_c3_inv/A      {u_axi/irq_pending_n[4]}
-reconnect spare_r1_c3_inv/Y      u_axi/irq_next
+# The cluster's inverter lies under the clock trunk's Metal2, so a spare
+# xor2 with one input tied high serves in its place
+reconnect spare_r1_c3_xor2/A     {u_axi/irq_pending_n[4]}
+reconnect spare_r1_c3_xor2/B     spare_r1_c3_high_0
+reconnect spare_r1_c3_xor2/X     u_axi/irq_next
 reconnect {u_axi/cfg_irq$_DFF_PN0_/D} u_axi/irq_next
+
+# ------------------------------------------------------------------------------
+# Released nets
+# ------------------------------------------------------------------------------
+
+# These three nets of the profile unit pass on Metal2 over the outputs of
+# spare_r0_c3_flop, o21ai, mux2 and or2, and are routed again on Metal2 and
+# Metal3 with the patch's own nets
+release u_profile/_0442_
+release u_profile/_0473_
+release u_profile/_0474_
 
 # ------------------------------------------------------------------------------
 # Scan

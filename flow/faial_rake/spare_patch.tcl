@@ -77,6 +77,18 @@ namespace eval spare_patch {
     }
   }
 
+  # A held net whose Metal2 wiring covers an output pin of a spare that the
+  # patch uses is routed again with the changed nets, since the router
+  # cannot reach the pin past a held wire
+  proc release {net} {
+    set block   [ord::get_db_block]
+    set escaped [string map {[ \\[ ] \\]} $net]
+    if {[$block findNet $escaped] eq "NULL"} {
+      utl::error FLW 1109 "The patch releases net $net, which is not in the design."
+    }
+    lappend ::spare_patch::released $escaped
+  }
+
   # The pin leaves whatever net it is on and joins the net named
   proc reconnect {pin net} {
     set pin     [find_pin $pin]
@@ -128,6 +140,7 @@ proc spare_patch_apply {block patch} {
     }
   }
 
+  set ::spare_patch::released {}
   namespace eval ::spare_patch [list source $patch]
 
   foreach name $held_insts {
@@ -162,6 +175,11 @@ proc spare_patch_apply {block patch} {
   }
   if {[llength $changed] == 0} {
     utl::error FLW 1102 "The patch $patch changes no net."
+  }
+  foreach name $::spare_patch::released {
+    if {$name ni $changed} {
+      lappend changed $name
+    }
   }
   return [lsort $changed]
 }
