@@ -141,12 +141,14 @@ reconnect {u_axi/cfg_irq$_DFF_PN0_/D} u_axi/irq_next
 # Released nets
 # ------------------------------------------------------------------------------
 
-# These three nets of the profile unit pass on Metal2 over the outputs of
-# spare_r0_c3_flop, o21ai, mux2 and or2, and are routed again on Metal2 and
-# Metal3 with the patch's own nets
+# Three nets of the profile unit pass on Metal2 over the outputs of
+# spare_r0_c3_flop, o21ai, mux2 and or2, and the tie net of a capture
+# memory over that of spare_r1_c0_buf8. They are routed again on Metal2 and
+# Metal3 with the patch's own nets.
 release u_profile/_0442_
 release u_profile/_0473_
 release u_profile/_0474_
+release net442
 
 # ------------------------------------------------------------------------------
 # Scan
