@@ -97,13 +97,15 @@ IRQ_ENABLE[4] register            spare_r1_c3_flop       sg13g2_sdfrbpq_1    187
 IRQ_ENABLE word bit 4             spare_r1_c3_or2        sg13g2_or2_1        1874.9, 1470.4  359
 local read word bit 4             spare_r0_c3_mux2       sg13g2_mux2_1       1873.4, 1262.5  823
 STATUS[4] and IRQ_ENABLE[4]       spare_r1_c3_a21oi      sg13g2_a21oi_1      1877.8, 1470.4  379
-cfg_irq next state                spare_r1_c3_inv        sg13g2_inv_1        1869.6, 1474.2  115
+cfg_irq next state                spare_r1_c3_xor2       sg13g2_xor2_1       1873.4, 1481.8  115
 ================================  =====================  ==================  ==============  ============
 
 The AGC sits at the west end of the strip and the STATUS register at the
 middle, beside the packet controller, so the set term runs about 1.76 mm.
 A spare buf_8 beside the AGC drives it, since the inverter that the patch
-taps is an sg13g2_inv_1.
+taps is an sg13g2_inv_1. The next state of cfg_irq is inverted by a spare
+xor2 with one input on the cluster's tie-high net, since the cluster's own
+inverter lies under the Metal2 of the clock trunk (section Routing).
 
 The patch changes the pins of 44 nets: 14 new nets, 19 existing nets that
 gain or lose a pin, and the 11 tie nets of the three clusters, which lose
@@ -114,7 +116,7 @@ cluster below.
 Clusters    Spares left
 ==========  ========================================================================
 r0_c3       a21oi, buf2, buf8, nor2, xor2
-r1_c3       buf2, buf8, nand2, nor2, o21ai, xor2
+r1_c3       buf2, buf8, inv, nand2, nor2, o21ai
 r1_c0       every type but buf8
 the other   every type, one each of nand2, nor2, and2, or2, xor2, a21oi, o21ai,
 eleven      mux2, inv, buf2, buf8 and flop
@@ -144,10 +146,30 @@ STATUS[4] goes between ``u_packet_ctrl/drain_count[4]`` and
 ``drain_count[5]``, and IRQ_ENABLE[4] between ``u_axi/s_axi_rdata[23]`` and
 ``s_axi_rdata[19]``. No flop is left off the chains.
 
-Not yet done at this point
-==========================
+Routing
+=======
 
-The patch was applied only to the netlist of the database, with no
-routing. Wire lengths are estimates from cell places, and timing, slew,
-capacitance and antenna of the changed nets are judged after the ECO stage
-routes them.
+The changed nets are routed on Metal2 and Metal3 in a session in which
+every other net is held as special wiring (runs record "Spare reconnection
+routed on the release 1.2 top"). Five outputs of the chosen spares lie
+under the Metal2 of nets that the patch leaves alone, and the first held
+route ended with 10 shorts there, which the router could not mend.
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_profile/_0442_ net:status_events\[4\]
+     bbox = (1889.6600, 1256.4950) - (1889.8600, 1256.7850) on Layer Metal2
+   violation type: Short
+     srcs: net:clk_bb_trunk_root net:u_axi/irq_next
+   [ERROR FLW-1126] 10 routing violations remain on Metal2 to Metal3.
+
+A scan of every spare output against the release's Metal2 found the
+covering nets. The clock trunk covers the inverter of cluster r1_c3, so the
+patch takes that cluster's xor2 with one input tied high instead. The three
+profile nets over the outputs of the flop, o21ai, mux2 and or2 of cluster
+r0_c3, and the tie net of a capture memory over the output of the buf_8 of
+cluster r1_c0, are released: the patch names them, and they are routed
+again on Metal2 and Metal3 with its own nets. They use no other layer in
+release 1.2, so no further mask changes. The route then converged to no
+violation.
