@@ -154,3 +154,38 @@ K8     The boundary check's flat session referred the port    minor     The flat
        registers, so paths from the scan ports read the
        views up to 14 ps optimistic.
 =====  =====================================================  ========  ===========================================================  ======================================================
+
+Findings on release 1.2
+=======================
+
+A reading of release 1.2 as the chip's processor and its integration would
+read it found L1 and L2. Release 1.3 answers L1 with a change of function,
+made as a metal-only ECO on release 1.2's top, and runs L2. L3 to L7 were
+found while that change was built and reviewed.
+
+=====  =====================================================  ========  ===========================================================  ======================================================
+Item   Failing case                                           Severity  Fix                                                          Covered by
+=====  =====================================================  ========  ===========================================================  ======================================================
+L1     The processor has no record of ADC clipping. The AGC   serious   STATUS[4] (saturation, W1C) is set by every window whose     faial_rake_tb test=agc (saturation part) and the 11
+       lowers adc_gain at a window's end and leaves no                  saturated count exceeds the threshold, whatever the AGC's    planted faults of the new logic in ``make test``;
+       trace, and with the AGC disabled or the gain at 0                state, and IRQ_ENABLE[4] puts it on cfg_irq. The change is   sign-off's rtl and equiv checks on the ECO'd top
+       saturated samples go unseen.                                     a patch to the RTL and a spare cell ECO on the routed top.
+L2     The kit's extra DRC rules were not run on release      minor     ``make drc-extra`` runs on the ECO'd top of release 1.3,     runs record "Release 1.3 metal-only ECO"
+       1.2's top, only on release 1.1's.                                started as soon as its GDS existed.
+L3     The flow's own ECO route, run on the routed top for    serious   The changed nets are routed alone on Metal2 and Metal3 with  ``make saturation-masks`` (no net outside the patch
+       the patch, rerouted 62 nets, 30 of them outside the              every other net held as special wiring, and their wiring is  moves, no held layer changes) and its break test,
+       patch and most of those clock nets (the clk_bb trunk             written onto the release database.                           sign-off's frozen check (placement, clock tree,
+       root, clk_cfg_root, region leaves), and changed                                                                               TopMetal layers)
+       eight masks up to Metal5.
+L4     The held route ended with 10 shorts, and then one      serious   A spare xor2 tied high stands in for the inverter under the  the ECO stage, which stops on any violation that the
+       more, since six spare outputs lie under other nets'              clock trunk, and the four small nets over the other outputs  router leaves, and the released nets listed by
+       Metal2, one of them under the clk_bb trunk.                      are released and routed again on Metal2 and Metal3.          ``make saturation-masks``
+L5     Two taps of the first patch would have driven nine     minor     The strobe is tapped ahead of its fanout buffer, and the     sign-off's electrical check on the ECO'd top
+       pins, over Liberty's fanout of 8 (the byte strobe                IRQ_ENABLE read takes a spare mux2 on the inverted select,
+       after its fanout buffer and one IRQ_ENABLE select).              which drives one pin.
+L6     Sign-off's mutant draw put none of its 50 mutants in   minor     Eleven faults planted in the new logic run in CI, and two    ``make test`` (faults of the top), review draws in the
+       the new logic, and a review draw (seed 3) left the               more draws were reviewed. The clk_bb reset test now runs     runs record "Release 1.3 metal-only ECO"
+       AGC's window_open held at 1 alive.                               saturated samples into the reset, which catches it.
+L7     The specification gave no delay from a STATUS or       minor     The register table's note gives one or two clk_bb cycles     faial_rake_tb test=agc (cfg_irq within three cycles,
+       IRQ_ENABLE change to cfg_irq.                                    to the next clk_cfg edge.                                    low before the step)
+=====  =====================================================  ========  ===========================================================  ======================================================

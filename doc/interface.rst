@@ -377,7 +377,9 @@ Offset   Name            Bits     Reset   Domain    Access  Meaning
 
 A STATUS bit that is set by an event in the same cycle as a write of 1
 clears it stays set. cfg_irq is high while any STATUS[4:0] bit and its
-IRQ_ENABLE bit are both 1.
+IRQ_ENABLE bit are both 1. It is a clk_cfg register, so it follows a change
+of either bit at the next rising edge of clk_cfg, one or two clk_bb cycles
+later.
 
 Clock regions seen from the port
 --------------------------------

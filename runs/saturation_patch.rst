@@ -151,9 +151,10 @@ Routing
 
 The changed nets are routed on Metal2 and Metal3 in a session in which
 every other net is held as special wiring (runs record "Spare reconnection
-routed on the release 1.2 top"). Five outputs of the chosen spares lie
-under the Metal2 of nets that the patch leaves alone, and the first held
-route ended with 10 shorts there, which the router could not mend.
+routed on the release 1.2 top"). Six outputs of the chosen spares lie
+under the Metal2 of nets that the patch leaves alone. The first held route
+ended with 10 shorts at five of them, which the router could not mend, and
+the next with one at the sixth.
 
 .. code-block:: text
 
