@@ -404,10 +404,11 @@ only through their partition, and the two chains of each partition are alike.
 =====  ===========  ============  =====  ==========  ========================================
 Chain  Scan in      Scan out      Flops  Level       Units from scan_in, with flops
 =====  ===========  ============  =====  ==========  ========================================
-0      scan_in[0]   scan_out[0]   407    top         u_sample_in 96, u_profile 134,
-                                                     u_axi 165, u_reset_cfg 6, u_reset_bb 6
-1      scan_in[1]   scan_out[1]   407    top         u_profile 244, u_packet_ctrl 153,
-                                                     u_dfe 10
+0      scan_in[0]   scan_out[0]   408    top         u_sample_in 96, u_profile 134,
+                                                     u_axi 165, u_reset_cfg 6, u_reset_bb 6,
+                                                     IRQ_ENABLE[4] 1
+1      scan_in[1]   scan_out[1]   408    top         u_profile 244, u_packet_ctrl 153,
+                                                     STATUS[4] 1, u_dfe 10
 2      scan_in[2]   scan_out[2]   407    top         u_dfe 407
 3      scan_in[3]   scan_out[3]   404    top         u_clock 7, u_agc 54, u_capture 112,
                                                      u_combiner 78, u_dfe 153
@@ -423,7 +424,7 @@ Chain  Scan in      Scan out      Flops  Level       Units from scan_in, with fl
 11     scan_in[11]  scan_out[11]  699    u_cluster3  as chain 5
 =====  ===========  ============  =====  ==========  ========================================
 
-The chains hold all 7,221 scan flops of the block and no flop without scan.
+The chains hold all 7,223 scan flops of the block and no flop without scan.
 The units of a chain interleave, since the chains follow placement, and the
 chain report of the scan-shift run (chains.rpt) lists every flop by its
 position, 0 being the flop behind scan_in. A random stream passed each chain
@@ -667,6 +668,77 @@ scan chain, and the chain figures of section Scan chains leave it out. The
 gates, the ties and the tie nets are marked dont-touch, so that repair
 leaves them as placed. The flops carry no such mark, since the clock tree
 builder stops on one.
+
+Release 1.3 ECO
+===============
+
+Release 1.3 adds STATUS[4] (saturation) and IRQ_ENABLE[4] to the register
+port (interface specification, section Registers), as a metal-only ECO on
+release 1.2's routed top. The cells, fillers, diodes, ports and the
+TopMetal layers are those of release 1.2, and the partition is unchanged.
+The function change is in the register port alone. Ports, offsets, latency
+and throughput are as before.
+
+The patch uses the 14 spare cells below, each in the place where the top
+flow put it.
+
+======================  ==================  ==================  ========================================
+Spare                   Cell                Place (um)          Function
+======================  ==================  ==================  ========================================
+spare_r1_c0_buf8        sg13g2_buf_8        282.72, 1432.62     set term from the AGC, inverted
+spare_r0_c3_inv         sg13g2_inv_1        1879.20, 1262.52    write data bit 4, inverted
+spare_r0_c3_o21ai       sg13g2_o21ai_1      1888.80, 1270.08    STATUS[4] kept, inverted
+spare_r0_c3_nand2       sg13g2_nand2_1      1881.12, 1270.08    STATUS[4] next state
+spare_r0_c3_flop        sg13g2_sdfrbpq_1    1873.44, 1254.96    STATUS[4] register
+spare_r0_c3_and2        sg13g2_and2_1       1883.04, 1262.52    STATUS[4] read term
+spare_r0_c3_or2         sg13g2_or2_1        1884.96, 1270.08    STATUS read word bit 4
+spare_r0_c3_mux2        sg13g2_mux2_1       1873.44, 1262.52    local read word bit 4
+spare_r1_c3_and2        sg13g2_and2_1       1873.92, 1477.98    IRQ_ENABLE write with strobe 0
+spare_r1_c3_mux2        sg13g2_mux2_1       1880.64, 1485.54    IRQ_ENABLE[4] next state
+spare_r1_c3_flop        sg13g2_sdfrbpq_1    1873.44, 1493.10    IRQ_ENABLE[4] register
+spare_r1_c3_or2         sg13g2_or2_1        1874.88, 1470.42    IRQ_ENABLE word bit 4
+spare_r1_c3_a21oi       sg13g2_a21oi_1      1877.76, 1470.42    STATUS[4] and IRQ_ENABLE[4], inverted
+spare_r1_c3_xor2        sg13g2_xor2_1       1873.44, 1481.76    cfg_irq next state, one input tied high
+======================  ==================  ==================  ========================================
+
+The spares left at the top number 154. Clusters r0_c3 and r1_c3 keep five
+and six of their twelve types, r1_c0 all but its buf_8, and the other
+eleven clusters are whole.
+
+============  ================================================
+Cluster       Spares left
+============  ================================================
+r0_c3         a21oi, buf2, buf8, nor2, xor2
+r1_c3         buf2, buf8, inv, nand2, nor2, o21ai
+r1_c0         every type but buf8
+the others    one of each of the twelve types
+============  ================================================
+
+The two new flops sit on leaves of their own clocks,
+clknet_4_2__leaf_clk_bb_free1 on the ungated branch of clk_bb and
+clknet_5_17__leaf_clk_cfg_root, and each joins the scan chain that passes
+it, between two flops of the same clock tree. Chains 0 and 1 gain one flop
+each (section Scan chains).
+
+The ECO changed five masks, and every other layer is release 1.2's. The
+table gives the wiring changed on each, from the DEF of the ECO against
+release 1.2's (``make saturation-masks``).
+
+==========  ==================================  =====================
+Mask        Wiring changed                      Shapes in the GDS
+==========  ==================================  =====================
+Metal1      via landing pads only               12
+Via1        61 vias added, 50 removed           41
+Metal2      308 segments added, 135 removed     239
+Via2        270 vias added, 68 removed          336
+Metal3      216 segments added, 43 removed      164
+==========  ==================================  =====================
+
+The 44 nets whose pins changed and four nets that lay over spare outputs
+were routed again. No other net moved. Sign-off's frozen check holds the
+ECO'd top to release 1.2's database: base layers, placement, clock tree,
+ports, pins and outline, and TopMetal1, TopMetal2, TopVia1 and TopVia2,
+with only the two spare flops excepted from the clock tree.
 
 Layout density
 ==============
