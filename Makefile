@@ -31,7 +31,7 @@ endif
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check own-check-tests signoff clean
 
-all: cluster-all cluster-final top-all top-eco top-saturation top-final-image
+all: cluster-all cluster-final top-all top-eco top-saturation saturation-synth top-final-image
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -576,7 +576,8 @@ signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
 	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) | tee build/signoff_rake_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
 
-signoff-faial_rake: $(TOP_RECORD_DONE)
+# The top's sign-off reads the patched sources and their synthesis too
+signoff-faial_rake: $(TOP_RECORD_DONE) $(TOP_STAMPS)/saturation_synth.done eco-sources
 	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) | tee build/signoff_faial_rake.log
 	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
 
@@ -619,7 +620,8 @@ signoff:
 RECORD_LEVELS ?= $(LEVELS)
 
 .PHONY: record
-record: $(CLUSTER_STAMPS)/final.done $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_RECORD_DONE))
+record: $(CLUSTER_STAMPS)/final.done eco-sources \
+  $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_RECORD_DONE) $(TOP_STAMPS)/saturation_synth.done)
 	for level in $(RECORD_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee build/record_$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/record_$$level.log || exit 1; \
