@@ -3,8 +3,9 @@
 # Sign-off configuration of the top level
 # ==============================================================================
 
-# Locked limits, then the feed points that make power-sources writes
-include = ["signoff/faial_rake.limits.toml", "signoff/faial_rake.sources.toml"]
+# Locked limits, the feed points that make power-sources writes, and the
+# faults planted in the release 1.3 logic
+include = ["signoff/faial_rake.limits.toml", "signoff/faial_rake.sources.toml", "signoff/saturation_faults.toml"]
 design  = "designs/faial_rake_saturation.json"
 
 related_clocks = [["clk_bb", "clk_cfg"]]
