@@ -548,7 +548,12 @@ test=reset_both +seed=1           both resets together from a random point, and 
                                   in each clk_bb cycle of a table access in flight
 test=registers                    register map, strobes, W1C, SLVERR cases, closed regions
 test=capture                      arm, 256 words, SLVERR during capture, done flag
-test=agc                          gain steps, freeze during packets, manual gain
+test=agc                          gain steps, freeze during packets, manual gain, and
+                                  from release 1.3 the saturation flag: set above the
+                                  threshold with the AGC on, off and at gain 0, not at
+                                  it, W1C, set against clear, IRQ_ENABLE[4] and
+                                  cfg_irq, each reset alone, between packets, and the
+                                  case saturation window by window
 test=profiles                     14 random link profiles with the bench's own model
 test=capture_mode                 scan capture on scan_clk with the functional clocks
                                   running, both resets through their bypass, register and

@@ -52,6 +52,11 @@ release_1_2 (trial 3)              485ddef   faial_rake    5_1 failed   n/a     
 release_1_2 (trial 4)              398c6d1   faial_rake    eco 6_final  +0.501    0.000      +0.092    0         0          299,857
 release_1_2 (release run)          398c6d1   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
 release_1_2 (release run)          398c6d1   faial_rake    eco 6_final  +0.501    0.000      +0.092    0         0          299,857
+release_1_3 (trial 1)              b16827e   faial_rake    ECO 6_final  +0.500    0.000      +0.095    0         0          299,857
+release_1_3 (trial 2)              3f4ebb2   faial_rake    ECO failed   n/a       n/a        not run   0         10         n/a
+release_1_3 (trial 3)              19b0f2a   faial_rake    ECO stopped  n/a       n/a        not run   0         1          n/a
+release_1_3 (trial 4)              28bbe82   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
+release_1_3 (release run)          7bd0aa0   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -87,6 +92,20 @@ came out as before. The top's moved with the new floorplan, the tabled
 views and the deeper ECO: setup slack from +0.090 to +0.501 ns, hold slack
 from +0.036 to +0.092 ns, cell area from 300,813 to 299,857 um2, power from
 212.89 to 212.14 mW, and its wire length and endpoint counts.
+
+The record was renewed at both levels by ``make record`` in the release run
+of release 1.3 (runs record "Release 1.3 metal-only ECO"). The partition's
+rows came out as before. The top's moved with the spare cell ECO: setup
+slack from +0.501 to +0.478 ns on the same sample bus path, timed endpoints
+from 9,135 to 9,147 and excepted ones from 1,566 to 1,574 with the two new
+flops, power from 212.144 to 212.155 mW, wire length from 1.50371 to 1.50882
+m, and synthesised cells from 11,722 to 11,676, since files.synth is now the
+synthesis of the patched RTL. The ECO rows give the routed ECO stage,
+variant saturation, whose DRC count is the held route's violations.
+
+The runs records "STATUS saturation flag, spare patch" and "Spare
+reconnection routed on the release 1.2 top" read release 1.2's database and
+renew no row.
 
 The runs records "Partition views: setup at the pin's own edge" and "Repair
 buffers of the release 1.1 top" hold no flow run either. They read release
