@@ -43,9 +43,10 @@ scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
 density run            ``make density``, the drc check with the kit's density
                        deck on the routed GDS, folders
-                       build/signoff/density_faial_rake (release 1.2) and
-                       build/signoff/density_rake_cluster (release run 4 of
-                       release 1.1, whose partition release 1.2 keeps)
+                       build/signoff/density_faial_rake (the ECO'd top of
+                       release 1.3) and build/signoff/density_rake_cluster
+                       (release run 4 of release 1.1, whose partition
+                       releases 1.2 and 1.3 keep)
 boundary check         ``make boundary-timing`` of the same ``make signoff``
 summed drop            ``make ir-sum`` of the same ``make signoff``
 =====================  ========================================================
@@ -813,20 +814,20 @@ AFil.g3    Activ      800 x 800            max 65.00%  29.13%          0
 GFil.g     GatPoly    die                  min 15.00%  18.42%          0
 M1.j       Metal1     die                  min 35.00%  23.64%          1         23.635%
 M1.k       Metal1     die                  max 60.00%  23.64%          0
-M2.j       Metal2     die                  min 35.00%  15.53%          1         15.529%
-M2.k       Metal2     die                  max 60.00%  15.53%          0
-M3.j       Metal3     die                  min 35.00%  17.86%          1         17.861%
-M3.k       Metal3     die                  max 60.00%  17.86%          0
+M2.j       Metal2     die                  min 35.00%  15.54%          1         15.535%
+M2.k       Metal2     die                  max 60.00%  15.54%          0
+M3.j       Metal3     die                  min 35.00%  17.87%          1         17.871%
+M3.k       Metal3     die                  max 60.00%  17.87%          0
 M4.j       Metal4     die                  min 35.00%  12.82%          1         12.816%
 M4.k       Metal4     die                  max 60.00%  12.82%          0
 M5.j       Metal5     die                  min 35.00%  6.52%           1         6.521%
 M5.k       Metal5     die                  max 60.00%  6.52%           0
 M1Fil.h    Metal1     800 x 800            min 25.00%  23.64%          18        18.954%
 M1Fil.k    Metal1     800 x 800            max 75.00%  23.64%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  15.53%          27        7.401%
-M2Fil.k    Metal2     800 x 800            max 75.00%  15.53%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  17.86%          25        8.379%
-M3Fil.k    Metal3     800 x 800            max 75.00%  17.86%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.54%          27        7.401%
+M2Fil.k    Metal2     800 x 800            max 75.00%  15.54%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  17.87%          25        8.379%
+M3Fil.k    Metal3     800 x 800            max 75.00%  17.87%          0
 M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.443%
 M4Fil.k    Metal4     800 x 800            max 75.00%  12.82%          0
 M5Fil.h    Metal5     800 x 800            min 25.00%  6.52%           27        1.439%
@@ -837,8 +838,8 @@ TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
 TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
 Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.64%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.53%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.86%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.54%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.87%          0
 Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.82%          0
 Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.52%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
@@ -850,12 +851,15 @@ Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 No rule of either level is broken over a maximum, and no wide plate lacks
 its slits. The densest layers against their maxima are Activ at 31.32% of
 55% and Metal1 at 25.72% of 60% in the partition. GatPoly meets its minimum
-without fill. The top's first density run of release 1.2 started while the
-partition's sign-off run was being rewritten, so it found no passing
-partition run to treat as a black box and checked the partitions' memories
-inside. It reported 4,136 M2.b and 16 NW.b markers, all at one height
-within the area of the partitions' two-port history memories. The run above, made once the partition's run had passed,
-has none.
+without fill. The ECO of release 1.3 raised the top's Metal2 density from
+15.529% to 15.535% and its Metal3 density from 17.861% to 17.871%, and no
+window changed its verdict. In release 1.2 the top's
+first density run started while the partition's sign-off run was being
+rewritten, so it found no passing partition run to treat as a black box
+and checked the partitions' memories inside. It reported 4,136 M2.b and 16
+NW.b markers, all at one height within the area of the partitions'
+two-port history memories. The runs above, made with the partition's run
+passed, have none.
 
 Hand-off views
 ==============
