@@ -594,7 +594,8 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
 SIGNOFF_STEPS = cluster-check-floorplan top-check-floorplan signoff-rake_cluster signoff-faial_rake \
-  saturation-masks saturation-masks-test saturation-paths saturation-paths-test \
+  saturation-masks saturation-masks-test saturation-spares saturation-spares-test \
+  saturation-paths saturation-paths-test \
   power-sources-check ir-sum scan-shift reset-four-state \
   reset-four-state-netlist top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing \
   current-density-levels antenna-strict

@@ -150,3 +150,39 @@ saturation-paths-test:
 	fi
 	@grep -q '^FAIL spare_r0_c0_nand2/Y .*no timed path' $(PATHS_WORK)/unused_spare.log
 	@echo "saturation_paths failed the patch with an unconnected spare as it should"
+
+# ------------------------------------------------------------------------------
+# Spares used and left
+# ------------------------------------------------------------------------------
+
+# On the ECO'd top, the spares that the patch names must drive a pin and
+# every other spare must stay tied and open
+SPARES_WORK := $(TOP_ROOT)/build/saturation_spares
+
+spare_use = SPARE_DATABASE=$(1) SPARE_PATCH=$(2) \
+  openroad -no_init -no_splash -threads 1 -exit $(TOP_ROOT)/scripts/check_spare_use.tcl
+
+.PHONY: saturation-spares saturation-spares-test
+
+saturation-spares: $(TOP_RECORD_DONE)
+	@mkdir -p $(SPARES_WORK)
+	$(call spare_use,$(TOP_RECORD_RESULTS)/6_final.odb,$(SATURATION_PATCH)) 2>&1 | tee $(SPARES_WORK)/spare_use.log; \
+	  exit $${PIPESTATUS[0]}
+	@grep -q '^PASS spare_use' $(SPARES_WORK)/spare_use.log
+
+# The check must fail on release 1.2's top, where the patch's spares drive
+# nothing, and on a patch that leaves out a spare which the ECO connected
+saturation-spares-test: $(TOP_RECORD_DONE)
+	@mkdir -p $(SPARES_WORK)
+	@if $(call spare_use,$(TOP_ECO_RESULTS)/6_final.odb,$(SATURATION_PATCH)) > $(SPARES_WORK)/base.log 2>&1 \
+	  && ! grep -q '^FAIL' $(SPARES_WORK)/base.log; then \
+	  echo "check_spare_use passed the unpatched top"; exit 1; \
+	fi
+	@grep -q '^FAIL spare_use .*spare_r0_c3_flop is named by the patch but drives nothing' $(SPARES_WORK)/base.log
+	grep -v 'spare_r1_c3_xor2' $(SATURATION_PATCH) > $(SPARES_WORK)/without_xor2.tcl
+	@if $(call spare_use,$(TOP_RECORD_RESULTS)/6_final.odb,$(SPARES_WORK)/without_xor2.tcl) > $(SPARES_WORK)/without_xor2.log 2>&1 \
+	  && ! grep -q '^FAIL' $(SPARES_WORK)/without_xor2.log; then \
+	  echo "check_spare_use passed a patch without the xor2"; exit 1; \
+	fi
+	@grep -q '^FAIL spare_use .*spare_r1_c3_xor2 is connected but not named' $(SPARES_WORK)/without_xor2.log
+	@echo "check_spare_use failed the unpatched top and the short patch as it should"
