@@ -178,7 +178,7 @@ saturation-spares-test: $(TOP_RECORD_DONE)
 	  && ! grep -q '^FAIL' $(SPARES_WORK)/base.log; then \
 	  echo "check_spare_use passed the unpatched top"; exit 1; \
 	fi
-	@grep -q '^FAIL spare_use .*spare_r0_c3_flop is named by the patch but drives nothing' $(SPARES_WORK)/base.log
+	@grep -q '^FAIL spare_use 14 faults: .* is named by the patch but drives nothing' $(SPARES_WORK)/base.log
 	grep -v 'spare_r1_c3_xor2' $(SATURATION_PATCH) > $(SPARES_WORK)/without_xor2.tcl
 	@if $(call spare_use,$(TOP_RECORD_RESULTS)/6_final.odb,$(SPARES_WORK)/without_xor2.tcl) > $(SPARES_WORK)/without_xor2.log 2>&1 \
 	  && ! grep -q '^FAIL' $(SPARES_WORK)/without_xor2.log; then \
