@@ -22,9 +22,10 @@ names.
 =====================  ========================================================
 Short name             Run
 =====================  ========================================================
-database of record     routed top after its second ECO round, built by the
-                       release run of release 1.2 (runs record "Release 1.2
-                       rebuild"), build/faial_rake/results/ihp-sg13g2/faial_rake/eco
+database of record     routed top after the metal-only ECO of release 1.3 on
+                       release 1.2's top, built by the release run of release
+                       1.3 (runs record "Release 1.3 metal-only ECO"),
+                       build/faial_rake/results/ihp-sg13g2/faial_rake/saturation
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
                        build/signoff/faial_rake, SIGNOFF PASS, its IR check fed
@@ -34,7 +35,7 @@ partition sign-off     ``signoff run signoff/rake_cluster.toml`` of the same
                        SIGNOFF PASS, its IR check fed at the same points
 pin tables             scripts/pin_table.py on the database of record
 floorplan report       2_floorplan_size.rpt of the top flow that built the
-                       database of record
+                       release 1.2 database that the ECO starts from
 trunk report           the clock tree stage's log of the same flow, with
                        placement parasitics
 trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
@@ -249,16 +250,16 @@ Point                           Slow late       Typ late        Typ early       
 ==============================  ==============  ==============  ==============  ==============
 clk_bb scan mux output          0.210           0.132           0.120           0.080
 trunk root buffer               0.365           0.227           0.201           0.132
-H-tree centre buffers           0.519 to 0.524  0.325 to 0.328  0.290 to 0.293  0.194 to 0.196
-middle repeaters                0.726 to 0.731  0.463 to 0.471  0.414 to 0.422  0.282 to 0.290
-leaf buffers                    0.932 to 0.947  0.610 to 0.615  0.548 to 0.552  0.381 to 0.382
-partition clock pins            1.392 to 1.472  0.917 to 0.972  0.824 to 0.873  0.571 to 0.606
-partition registers, mean       2.729 to 2.809  1.775 to 1.830  1.601 to 1.651  1.115 to 1.149
-capture region registers, mean  2.769           1.775           1.602           1.102
-detect region registers, mean   2.746           1.776           1.603           1.107
-tables region registers, mean   2.655           1.727           1.559           1.083
-ungated groups, mean            2.646 to 2.816  1.693 to 1.788  1.528 to 1.613  1.052 to 1.115
-clk_cfg registers, mean         2.932           1.817           1.639           1.096
+H-tree centre buffers           0.521 to 0.526  0.327 to 0.329  0.291 to 0.294  0.195 to 0.197
+middle repeaters                0.728 to 0.733  0.464 to 0.473  0.416 to 0.423  0.283 to 0.291
+leaf buffers                    0.933 to 0.949  0.612 to 0.616  0.549 to 0.553  0.382 to 0.383
+partition clock pins            1.394 to 1.473  0.918 to 0.973  0.825 to 0.874  0.572 to 0.607
+partition registers, mean       2.731 to 2.811  1.776 to 1.831  1.603 to 1.652  1.116 to 1.150
+capture region registers, mean  2.771           1.776           1.603           1.103
+detect region registers, mean   2.748           1.777           1.604           1.108
+tables region registers, mean   2.657           1.729           1.560           1.083
+ungated groups, mean            2.648 to 2.818  1.694 to 1.789  1.529 to 1.615  1.053 to 1.115
+clk_cfg registers, mean         2.932           1.818           1.639           1.096
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -267,18 +268,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.668           0.392           0.354           0.220
-trunk root buffer               0.823           0.486           0.436           0.273
-H-tree centre buffers           0.977 to 0.982  0.585 to 0.587  0.525 to 0.527  0.335 to 0.336
-middle repeaters                1.184 to 1.189  0.722 to 0.731  0.649 to 0.657  0.423 to 0.430
-leaf buffers                    1.390 to 1.405  0.870 to 0.874  0.783 to 0.786  0.521 to 0.522
-partition clock pins            1.850 to 1.930  1.176 to 1.231  1.058 to 1.108  0.712 to 0.746
-partition registers, mean       3.187 to 3.267  2.034 to 2.089  1.836 to 1.886  1.255 to 1.290
-capture region registers, mean  3.227           2.034           1.837           1.242
-detect region registers, mean   3.204           2.035           1.837           1.248
-tables region registers, mean   3.113           1.986           1.793           1.223
-ungated groups, mean            3.104 to 3.274  1.952 to 2.047  1.762 to 1.848  1.193 to 1.255
-clk_cfg registers, mean         3.232           1.985           1.790           1.194
+clk_bb scan mux output          0.673           0.395           0.357           0.221
+trunk root buffer               0.829           0.489           0.439           0.274
+H-tree centre buffers           0.984 to 0.989  0.589 to 0.592  0.528 to 0.531  0.337 to 0.338
+middle repeaters                1.191 to 1.196  0.726 to 0.735  0.653 to 0.661  0.425 to 0.433
+leaf buffers                    1.397 to 1.412  0.874 to 0.878  0.786 to 0.790  0.524 to 0.525
+partition clock pins            1.857 to 1.937  1.181 to 1.236  1.062 to 1.112  0.714 to 0.748
+partition registers, mean       3.194 to 3.274  2.038 to 2.093  1.840 to 1.890  1.258 to 1.292
+capture region registers, mean  3.234           2.039           1.840           1.244
+detect region registers, mean   3.211           2.040           1.841           1.250
+tables region registers, mean   3.120           1.991           1.797           1.225
+ungated groups, mean            3.111 to 3.281  1.956 to 2.051  1.766 to 1.852  1.195 to 1.257
+clk_cfg registers, mean         3.237           1.988           1.793           1.196
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours
@@ -295,9 +296,9 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.582      1.669      1.154
-clk_cfg    func   AXI master                      2.788      1.728      1.155
-scan_clk   shift  tester                          3.024      1.913      1.297
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.584      1.670      1.155
+clk_cfg    func   AXI master                      2.789      1.728      1.156
+scan_clk   shift  tester                          3.031      1.917      1.299
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
@@ -457,10 +458,10 @@ Part                   faial_rake      rake_cluster
                        (mW)            (mW)
 =====================  ==============  ================
 clock network          5.76            10.66
-sequential             4.56            10.14
-combinational          5.81            6.54
+sequential             4.57            10.14
+combinational          5.82            6.54
 macros                 196.01          21.58
-total                  212.14          48.92
+total                  212.16          48.92
 =====================  ==============  ================
 
 The top's macros are the four partitions and its five memories, which take
@@ -590,7 +591,7 @@ slow    setup  load      112   +0.041   +0.038   +0.036
 slow    setup  sum       144   +0.083   +0.045   +0.044
 slow    setup  scan_in   8     +0.048   +0.043   +0.040
 slow    setup  scan_out  8     +0.010   +0.010   +0.010
-slow    hold   sample    384   +0.133   +0.093   +0.057
+slow    hold   sample    384   +0.134   +0.093   +0.058
 slow    hold   load      112   +0.131   +0.097   +0.059
 slow    hold   sum       144   +0.067   +0.059   +0.029
 slow    hold   scan_in   8     +0.099   +0.094   +0.071
@@ -598,8 +599,8 @@ slow    hold   scan_out  8     +0.115   +0.114   +0.113
 typ     setup  sample    384   +0.034   +0.026   +0.021
 typ     setup  load      112   +0.027   +0.025   +0.022
 typ     setup  sum       144   +0.056   +0.033   +0.030
-typ     setup  scan_in   8     +0.032   +0.029   +0.026
-typ     setup  scan_out  8     +0.011   +0.011   +0.010
+typ     setup  scan_in   8     +0.033   +0.029   +0.026
+typ     setup  scan_out  8     +0.011   +0.011   +0.011
 typ     hold   sample    384   +0.082   +0.060   +0.040
 typ     hold   load      112   +0.084   +0.062   +0.041
 typ     hold   sum       144   +0.039   +0.035   +0.018
@@ -610,14 +611,14 @@ fast    setup  load      112   +0.019   +0.017   +0.016
 fast    setup  sum       144   +0.036   +0.024   +0.022
 fast    setup  scan_in   8     +0.024   +0.020   +0.018
 fast    setup  scan_out  8     +0.010   +0.010   +0.009
-fast    hold   sample    384   +0.054   +0.040   +0.029
-fast    hold   load      112   +0.051   +0.042   +0.031
+fast    hold   sample    384   +0.054   +0.040   +0.030
+fast    hold   load      112   +0.051   +0.042   +0.030
 fast    hold   sum       144   +0.024   +0.022   +0.013
 fast    hold   scan_in   8     +0.041   +0.039   +0.034
 fast    hold   scan_out  8     +0.044   +0.044   +0.043
 ======  =====  ========  ====  =======  =======  =======
 
-Every group reads pessimistic, by 0.009 to 0.133 ns, within the aim of
+Every group reads pessimistic, by 0.009 to 0.134 ns, within the aim of
 0.15 ns. The most at setup is 0.083 ns on the sums at the slow corner. The
 tables' steps of 25 ps add up to 16 ps of their own.
 
@@ -924,11 +925,8 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. They ran on their own on the database of record
-  of release 1.1 and passed with no marker (runs record "Release 1.1
-  rebuild", section Extra DRC and density). They were not run on release
-  1.2, whose top differs from 1.1 in placement and routing. The
-  partition's DRC runs them.
+  over 10,000 cells does. DRC_INTEGRATION_LINE The partition's DRC runs
+  them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The
@@ -956,8 +954,11 @@ checked, and the chip's own checks cover those at its boundary.
   mode. No test patterns were generated and no fault coverage measured.
 - The equivalence checks of both levels held scan_en at 0 and left out the
   scan outputs, scan_out[3:0] at the top and both of the partition's. The
-  scan-shift run covers the chains instead. At the top, 29 of 6,282 compare
-  points rest on 20,000 random cycles, not on a proof.
+  scan-shift run covers the chains instead. At the top, 28 of 6,288 compare
+  points of the RTL check rest on 20,000 random cycles, not on a proof.
+- The ECO of release 1.3 releases four nets outside its logic, three of the
+  profile unit and a capture memory's tie net, whose Metal2 covered spare
+  outputs. They keep their pins and are routed again on Metal2 and Metal3.
 - The block holds no metal fill, and the chip's fill must bring every layer
   to the minima of section Layout density.
 - On a die that holds one density window along each side, as the

@@ -92,3 +92,110 @@ The stage took 259 s on 8 threads, 106 s of it in the held session and
 115 s in the flow's finish step. No net outside the patch moved, and five
 masks changed.
 
+The worst setup path of the top stays the sample bus to the far
+partition, and it lost 23 ps. The branch of sample_word[55] behind
+wire11007 rose from 50.8 to 61.3 fF, and that buffer and the next took 22
+ps more, since the set term of the patch runs beside it at the west end of
+the strip.
+
+.. code-block:: text
+
+   release 1.2   2   50.8244  0.1052  0.2689  4.2104 ^ wire11007/X (sg13g2_buf_4)
+   release 1.3   2   61.2578  0.1211  0.2816  4.2251 ^ wire11007/X (sg13g2_buf_4)
+   release 1.3   setup/func/slow_1p08V_125C  0.47845 ns,
+                 u_sample_in/sample_word[55]$_DFF_P_/Q to u_cluster3/sample_in[55]
+
+Release run
+===========
+
+The release run used a clean clone with an empty build folder and 8
+threads for the top's stages and sign-off, 4 for the partition's.
+
+=========================================  ========  =========  ==========================================
+Step                                       Commit    Time (s)   Outcome
+=========================================  ========  =========  ==========================================
+``make top-eco``, both levels from empty   f1df8c1   4,375      release 1.2's databases, bit for bit
+                                                                 (DEF and netlist of the top equal)
+``make record``, with the ECO stage and    7bd0aa0   2,336      both levels SIGNOFF PASS, record renewed
+the patched RTL's synthesis
+``make signoff``                           1f8f0fe   SIGNOFF_TIME      every step passed
+``make handoff``, ``make handoff-check``   1f8f0fe   HANDOFF_TIME      HANDOFF_OUTCOME
+``signoff run --release``, both levels     1f8f0fe   RELEASE_TIME      RELEASE_OUTCOME
+``make drc-extra`` on the ECO'd top        28bbe82   DRC_TIME          DRC_OUTCOME
+``make density`` on the ECO'd top          28bbe82   2,080      no window over a maximum, 12 minima
+=========================================  ========  =========  ==========================================
+
+A first ``make record RECORD_LEVELS=faial_rake`` stopped on the top's
+sign-off at the lvs check, since this build folder held no sign-off of the
+partition to stand for its inside, and was followed by ``make record`` of
+both levels. The extra DRC and density runs read the ECO'd top of trial 4
+in the development build folder, whose GDS equals the release run's layer
+for layer (``gds_layer_diff.py``, 0 masks changed), since the two DEFs and
+netlists are equal.
+
+The top's sign-off passed 33 checks, among them frozen (11 of 11),
+equiv and rtl against the patched RTL, faults (11 of 11), drc and lvs and
+record (18 of 18). The project's own steps gave the lines below.
+
+.. code-block:: text
+
+   PASS gds_layer_diff 5 masks changed: Metal1 Via1 Metal2 Via2 Metal3, every held layer unchanged
+   PASS def_route_diff 44 patched and 4 released nets rewired on 4 layers, every other net, cell, port and supply shape unchanged
+   PASS spare_use 154 spares tied and open, 14 used as the patch names them
+   PASS saturation_paths  14 spare cells, max paths at the slow corner
+   PASS saturation_paths  14 spare cells, min paths at the fast corner
+   PASS coverage  7223 scan flops, 7223 on chains, 76 spare flops apart
+   PASS clk_bb_gated_share_pct  95.50% of 7051 flip-flops behind a clock gate against at least 90%
+   PASS ir_sum VDD 8.698 mV, 0.725% of 1.2 V, limit 3% (36.0 mV)
+
+Release 1.3 against release 1.2
+===============================
+
+The table compares the release runs of both releases. Slacks are in ns at
+the slow, typical and fast corners, and the partition's figures are
+unchanged to the last digit.
+
+===================================  =============================  =============================
+Figure                               Release 1.2                    Release 1.3
+===================================  =============================  =============================
+top setup, func                      +0.501 / +1.555 / +1.949       +0.478 / +1.555 / +1.949
+top setup, shift                     +19.114 / +20.904 / +21.913    +19.101 / +20.896 / +21.908
+top hold, func and shift             +0.233 / +0.146 / +0.092       +0.233 / +0.146 / +0.092
+flat worst setup and hold            +0.539, +0.085                 +0.516, +0.084
+new paths, setup slow and hold fast  none                           at least +2.560, +0.209
+clk_bb insertion, func and shift     3.15, 3.61 ns                  3.16, 3.62 ns
+skew, hierarchy and partition        0.615, 0.470 ns                0.614, 0.470 ns
+clk_bb flops behind a gate           95.52% of 7,050                95.50% of 7,051
+scan flops on chains                 7,221                          7,223
+power, workload                      212.14 mW                      212.16 mW
+IR at feed points, top VDD and VSS   0.560%, 0.558%                 0.560%, 0.558%
+summed IR, VDD and VSS               0.725%, 0.704%                 0.725%, 0.704%
+current density, top and partition   0.235, 0.327 of limit          0.235, 0.327 of limit
+view pessimism                       +0.009 to +0.133 ns            +0.009 to +0.134 ns
+top wire length, vias                1,503,712 um, 119,518          1,508,815 um, 119,731
+cells, places, fillers               release 1.2's                  unchanged
+changed masks                        none                           5
+===================================  =============================  =============================
+
+The new paths' least setup slack is on STATUS[4]'s next state
+(+2.560 ns), and their least hold slack on IRQ_ENABLE[4]'s scan output into
+the next flop of its chain (+0.209 ns). STATUS[4] sits on the ungated branch
+of clk_bb, so the gated share fell by one flop in 7,051.
+
+Failed, not run and open
+========================
+
+- Trial 1 met every check but moved 30 nets outside the patch, among them
+  the clk_bb trunk root, and changed eight masks. Trials 2 and 3 ended with
+  router violations at spare outputs under held Metal2.
+- Four nets outside the patch's logic are released and routed again:
+  u_profile/_0442_, _0473_, _0474_ and the capture memory's tie net
+  net442. Their pins are unchanged.
+- The ECO was run on release 1.2's database alone. The top was not
+  implemented again from the patched RTL, whose synthesis serves only the
+  equivalence check.
+- The extra DRC and density runs read the development build's ECO'd top,
+  equal to the release run's, and not the release run's own files.
+- The open points of release 1.2 stay: the worst path set by the floorplan,
+  the IR solver's lumped partition current, 38 short nets with long-wire
+  buffers, and the mutant survivors of doc/plan.rst.
