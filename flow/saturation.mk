@@ -115,7 +115,8 @@ saturation-masks-test: $(TOP_RECORD_DONE)
 	  --tech-lef $(MASKS_TECH) --patch $(SATURATION_PATCH) > $(MASKS_WORK)/broken/nets.log 2>&1; then \
 	  cat $(MASKS_WORK)/broken/nets.log; echo "def_route_diff passed a moved held net"; exit 1; \
 	fi
-	@grep -q '^FAIL def_route_diff .*clk_bb_trunk_root' $(MASKS_WORK)/broken/nets.log
+	@grep -q '^FAIL def_route_diff .*1 nets outside the patch changed their wiring' $(MASKS_WORK)/broken/nets.log
+	@grep -q '^  held net moved: clk_bb_trunk_root' $(MASKS_WORK)/broken/nets.log
 	@echo "gds_layer_diff and def_route_diff failed the broken copies as they should"
 
 # ------------------------------------------------------------------------------
