@@ -29,8 +29,8 @@ trial 2        3f4ebb2     the changed nets routed alone, every other net held
 trial 3        19b0f2a     trial 2 with three profile nets released and an xor2 for the
                            inverter under the clock trunk
 trial 4        28bbe82     trial 3 with the capture memory's tie net released as well
-release run    7bd0aa0     the base top from an empty build folder at f1df8c1, then the
-                           stage, ``make record`` and ``make signoff``
+release run    299b087     the base top from an empty build folder at f1df8c1, then the
+                           stage and ``make record`` at 7bd0aa0 and ``make signoff``
 =============  ==========  ==============================================================
 
 Trials
@@ -118,12 +118,24 @@ Step                                       Commit    Time (s)   Outcome
                                                                  (DEF and netlist of the top equal)
 ``make record``, with the ECO stage and    7bd0aa0   2,336      both levels SIGNOFF PASS, record renewed
 the patched RTL's synthesis
-``make signoff``                           1f8f0fe   SIGNOFF_TIME      every step passed
-``make handoff``, ``make handoff-check``   1f8f0fe   HANDOFF_TIME      HANDOFF_OUTCOME
-``signoff run --release``, both levels     1f8f0fe   RELEASE_TIME      RELEASE_OUTCOME
-``make drc-extra`` on the ECO'd top        28bbe82   DRC_TIME          DRC_OUTCOME
+``make signoff``, first                    1f8f0fe   4,696      every step passed but
+                                                                saturation-masks-test
+``make signoff``                           299b087   4,427      every step passed
+``make handoff``, ``make handoff-check``   299b087   227        both passed, and
+                                                                handoff-check-test
+``signoff run --release``, both levels     299b087   410, 1240  SIGNOFF PASS at both levels
+``make drc-extra`` on the ECO'd top        28bbe82   running    no marker in the decks that
+                                                                ended, LU rules unfinished
 ``make density`` on the ECO'd top          28bbe82   2,080      no window over a maximum, 12 minima
 =========================================  ========  =========  ==========================================
+
+The first ``make signoff`` failed one step, the break test of the mask
+and wire comparisons. The wire comparison failed the broken copy as it
+should, but its summary line does not name the moved net, which the test
+looked for there. The test now reads the summary and the line that names
+the net, and the second ``make signoff`` ran every step again in the same
+checkout at 299b087, with the spare use check that the commits after
+1f8f0fe add.
 
 A first ``make record RECORD_LEVELS=faial_rake`` stopped on the top's
 sign-off at the lvs check, since this build folder held no sign-off of the
@@ -196,6 +208,17 @@ Failed, not run and open
   equivalence check.
 - The extra DRC and density runs read the development build's ECO'd top,
   equal to the release run's, and not the release run's own files.
+- Sign-off's standard mutant draw put none of its 50 mutants in the new
+  logic, so the eleven planted faults stand for it in CI. Two review draws
+  (``--seed 2`` and ``--seed 3``) left one survivor in the new area, the
+  AGC's window_open held at 1, which a stronger clk_bb reset test now
+  catches, and five in release 1.2's logic that have no test yet:
+  rake_clock.sv line 46 (region_enable never reset), rake_axi.sv line 102
+  (!quiesce stuck at 1 in start_write), cluster_cfg.sv line 72 (a weight_q
+  bit stuck), rake_profile.sv line 152 (load_step) and
+  rake_packet_ctrl.sv line 411 (table_go).
+- The new directed tests run inside test=agc, since the bench check allows
+  twelve runs and the design has twelve.
 - The open points of release 1.2 stay: the worst path set by the floorplan,
   the IR solver's lumped partition current, 38 short nets with long-wire
   buffers, and the mutant survivors of doc/plan.rst.
