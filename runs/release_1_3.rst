@@ -124,8 +124,8 @@ the patched RTL's synthesis
 ``make handoff``, ``make handoff-check``   299b087   227        both passed, and
                                                                 handoff-check-test
 ``signoff run --release``, both levels     299b087   410, 1240  SIGNOFF PASS at both levels
-``make drc-extra`` on the ECO'd top        28bbe82   running    no marker in the decks that
-                                                                ended, LU rules unfinished
+``make drc-extra`` on the ECO'd top        28bbe82   14,614     drc passed, 3 of 3 items, no
+                                                                marker in any deck
 ``make density`` on the ECO'd top          28bbe82   2,080      no window over a maximum, 12 minima
 =========================================  ========  =========  ==========================================
 
@@ -143,7 +143,13 @@ partition to stand for its inside, and was followed by ``make record`` of
 both levels. The extra DRC and density runs read the ECO'd top of trial 4
 in the development build folder, whose GDS equals the release run's layer
 for layer (``gds_layer_diff.py``, 0 masks changed), since the two DEFs and
-netlists are equal.
+netlists are equal. The extra rules' latch-up part alone took most of
+the 4 h 3 min.
+
+.. code-block:: text
+
+   signoff run build/signoff_variants/drc_extra/faial_rake.toml --only drc -j 4 --out build/signoff/top_drc_extra
+   PASS  drc          3 of 3 items passed, 14608 s
 
 The top's sign-off passed 33 checks, among them frozen (11 of 11),
 equiv and rtl against the patched RTL, faults (11 of 11), drc and lvs and

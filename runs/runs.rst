@@ -57,6 +57,7 @@ release_1_3 (trial 2)              3f4ebb2   faial_rake    ECO failed   n/a     
 release_1_3 (trial 3)              19b0f2a   faial_rake    ECO stopped  n/a       n/a        not run   0         1          n/a
 release_1_3 (trial 4)              28bbe82   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
 release_1_3 (release run)          7bd0aa0   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
+release_1_3 (extra DRC)            28bbe82   faial_rake    ECO 6_final  n/a       n/a        n/a       n/a       0          n/a
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
