@@ -19,7 +19,6 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/drc_extra.mk
 include flow/antenna.mk
-include flow/saturation.mk
 
 # The top's partition views come from the partition's routed database, or
 # from its placed one in CI
@@ -31,7 +30,7 @@ endif
 
 .PHONY: all test ci cases model-check bench mutants early floorplan-check own-check-tests signoff clean
 
-all: cluster-all cluster-final top-all top-eco top-saturation saturation-synth top-final-image
+all: cluster-all cluster-final top-all top-eco top-final-image
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -48,16 +47,15 @@ model-check:
 # Function: lock, design, bench, coverage and mutants at both levels
 # ------------------------------------------------------------------------------
 
-bench: eco-sources
+bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
-# The top's faults are planted in the release 1.3 logic
 FUNCTION_CHECKS_rake_cluster := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_faial_rake   := lock,design,bench,coverage,mutants,faults
 
-mutants: eco-sources
+mutants:
 	set -e; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(FUNCTION_CHECKS_$(level));)
 
 # ------------------------------------------------------------------------------
@@ -576,8 +574,7 @@ signoff-rake_cluster: $(CLUSTER_STAMPS)/final.done
 	signoff run signoff/rake_cluster.toml -j $(SIGNOFF_CORES) | tee build/signoff_rake_cluster.log
 	@grep -q '^SIGNOFF PASS' build/signoff_rake_cluster.log
 
-# The top's sign-off reads the patched sources and their synthesis too
-signoff-faial_rake: $(TOP_RECORD_DONE) $(TOP_STAMPS)/saturation_synth.done eco-sources
+signoff-faial_rake: $(TOP_RECORD_DONE)
 	signoff run signoff/faial_rake.toml -j $(SIGNOFF_CORES) | tee build/signoff_faial_rake.log
 	@grep -q '^SIGNOFF PASS' build/signoff_faial_rake.log
 
@@ -594,8 +591,6 @@ current-density-levels:
 	$(MAKE) --no-print-directory current-density DENSITY_RUN=$(TOP_SIGNOFF)
 
 SIGNOFF_STEPS = cluster-check-floorplan top-check-floorplan signoff-rake_cluster signoff-faial_rake \
-  saturation-masks saturation-masks-test saturation-spares saturation-spares-test \
-  saturation-paths saturation-paths-test \
   power-sources-check ir-sum scan-shift reset-four-state \
   reset-four-state-netlist top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing \
   current-density-levels antenna-strict
@@ -621,8 +616,7 @@ signoff:
 RECORD_LEVELS ?= $(LEVELS)
 
 .PHONY: record
-record: $(CLUSTER_STAMPS)/final.done eco-sources \
-  $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_RECORD_DONE) $(TOP_STAMPS)/saturation_synth.done)
+record: $(CLUSTER_STAMPS)/final.done $(if $(filter faial_rake,$(RECORD_LEVELS)),$(TOP_RECORD_DONE))
 	for level in $(RECORD_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee build/record_$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/record_$$level.log || exit 1; \

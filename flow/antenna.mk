@@ -18,7 +18,7 @@ ANTENNA_LEVELS := rake_cluster faial_rake
 # Sign-off's GDS of each level, the top's after its second ECO round
 ANTENNA_GDS_rake_cluster  ?= $(ANTENNA_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base/6_final.gds
 ANTENNA_CELL_rake_cluster ?= rake_cluster
-ANTENNA_GDS_faial_rake    ?= $(ANTENNA_ROOT)/build/faial_rake/results/ihp-sg13g2/faial_rake/saturation/6_final.gds
+ANTENNA_GDS_faial_rake    ?= $(ANTENNA_ROOT)/build/faial_rake/results/ihp-sg13g2/faial_rake/eco/6_final.gds
 ANTENNA_CELL_faial_rake   ?= faial_rake
 
 ANTENNA_STRICT = $(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_strict.py --threads $(ANTENNA_THREADS)

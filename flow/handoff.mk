@@ -21,11 +21,10 @@ HANDOFF_STAGES  := files lef lib sdc
 # Sources
 # ------------------------------------------------------------------------------
 
-# The databases of record, the top's after the metal-only ECO of release
-# 1.3, and
+# The databases of record, the top's after its second timing ECO round, and
 # sign-off's export of each with its parasitics
 HANDOFF_DATABASE_rake_cluster := $(HANDOFF_ROOT)/build/rake_cluster/results/ihp-sg13g2/rake_cluster/base
-HANDOFF_DATABASE_faial_rake   := $(HANDOFF_ROOT)/build/faial_rake/results/ihp-sg13g2/faial_rake/saturation
+HANDOFF_DATABASE_faial_rake   := $(HANDOFF_ROOT)/build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 HANDOFF_SIGNOFF_rake_cluster  := $(HANDOFF_ROOT)/build/signoff/rake_cluster
 HANDOFF_SIGNOFF_faial_rake    := $(HANDOFF_ROOT)/build/signoff/faial_rake
 

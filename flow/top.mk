@@ -217,10 +217,9 @@ TOP_ECO_WORK        := $(TOP_WORK)/eco_parasitics
 TOP_ECO1_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco1
 TOP_ECO_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/eco
 
-# From release 1.3 the database of record is the metal-only ECO of the
-# release 1.2 top (flow/saturation.mk)
-TOP_RECORD_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/saturation
-TOP_RECORD_DONE     := $(TOP_STAMPS)/saturation.done
+# Database of record
+TOP_RECORD_RESULTS  := $(TOP_ECO_RESULTS)
+TOP_RECORD_DONE     := $(TOP_STAMPS)/eco.done
 TOP_ECO_SETTINGS     = $(TOP_CONFIG) $(addprefix $(TOP_HOOKS)/,eco.tcl eco.mk) $(TOP_SDC) $(ABSTRACT_VIEWS)
 
 # Round $(1): parasitics of variant $(2), whose results are in $(3), and

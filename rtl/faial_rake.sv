@@ -102,6 +102,7 @@ module faial_rake
   logic [12:0]          low_threshold;
   logic [GAIN_BITS-1:0] manual_gain;
   logic                 gain_hold;
+  logic                 saturation_event;
 
   rake_sample_in u_sample_in (
     .clk         (clk_bb_root),
@@ -118,7 +119,8 @@ module faial_rake
     .low_threshold       (low_threshold),
     .manual_gain         (manual_gain),
     .gain_hold           (gain_hold),
-    .adc_gain            (adc_gain)
+    .adc_gain            (adc_gain),
+    .saturation_event    (saturation_event)
   );
 
   // ---------------------------------------------------------------------------
@@ -137,7 +139,7 @@ module faial_rake
   logic [11:0]              code6;
   logic [3:0]               combine_shift;
   logic [3:0]               soft_shift;
-  logic [3:0]               status_events;
+  logic [4:0]               status_events;
 
   rake_axi u_axi (
     .clk                 (clk_cfg_root),
@@ -250,6 +252,7 @@ module faial_rake
     .bb_acknowledge       (bb_acknowledge),
     .bb_read_data         (bb_read_data),
     .bb_error             (bb_error),
+    .saturation_event     (saturation_event),
     .status_events        (status_events)
   );
 

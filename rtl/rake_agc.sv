@@ -14,7 +14,8 @@ module rake_agc
   input  logic [12:0]          low_threshold,
   input  logic [GAIN_BITS-1:0] manual_gain,
   input  logic                 gain_hold,
-  output logic [GAIN_BITS-1:0] adc_gain
+  output logic [GAIN_BITS-1:0] adc_gain,
+  output logic                 saturation_event
 );
 
   localparam int VALUES_PER_WORD = 2 * CHIPS_PER_WORD;
@@ -128,6 +129,9 @@ module rake_agc
   assign too_many_low       = low_total > low_threshold;
   assign lower_gain         = window_end && too_many_saturated && adc_gain != '0;
   assign raise_gain         = window_end && !too_many_saturated && too_many_low && adc_gain != '1;
+
+  // Reported whether or not the gain can move
+  assign saturation_event = window_end && too_many_saturated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -46,7 +46,7 @@ module rake_axi
   output logic [3:0]               soft_shift,
   output logic [12:0]              saturated_threshold,
   output logic [12:0]              low_threshold,
-  input  logic [3:0]               status_events
+  input  logic [4:0]               status_events
 );
 
   // ---------------------------------------------------------------------------
@@ -285,7 +285,7 @@ module rake_axi
 
   // Strobed bytes are merged into the read view of the addressed word, so
   // that every field takes its new value from the same bit positions.
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_enable;
   logic        register_write;
   logic [28:0] strobe_mask;
   logic [28:0] written_word;
@@ -312,7 +312,7 @@ module rake_axi
           agc_enable <= written_word[0];
         end
         WORD_IRQ_ENABLE: begin
-          irq_enable <= written_word[3:0];
+          irq_enable <= written_word[4:0];
         end
         WORD_CODE12: begin
           code12 <= written_word[23:0];
@@ -340,7 +340,7 @@ module rake_axi
       unique case (word)
         WORD_ID:            register_word = DEVICE_ID;
         WORD_CONTROL:       register_word[0] = agc_enable;
-        WORD_IRQ_ENABLE:    register_word[3:0] = irq_enable;
+        WORD_IRQ_ENABLE:    register_word[4:0] = irq_enable;
         WORD_CODE12:        register_word[23:0] = code12;
         WORD_CODE6:         register_word[11:0] = code6;
         WORD_SCALE: begin

@@ -56,7 +56,8 @@ module rake_packet_ctrl
   output logic                       bb_acknowledge,
   output logic [AXI_DATA_BITS-1:0]   bb_read_data,
   output logic                       bb_error,
-  output logic [3:0]                 status_events
+  input  logic                       saturation_event,
+  output logic [4:0]                 status_events
 );
 
   // ---------------------------------------------------------------------------
@@ -360,7 +361,7 @@ module rake_packet_ctrl
   always_comb begin
     register_word = '0;
     if (status_hit) begin
-      register_word[3:0] = status_events;
+      register_word[4:0] = status_events;
       register_word[8]   = packet_active;
       register_word[9]   = capture_armed;
       register_word[10]  = capture_busy;
@@ -505,15 +506,16 @@ module rake_packet_ctrl
   // STATUS and AGC_GAIN
   // ---------------------------------------------------------------------------
 
-  logic [3:0] status_set;
-  logic [3:0] status_clear;
+  logic [4:0] status_set;
+  logic [4:0] status_clear;
 
   assign status_set[0] = start_q && busy && !quiesce;
   assign status_set[1] = stop_q && state != RUN && !quiesce;
   assign status_set[2] = load_end && |finger_flags;
   assign status_set[3] = capture_done;
+  assign status_set[4] = saturation_event;
 
-  assign status_clear = (register_write && status_hit) ? bb_write_data[3:0] : '0;
+  assign status_clear = (register_write && status_hit) ? bb_write_data[4:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,9 +4,9 @@
 # ==============================================================================
 
 # Locked limits, the feed points that make power-sources writes, and the
-# faults planted in the release 1.3 logic
+# faults planted in the STATUS saturation logic
 include = ["signoff/faial_rake.limits.toml", "signoff/faial_rake.sources.toml", "signoff/saturation_faults.toml"]
-design  = "designs/faial_rake_saturation.json"
+design  = "designs/faial_rake.json"
 
 related_clocks = [["clk_bb", "clk_cfg"]]
 
@@ -91,25 +91,13 @@ reason = "rst_cfg_n is released through the two-stage synchronizer of rake_reset
 [decks]
 extra_rules = false
 
-# Release 1.3 is the metal-only ECO of the STATUS saturation flag on the
-# routed top of release 1.2, whose own database comes from the frozen RTL
-# after its second timing ECO round. The flow reads sign-off's parasitics of
-# that database before each round, with variant = "base" and then "eco1".
+# The database of record comes from the second timing ECO round. The flow
+# reads sign-off's parasitics of the routed top before each round, with
+# variant = "base" and then "eco1".
 [vars]
-variant = "saturation"
+variant = "eco"
 
 [files]
-synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/saturation_synth/1_2_yosys.v"
+synth = "build/faial_rake/results/ihp-sg13g2/faial_rake/base/1_2_yosys.v"
 odb   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.odb"
 gds   = "build/faial_rake/results/ihp-sg13g2/faial_rake/$variant/6_final.gds"
-
-# Only metal and via layers up to Metal5 may change. The spare cells that
-# the patch uses change their connections alone and keep their places. The
-# clock tree keeps its cells and sinks but for the two spare flops, which
-# join a leaf each.
-[frozen]
-start  = "build/faial_rake/results/ihp-sg13g2/faial_rake/eco/6_final.odb"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_r0_c3_flop", "spare_r1_c3_flop"]
-reason = "release 1.3 is a metal-only change of release 1.2's top, and spare_r0_c3_flop (STATUS[4]) and spare_r1_c3_flop (IRQ_ENABLE[4]) move from their tie nets onto clock leaves"
