@@ -232,9 +232,11 @@ module rake_packet_ctrl
   // The register settings follow the register port while idle and freeze at
   // an accepted start, which keeps the values of cycle s. Link and rate come
   // from the pin registers, which hold the values of cycle s in cycle s + 1.
+  // The state register still shows DRAIN in the first idle cycle, so the
+  // settings follow in the cycle of drain_end too, for a start in that cycle.
   logic settings_follow;
 
-  assign settings_follow = !busy && !accept;
+  assign settings_follow = (!busy || drain_end) && !accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
