@@ -331,6 +331,55 @@ def check_packet_sequence(check):
     check.expect("first packet Y", combined, [40] * 6)
 
 
+class WrittenTop(rm.RakeTop):
+    """RakeTop whose register writes land in given cycles of the stimulus."""
+
+    def __init__(self, writes):
+        super().__init__()
+        self.writes = sorted(writes)
+
+    def start_packet(self, cycle, line):
+        while self.writes and self.writes[0][0] <= cycle:
+            _, address, data = self.writes.pop(0)
+            self.write(address, data)
+        return super().start_packet(cycle, line)
+
+
+def check_idle_start(check):
+    cycles = 160
+    lines = [rm.StimulusLine(sample=0x11 * (1 << (8 * (c % 12)))) for c in range(cycles)]
+
+    # s = 3, p = 40 and Lmax = 3, so cycle 61 is the first idle one
+    lines[3] = rm.StimulusLine(lines[3].sample, start=1, link=2, rate6=1)
+    lines[40].stop = 1
+    lines[61] = rm.StimulusLine(lines[61].sample, start=1, link=2, rate6=1)
+    lines[98].stop = 1
+    writes = [(10, rm.REGISTER_CODE12, 0xAAAAAA), (10, rm.REGISTER_CODE6, 0x5A5),
+              (10, rm.REGISTER_SCALE, 0x0201)]
+
+    top = WrittenTop(writes)
+    top.memory = dict(small_top().memory)
+    expected = top.run(lines)
+    first, second = top.packets
+    check.expect("start at p + Lmax + 18 accepted", (second.start, top.start_ignored), (61, False))
+    check.expect("first packet keeps its settings", (first.code12, first.code6, first.combine_shift),
+                 (0x555555, 0x555, 2))
+    check.expect("idle start reads the new settings",
+                 (second.code12, second.code6, second.combine_shift, second.soft_shift),
+                 (0xAAAAAA, 0x5A5, 1, 2))
+
+    unchanged = small_top().run(lines)
+    differ = [c for c in range(61, cycles) if expected[c] != unchanged[c]]
+    check.expect("new settings change the second packet's decisions", len(differ) > 0, True)
+
+    lines[60].start = 1
+    top = WrittenTop(writes)
+    top.memory = dict(small_top().memory)
+    top.run(lines)
+    check.expect("start one cycle earlier ignored",
+                 (top.packets[1].start, top.start_ignored), (61, True))
+
+
 # -----------------------------------------------------------------------------
 # Gain control
 # -----------------------------------------------------------------------------
@@ -597,7 +646,8 @@ def main():
           % (rm.FINGERS_PER_CLUSTER, os.path.relpath(rm.PACKAGE, ROOT), os.path.relpath(cases, ROOT)))
     steps = [(step.__name__, step)
              for step in (check_package, check_base_delay, check_despreading, check_saturation,
-                          check_equalizer, check_packet_sequence, check_gain_control)]
+                          check_equalizer, check_packet_sequence, check_idle_start,
+                          check_gain_control)]
     steps.append(("check_case_files", lambda check: check_case_files(check, cases)))
     steps.append(("check_case_promises", lambda check: check_case_promises(check, cases)))
 
