@@ -343,8 +343,11 @@ pin sampled low and resets its registers at the fifth, and its reset ends at
 the fifth rising edge with the pin sampled high. The minimum is 4 cycles of
 the domain's own clock, 33.3 ns for rst_bb_n and 66.7 ns for rst_cfg_n.
 
-The chip may assert and release the two pins in any order and needs no
-timing relation between a pin and its clock. Inside the block each pin is
+At power-up both pins must be asserted, and rst_cfg_n must be low for at
+least its minimum length before rst_bb_n rises. After that the chip may
+assert and release either pin at any time, in any order, and needs no
+timing relation between a pin and its clock. rst_cfg_n is the register
+port's ARESETn, so the AXI master must be reset with it. Inside the block each pin is
 bounded to its synchronizer by one period of its clock in the functional mode
 and by one scan_clk period in the shift mode, with no hold check
 (functional-mode and shift-mode constraints).

@@ -284,6 +284,8 @@ is read from the three 32-bit locations at 0x1000 + 0x400 m + 4r, where bank m
 An AXI read of the capture buffer that is served while a capture is in
 progress is answered with SLVERR. CAPTURE.arm reads 1 from the write until the capture
 starts. Writing 1 to it while armed or in progress has no further effect.
+An arm write answered in cycle s + 2 or earlier is used by a start in cycle
+s, and one answered later by the next start.
 
 Gain control
 ------------
@@ -307,9 +309,15 @@ The first window starts in the first cycle after the clk_bb reset ends, and
 a gain step appears at adc_gain 4 cycles after the last cycle of its window.
 
 adc_gain holds its value in every cycle from s + 2, after an accepted
-mac_start in cycle s, until the packet controller is idle again. A window
-that ends in that time leaves the gain unchanged, and a write to AGC_GAIN
-applies only once the controller is idle.
+mac_start in cycle s, to cycle p + Lmax + 18. A window whose gain step would
+fall in that time leaves the gain unchanged, and a manual gain written
+meanwhile appears in cycle p + Lmax + 19.
+
+With the AGC disabled and no packet, adc_gain shows a written AGC_GAIN value
+from the cycle in which the write is answered. When a CONTROL write disables
+the AGC, adc_gain shows the manual gain from the cycle after the write is
+answered, and when a clk_cfg reset does, from the cycle after the fifth edge
+at which rst_cfg_n is sampled low.
 
 Register port
 =============
@@ -346,8 +354,9 @@ Registers
 
 The registers follow. Fields not listed read 0 and ignore writes, and an
 offset from 0x000 to 0x02F that holds no register reads 0, ignores writes and
-answers OKAY. The domain column gives the clock of the register that holds
-the field.
+answers OKAY. A write to a read-only register or field is answered with OKAY
+and changes nothing. The domain column gives the clock of the register that
+holds the field.
 
 =======  ==============  =======  ======  ========  ======  =============================================
 Offset   Name            Bits     Reset   Domain    Access  Meaning
@@ -370,13 +379,18 @@ Offset   Name            Bits     Reset   Domain    Access  Meaning
                          [11:8]   0       clk_cfg   RW      soft_shift
 0x01C    AGC_THRESHOLD   [12:0]   64      clk_cfg   RW      saturated
                          [28:16]  4096    clk_cfg   RW      low
-0x020    AGC_GAIN        [5:0]    32      clk_bb    RW      reads adc_gain, a write sets the manual gain
+0x020    AGC_GAIN        [5:0]    32      clk_bb    RW      reads adc_gain, a write sets the manual
+                                                            gain, which adc_gain takes only while the
+                                                            AGC is disabled
 0x024    FINGER_FLAGS    [15:0]   0       clk_bb    RO      entries flagged by the last load
 0x028    CAPTURE         [0]      0       clk_bb    W1S     arm, reads 1 while armed
 =======  ==============  =======  ======  ========  ======  =============================================
 
-A STATUS bit that is set by an event in the same cycle as a write of 1
-clears it stays set. cfg_irq is high while any STATUS[4:0] bit and its
+An ignored mac_start or mac_stop in cycle c sets its STATUS bit in cycle
+c + 2, a load writes FINGER_FLAGS and sets STATUS.finger_disabled in cycle
+s + 27, and a capture sets STATUS.capture_done in cycle s + 290. A STATUS
+bit that is set by an event in the same cycle as a write of 1 clears it
+stays set. cfg_irq is high while any STATUS[4:0] bit and its
 IRQ_ENABLE bit are both 1. It is a clk_cfg register, so it follows a change
 of either bit at the next rising edge of clk_cfg, one or two clk_bb cycles
 later.
@@ -401,15 +415,23 @@ which its pin is sampled high, and from the next cycle the domain accepts
 transfers. The minimum reset is 4 cycles of the
 domain's clock: 33.3 ns for rst_bb_n and 66.7 ns for rst_cfg_n.
 
+At power-up both pins must be asserted, and rst_cfg_n must be low for at
+least its minimum length before rst_bb_n rises. After that either pin may
+be asserted and released at any time, in any order.
+
 A clk_bb reset alone aborts a packet in progress with no further decision,
 closes every region, disarms and stops the capture, and sets the clk_bb
 registers (STATUS, AGC_GAIN, FINGER_FLAGS, CAPTURE) and adc_gain to their
 reset values. fec_valid is 0 from the fifth rising edge at which rst_bb_n is
-sampled low. The tables and the capture buffer keep their contents, and the clk_cfg
+sampled low. Until that edge the packet's decisions continue. The tables and the capture buffer keep their contents, and the clk_cfg
 registers keep theirs. An AXI access to a clk_bb resource (a table, the
 capture buffer or a clk_bb register) that is issued while the clk_bb domain
-is in reset is answered with SLVERR and has no effect. mac_* inputs are
-ignored until the reset ends.
+is in reset is answered with SLVERR and has no effect. An access is issued
+at the clk_cfg edge at which the idle port first samples its valid signals.
+One issued at or before the edge at which the clk_bb reset ends is answered
+with SLVERR and has no effect. An access in progress when a clk_bb reset
+begins is either completed or answered with SLVERR with no effect. mac_*
+inputs are ignored until the reset ends.
 
 A clk_cfg reset alone returns the AXI port to idle with no response to an
 access in progress, sets the clk_cfg registers to their reset values and
