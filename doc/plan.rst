@@ -540,7 +540,9 @@ faial_rake_tb test=workload       sustained 6-chip packet, 12 fingers, all taps 
 test=delays                       coarse delays 0, 1, 254 and 255, offsets 0 and 23
 test=review                       12-chip packet on two clusters, then findings R1, R2 and
                                   R9 on the model's cases
-test=requests                     mac_start and mac_stop outcomes, STATUS flags, cfg_irq
+test=requests                     mac_start and mac_stop outcomes, STATUS flags, cfg_irq,
+                                  and CODE12, CODE6 and SCALE written during a packet,
+                                  each taken by the next one started at p + Lmax + 18
 test=reset_bb                     rst_bb_n alone mid-packet at minimum length, access and
                                   mac_start in the first cycle after
 test=reset_cfg                    rst_cfg_n alone mid-traffic at minimum length

@@ -1757,6 +1757,90 @@ module faial_rake_tb;
     check_status(32'h0, STATUS_W1C_BITS, {what, ", after clearing"});
   endtask
 
+  // Settings written during a packet, next packet at p + Lmax + 18
+  localparam int          SETTINGS_LINK      = 21;
+  localparam int          SETTINGS_WORDS     = 40;
+  localparam logic [31:0] SETTINGS_CODE12    = 32'h00DF_577D;
+  localparam logic [31:0] SETTINGS_CODE6     = 32'h0000_0D77;
+  localparam logic [31:0] SETTINGS_SCALE     = 32'h0000_0701;
+  localparam logic [31:0] CHANGED_SCALE      = 32'h0000_0404;
+  localparam logic [31:0] EVERY_CHIP_NEGATED = 32'h00AA_AAAA;
+
+  // Packet A starts in cycle s with the register at its old value, the new
+  // value is written from s + 3, and packet B starts in the first idle cycle
+  // p + Lmax + 18 on the same link.
+  task automatic setting_for_next_packet(input logic [12:0] address, input logic [31:0] changed,
+                                         input bit rate6, input string name);
+    logic [15:0] stale [int];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] flags;
+    logic [15:0] enabled;
+    logic [3:0]  active;
+    int          lmax;
+    int          start;
+    int          stop;
+    int          next_start;
+    int          next_stop;
+    int          first_decision;
+    int          last_decision;
+    int          differing;
+    int          mismatches;
+    base_rule(SETTINGS_LINK, flags, lmax, active, enabled);
+    start          = cycle + 8;
+    stop           = start + START_LEAD + SETTINGS_WORDS - 1;
+    next_start     = stop + lmax + DRAIN_MARGIN;
+    next_stop      = next_start + START_LEAD + SETTINGS_WORDS - 1;
+    first_decision = next_start + FIRST_DECISION + lmax;
+    last_decision  = next_stop + PIPELINE_DEPTH + lmax;
+    mismatches     = fec_mismatches;
+    silent_packet(start, stop, rate6, SETTINGS_LINK);
+
+    wait_cfg_cycle(start + 3);
+    old_value = register_shadow[address[5:2]];
+    write_register(address, changed);
+    new_value = register_shadow[address[5:2]];
+    if (cycle >= stop) fail($sformatf("bench: %s write answered in cycle %0d, after packet A", name, cycle));
+
+    // Packet B is also predicted under the old value, only to show that the
+    // two predictions part in many decisions.
+    register_shadow[address[5:2]] = old_value;
+    expect_silent_packet(next_start, next_stop, rate6, SETTINGS_LINK);
+    for (int at = first_decision; at <= last_decision; at++) stale[at] = fec_expect[at];
+    forget_expectations(first_decision, last_decision + 1);
+
+    register_shadow[address[5:2]] = new_value;
+    silent_packet(next_start, next_stop, rate6, SETTINGS_LINK);
+    differing = 0;
+    foreach (stale[at])
+      if (stale[at][13:12] != fec_expect[at][13:12]) differing++;
+    if (differing < SETTINGS_WORDS / 4)
+      fail($sformatf("bench: only %0d of %0d words of packet B decide otherwise under the old %s",
+                     differing, SETTINGS_WORDS, name));
+
+    // start_ignored, stop_ignored and packet_active
+    wait_cycle(next_stop + lmax + DRAIN_MARGIN + 2);
+    check_status(32'h0, 32'h0000_0103, {"after packet B with ", name, " changed"});
+    $display("requests: %s changed in packet A, packet B at p + Lmax + 18 with Lmax %0d", name, lmax);
+    $display("requests: %0d of %0d words of packet B decide otherwise under the old %s, %0d fec mismatches",
+             differing, SETTINGS_WORDS, name, fec_mismatches - mismatches);
+  endtask
+
+  // Every chip of both codes is +1 or -1, so negating them all turns most
+  // decisions. The second SCALE shifts Z down by three more bits, so that the
+  // taps weigh as much as Z, and keeps most soft values off their limits.
+  task automatic settings_for_next_packet();
+    set_adc(cycle + 2, ADC_RANDOM, '0);
+    random_profile(SETTINGS_LINK, 20, 600, 1'b1);
+    write_register(ADDRESS_CODE12, SETTINGS_CODE12);
+    write_register(ADDRESS_CODE6, SETTINGS_CODE6);
+    write_register(ADDRESS_SCALE, SETTINGS_SCALE);
+
+    setting_for_next_packet(ADDRESS_CODE12, SETTINGS_CODE12 ^ EVERY_CHIP_NEGATED, 1'b0, "CODE12");
+    setting_for_next_packet(ADDRESS_CODE6, SETTINGS_CODE6 ^ EVERY_CHIP_NEGATED, 1'b1, "CODE6");
+    setting_for_next_packet(ADDRESS_SCALE, CHANGED_SCALE, 1'b1, "SCALE");
+  endtask
+
   task automatic test_requests();
     int start;
     int stop;
@@ -1825,6 +1909,9 @@ module faial_rake_tb;
     status_and_clear(4'b0010, "start and stop together while idle");
     check_irq(1'b0, "all cleared");
     $display("COVER R2 second packet with cleared history, every decision compared");
+
+    settings_for_next_packet();
+    $display("COVER S1 CODE12, CODE6 and SCALE written in a packet apply to one started at exactly p + Lmax + 18");
   endtask
 
   // ---------------------------------------------------------------------------
