@@ -1742,7 +1742,7 @@ module faial_rake_tb;
         fail($sformatf("bench: too few unclipped slot 1 soft values follow decisions %b", 3'(pattern)));
     end
     $display("COVER R9 base rule on random profiles, flags read back, every decision compared");
-    $display("COVER R2 closed clusters in random profiles, packets back to back at p + Lmax + 18");
+    $display("COVER R2 closed clusters in random profiles, packets one after another");
   endtask
 
   // ---------------------------------------------------------------------------
