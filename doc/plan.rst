@@ -574,11 +574,11 @@ Mutants and coverage
 
 ``signoff run --only lock,design,bench,coverage,mutants`` passes at both
 levels (build/mut_capture at the top, build/mut_capture_cluster at the
-partition). At the top all 30 drawn mutants and all 20 control mutants are
-caught, and line and branch coverage are 99.5% (774 of 778) and 99.4% (338
-of 340). What is not reached is the default item of the register port's and
-the packet controller's state machines. At the partition 29 of 30 and 19 of
-20 are caught, with full line and branch coverage.
+partition). At the top 29 of the 30 drawn mutants and all 20 control
+mutants are caught, and line and branch coverage are 99.5% (774 of 778) and
+99.4% (338 of 340). What is not reached is the default item of the register
+port's and the packet controller's state machines. At the partition 29 of 30
+and 19 of 20 are caught, with full line and branch coverage.
 
 A survivor stays listed only where the interface specification leaves every
 port's outcome open in every case that could show it. The partition's sums
@@ -589,6 +589,10 @@ only. The two partition survivors change a sum only outside that rule.
 =====================================  ==============================================================
 Survivor                               Why no output shows it
 =====================================  ==============================================================
+rake_packet_ctrl packet_code6[7]       The bit flips at every edge at which the packet's CODE6 copy
+inverted while held                    holds, from the accepting cycle s + 1 on. The profile unit
+                                       sends the copy to the clusters only in cycle s + 3, after two
+                                       flips, and nothing else reads it.
 cluster_cfg weight_i never reset       A finger word writes enable and weights together, so after a
                                        reset a finger stays disabled until the word that sets its
                                        weight. The product stage runs one edge ahead of the enable,
