@@ -2,19 +2,19 @@ name,figure,value
 faial_rake,bench_cycles,941
 faial_rake,bench_decisions_per_cycle,2
 faial_rake,bench_latency_cycles,15
-faial_rake,cell_area_um2,299857
+faial_rake,cell_area_um2,303937
 faial_rake,core_area_um2,5.87397e+06
 faial_rake,die_area_um2,5.99097e+06
-faial_rake,excepted_endpoints,1574
+faial_rake,excepted_endpoints,1564
 faial_rake,exceptions,9
-faial_rake,hold_slack_ns,0.092416
+faial_rake,hold_slack_ns,0.114124
 faial_rake,max_delays_ns,64.999
 faial_rake,period_ns,8.333
-faial_rake,power_mw,212.155
-faial_rake,setup_slack_ns,0.478451
-faial_rake,synth_cells,11676
-faial_rake,timed_endpoints,9147
-faial_rake,wire_length_um,1.50882e+06
+faial_rake,power_mw,212.531
+faial_rake,setup_slack_ns,0.29583
+faial_rake,synth_cells,11793
+faial_rake,timed_endpoints,9142
+faial_rake,wire_length_um,1.52551e+06
 rake_cluster,bench_cycles,1675
 rake_cluster,cell_area_um2,270035
 rake_cluster,core_area_um2,1.00285e+06
