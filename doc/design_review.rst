@@ -168,8 +168,8 @@ Item   Failing case                                           Severity  Fix     
 =====  =====================================================  ========  ===========================================================  ======================================================
 L1     The processor has no record of ADC clipping. The AGC   serious   STATUS[4] (saturation, W1C) is set by every window whose     faial_rake_tb test=agc (saturation part) and the 11
        lowers adc_gain at a window's end and leaves no                  saturated count exceeds the threshold, whatever the AGC's    planted faults of the new logic in ``make test``;
-       trace, and with the AGC disabled or the gain at 0                state, and IRQ_ENABLE[4] puts it on cfg_irq. The change is   sign-off's rtl and equiv checks on the ECO'd top
-       saturated samples go unseen.                                     a patch to the RTL and a spare cell ECO on the routed top.
+       trace, and with the AGC disabled or the gain at 0                state, and IRQ_ENABLE[4] puts it on cfg_irq. It was first    sign-off's rtl and equiv checks
+       saturated samples go unseen.                                     made as a spare cell ECO and is now part of the RTL.
 L2     The kit's extra DRC rules were not run on release      minor     ``make drc-extra`` ran on the ECO'd top of release 1.3,      runs record "Release 1.3 metal-only ECO" (passed,
        1.2's top, only on release 1.1's.                                started as soon as its GDS existed.                          no marker, 4 h 3 min)
 L3     The flow's own ECO route, run on the routed top for    serious   The changed nets are routed alone on Metal2 and Metal3 with  ``make saturation-masks`` (no net outside the patch

@@ -438,23 +438,21 @@ pin stays on its track (runs record "Top placement on the partition views").
 Metal-only changes
 ==================
 
-A change to a block that has left for the chip is made in metal and via
-layers alone, from the spare cells that both levels place on a grid after
-global placement. The frozen RTL and flow rebuild the released database
-unchanged, and the change stands as a patch to the RTL and the bench in
-eco/, which make applies to a copy. A script connects the spare cells on the
-routed database of the release, and only the nets whose pins change are
-routed again, while every other net keeps its wires and the cells, fillers
-and the TopMetal layers stay as they were.
+A change to a block that has left for the chip can be made in metal and
+via layers alone, from the spare cells that both levels place on a grid
+after global placement. The frozen RTL and flow then rebuild the released
+database unchanged, and the change stands as a patch to the RTL and the
+bench in eco/, which make applies to a copy. A script connects the spare
+cells on the routed database of the release, and only the nets whose pins
+change are routed again, while every other net keeps its wires and the
+cells, fillers and the TopMetal layers stay as they were. A sign-off
+configuration of its own holds the patched top to the release in a frozen
+table.
 
-Release 1.3 adds the STATUS saturation flag and its interrupt enable this
-way (interface specification, sections Gain control and Registers). Its
-patch takes 14 of the top's 168 spare cells, two of them flops, which join
-a leaf of their own clock beside them and a scan chain between two flops of
-the same clock tree (runs record "STATUS saturation flag, spare patch").
-From release 1.3 the top's database of record is this ECO, and its sign-off
-configuration holds it to release 1.2's database in a frozen table. The
-partition is unchanged.
+The top's database of record holds no such change. It is built from the
+RTL, which holds the STATUS saturation flag and its interrupt enable
+(interface specification, sections Gain control and Registers), and the
+spare cells of both levels are all tied and open.
 
 Size
 ====
@@ -551,7 +549,7 @@ test=reset_both +seed=1           both resets together from a random point, and 
 test=registers                    register map, strobes, W1C, SLVERR cases, closed regions
 test=capture                      arm, 256 words, SLVERR during capture, done flag
 test=agc                          gain steps, freeze during packets, manual gain, and
-                                  from release 1.3 the saturation flag: set above the
+                                  the saturation flag: set above the
                                   threshold with the AGC on, off and at gain 0, not at
                                   it, W1C, set against clear, IRQ_ENABLE[4] and
                                   cfg_irq, each reset alone, between packets, and the
@@ -674,4 +672,6 @@ RTL freeze
 The RTL of both levels is frozen at commit 782a6d7. The last change before
 it packed the DFE candidate arrays, after sign-off's rtl check found their
 register names scrambled by synthesis. A later RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. Two have followed, the STATUS
+saturation flag (design review, item L1) and the packet settings of a
+packet started in the first idle cycle (runs record "Release 1.4 rebuild").
