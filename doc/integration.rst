@@ -22,10 +22,10 @@ names.
 =====================  ========================================================
 Short name             Run
 =====================  ========================================================
-database of record     routed top after the metal-only ECO of release 1.3 on
-                       release 1.2's top, built by the release run of release
-                       1.3 (runs record "Release 1.3 metal-only ECO"),
-                       build/faial_rake/results/ihp-sg13g2/faial_rake/saturation
+database of record     routed top after its second timing ECO round, built by
+                       the release run of release 1.4 (runs record "Release
+                       1.4 rebuild"),
+                       build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
                        build/signoff/faial_rake, SIGNOFF PASS, its IR check fed
@@ -35,7 +35,7 @@ partition sign-off     ``signoff run signoff/rake_cluster.toml`` of the same
                        SIGNOFF PASS, its IR check fed at the same points
 pin tables             scripts/pin_table.py on the database of record
 floorplan report       2_floorplan_size.rpt of the top flow that built the
-                       release 1.2 database that the ECO starts from
+                       database of record
 trunk report           the clock tree stage's log of the same flow, with
                        placement parasitics
 trunk arrivals         ``make clock-trunk-arrivals`` of the same ``make
@@ -44,10 +44,9 @@ scan-shift run         ``make scan-shift`` of the same ``make signoff``, on
                        the routed netlists of both levels
 density run            ``make density``, the drc check with the kit's density
                        deck on the routed GDS, folders
-                       build/signoff/density_faial_rake (the ECO'd top of
-                       release 1.3) and build/signoff/density_rake_cluster
-                       (release run 4 of release 1.1, whose partition
-                       releases 1.2 and 1.3 keep)
+                       build/signoff/density_faial_rake and
+                       build/signoff/density_rake_cluster, on a copy of the
+                       release run's databases and partition sign-off
 boundary check         ``make boundary-timing`` of the same ``make signoff``
 summed drop            ``make ir-sum`` of the same ``make signoff``
 =====================  ========================================================
@@ -230,7 +229,7 @@ its partition's regional gate, whose output is the partition's clk_bb pin.
 The capture, tables and detect gates hang on leaves 1, 2 and 3, and the top's
 ungated registers form one group a leaf, each behind a sg13g2_buf_8. The
 trees below the leaves are padded with sg13g2_buf_4 stages to the
-partitions' mean register arrival, which was 2.858 ns at the slow corner
+partitions' mean register arrival, which was 2.865 ns at the slow corner
 (trunk report).
 
 clk_cfg has its own tree below its mux, padded in the same way to the mean
@@ -248,18 +247,18 @@ mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.210           0.132           0.120           0.080
-trunk root buffer               0.365           0.227           0.201           0.132
-H-tree centre buffers           0.521 to 0.526  0.327 to 0.329  0.291 to 0.294  0.195 to 0.197
-middle repeaters                0.728 to 0.733  0.464 to 0.473  0.416 to 0.423  0.283 to 0.291
-leaf buffers                    0.933 to 0.949  0.612 to 0.616  0.549 to 0.553  0.382 to 0.383
-partition clock pins            1.394 to 1.473  0.918 to 0.973  0.825 to 0.874  0.572 to 0.607
-partition registers, mean       2.731 to 2.811  1.776 to 1.831  1.603 to 1.652  1.116 to 1.150
-capture region registers, mean  2.771           1.776           1.603           1.103
-detect region registers, mean   2.748           1.777           1.604           1.108
-tables region registers, mean   2.657           1.729           1.560           1.083
-ungated groups, mean            2.648 to 2.818  1.694 to 1.789  1.529 to 1.615  1.053 to 1.115
-clk_cfg registers, mean         2.932           1.818           1.639           1.096
+clk_bb scan mux output          0.212           0.134           0.121           0.080
+trunk root buffer               0.367           0.226           0.201           0.132
+H-tree centre buffers           0.527 to 0.530  0.331 to 0.332  0.296 to 0.297  0.199 to 0.200
+middle repeaters                0.699 to 0.752  0.443 to 0.486  0.397 to 0.436  0.271 to 0.301
+leaf buffers                    0.871 to 0.957  0.557 to 0.627  0.500 to 0.564  0.344 to 0.393
+partition clock pins            1.333 to 1.513  0.865 to 1.010  0.777 to 0.909  0.535 to 0.637
+partition registers, mean       2.670 to 2.850  1.723 to 1.868  1.555 to 1.687  1.079 to 1.181
+capture region registers, mean  2.716           1.728           1.560           1.068
+detect region registers, mean   2.795           1.814           1.638           1.134
+tables region registers, mean   2.683           1.768           1.596           1.120
+ungated groups, mean            2.567 to 2.818  1.629 to 1.792  1.470 to 1.618  1.009 to 1.131
+clk_cfg registers, mean         2.942           1.822           1.644           1.100
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -268,18 +267,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.673           0.395           0.357           0.221
-trunk root buffer               0.829           0.489           0.439           0.274
-H-tree centre buffers           0.984 to 0.989  0.589 to 0.592  0.528 to 0.531  0.337 to 0.338
-middle repeaters                1.191 to 1.196  0.726 to 0.735  0.653 to 0.661  0.425 to 0.433
-leaf buffers                    1.397 to 1.412  0.874 to 0.878  0.786 to 0.790  0.524 to 0.525
-partition clock pins            1.857 to 1.937  1.181 to 1.236  1.062 to 1.112  0.714 to 0.748
-partition registers, mean       3.194 to 3.274  2.038 to 2.093  1.840 to 1.890  1.258 to 1.292
-capture region registers, mean  3.234           2.039           1.840           1.244
-detect region registers, mean   3.211           2.040           1.841           1.250
-tables region registers, mean   3.120           1.991           1.797           1.225
-ungated groups, mean            3.111 to 3.281  1.956 to 2.051  1.766 to 1.852  1.195 to 1.257
-clk_cfg registers, mean         3.237           1.988           1.793           1.196
+clk_bb scan mux output          0.608           0.361           0.326           0.204
+trunk root buffer               0.762           0.453           0.407           0.256
+H-tree centre buffers           0.923 to 0.926  0.558           0.501 to 0.502  0.324
+middle repeaters                1.095 to 1.148  0.670 to 0.713  0.603 to 0.642  0.395 to 0.425
+leaf buffers                    1.267 to 1.353  0.784 to 0.854  0.706 to 0.769  0.468 to 0.517
+partition clock pins            1.729 to 1.909  1.092 to 1.237  0.982 to 1.114  0.659 to 0.761
+partition registers, mean       3.066 to 3.246  1.950 to 2.095  1.760 to 1.892  1.203 to 1.305
+capture region registers, mean  3.112           1.955           1.765           1.193
+detect region registers, mean   3.191           2.041           1.843           1.259
+tables region registers, mean   3.079           1.994           1.801           1.244
+ungated groups, mean            2.963 to 3.214  1.856 to 2.019  1.675 to 1.823  1.133 to 1.256
+clk_cfg registers, mean         3.172           1.952           1.762           1.179
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours
@@ -296,17 +295,17 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.584      1.670      1.155
-clk_cfg    func   AXI master                      2.789      1.728      1.156
-scan_clk   shift  tester                          3.031      1.917      1.299
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.595      1.683      1.168
+clk_cfg    func   AXI master                      2.797      1.733      1.159
+scan_clk   shift  tester                          2.977      1.895      1.293
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
 budget of the block's inputs and from the hold margin at its own inputs. One
 clocked earlier spends it from the setup budget of the block's outputs and
 from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
-block's own port registers lie within 0.201 ns of the clk_bb mean, 0.009 ns of
-the clk_cfg mean and 0.195 ns of the scan_clk mean at the slow corner, which
+block's own port registers lie within 0.163 ns of the clk_bb mean, 0.014 ns of
+the clk_cfg mean and 0.167 ns of the scan_clk mean at the slow corner, which
 sign-off has already counted (top sign-off, clock check).
 
 In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
@@ -409,14 +408,13 @@ only through their partition, and the two chains of each partition are alike.
 =====  ===========  ============  =====  ==========  ========================================
 Chain  Scan in      Scan out      Flops  Level       Units from scan_in, with flops
 =====  ===========  ============  =====  ==========  ========================================
-0      scan_in[0]   scan_out[0]   408    top         u_sample_in 96, u_profile 134,
-                                                     u_axi 165, u_reset_cfg 6, u_reset_bb 6,
-                                                     IRQ_ENABLE[4] 1
-1      scan_in[1]   scan_out[1]   408    top         u_profile 244, u_packet_ctrl 153,
-                                                     STATUS[4] 1, u_dfe 10
+0      scan_in[0]   scan_out[0]   407    top         u_sample_in 96, u_profile 133,
+                                                     u_axi 166, u_reset_cfg 6, u_reset_bb 6
+1      scan_in[1]   scan_out[1]   407    top         u_profile 245, u_packet_ctrl 154,
+                                                     u_dfe 8
 2      scan_in[2]   scan_out[2]   407    top         u_dfe 407
-3      scan_in[3]   scan_out[3]   404    top         u_clock 7, u_agc 54, u_capture 112,
-                                                     u_combiner 78, u_dfe 153
+3      scan_in[3]   scan_out[3]   406    top         u_clock 7, u_agc 54, u_capture 112,
+                                                     u_combiner 78, u_dfe 155
 4      scan_in[4]   scan_out[4]   700    u_cluster0  u_delay 392, u_window 184, u_cfg 88,
                                                      u_sum 36
 5      scan_in[5]   scan_out[5]   699    u_cluster0  g_finger[1] 216, g_finger[2] 216,
@@ -460,11 +458,11 @@ table gives each level's power by part (top and partition sign-off).
 Part                   faial_rake      rake_cluster
                        (mW)            (mW)
 =====================  ==============  ================
-clock network          5.76            10.66
-sequential             4.57            10.14
-combinational          5.82            6.54
+clock network          6.03            10.66
+sequential             4.59            10.14
+combinational          5.90            6.54
 macros                 196.01          21.58
-total                  212.16          48.92
+total                  212.53          48.92
 =====================  ==============  ================
 
 The top's macros are the four partitions and its five memories, which take
@@ -589,41 +587,42 @@ alike.
 ======  =====  ========  ====  =======  =======  =======
 Corner  Check  Group     Pins  Most     Typical  Least
 ======  =====  ========  ====  =======  =======  =======
-slow    setup  sample    384   +0.051   +0.039   +0.035
+slow    setup  sample    384   +0.056   +0.039   +0.035
 slow    setup  load      112   +0.041   +0.038   +0.036
-slow    setup  sum       144   +0.083   +0.045   +0.044
+slow    setup  sum       144   +0.083   +0.045   +0.036
 slow    setup  scan_in   8     +0.048   +0.043   +0.040
-slow    setup  scan_out  8     +0.010   +0.010   +0.010
-slow    hold   sample    384   +0.134   +0.093   +0.058
-slow    hold   load      112   +0.131   +0.097   +0.059
-slow    hold   sum       144   +0.067   +0.059   +0.029
-slow    hold   scan_in   8     +0.099   +0.094   +0.071
-slow    hold   scan_out  8     +0.115   +0.114   +0.113
-typ     setup  sample    384   +0.034   +0.026   +0.021
+slow    setup  scan_out  8     +0.010   +0.010   +0.009
+slow    hold   sample    384   +0.153   +0.091   +0.056
+slow    hold   load      112   +0.137   +0.104   +0.059
+slow    hold   sum       144   +0.065   +0.059   +0.029
+slow    hold   scan_in   8     +0.104   +0.092   +0.065
+slow    hold   scan_out  8     +0.116   +0.114   +0.113
+typ     setup  sample    384   +0.039   +0.026   +0.022
 typ     setup  load      112   +0.027   +0.025   +0.022
-typ     setup  sum       144   +0.056   +0.033   +0.030
-typ     setup  scan_in   8     +0.033   +0.029   +0.026
-typ     setup  scan_out  8     +0.011   +0.011   +0.011
-typ     hold   sample    384   +0.082   +0.060   +0.040
-typ     hold   load      112   +0.084   +0.062   +0.041
-typ     hold   sum       144   +0.039   +0.035   +0.018
-typ     hold   scan_in   8     +0.061   +0.059   +0.048
-typ     hold   scan_out  8     +0.069   +0.068   +0.067
-fast    setup  sample    384   +0.026   +0.017   +0.015
+typ     setup  sum       144   +0.055   +0.033   +0.025
+typ     setup  scan_in   8     +0.035   +0.029   +0.025
+typ     setup  scan_out  8     +0.011   +0.011   +0.010
+typ     hold   sample    384   +0.091   +0.058   +0.037
+typ     hold   load      112   +0.084   +0.066   +0.041
+typ     hold   sum       144   +0.038   +0.035   +0.019
+typ     hold   scan_in   8     +0.062   +0.058   +0.042
+typ     hold   scan_out  8     +0.069   +0.068   +0.068
+fast    setup  sample    384   +0.030   +0.017   +0.014
 fast    setup  load      112   +0.019   +0.017   +0.016
-fast    setup  sum       144   +0.036   +0.024   +0.022
-fast    setup  scan_in   8     +0.024   +0.020   +0.018
+fast    setup  sum       144   +0.036   +0.024   +0.023
+fast    setup  scan_in   8     +0.025   +0.019   +0.018
 fast    setup  scan_out  8     +0.010   +0.010   +0.009
-fast    hold   sample    384   +0.054   +0.040   +0.030
-fast    hold   load      112   +0.051   +0.042   +0.030
+fast    hold   sample    384   +0.059   +0.040   +0.026
+fast    hold   load      112   +0.052   +0.044   +0.030
 fast    hold   sum       144   +0.024   +0.022   +0.013
-fast    hold   scan_in   8     +0.041   +0.039   +0.034
+fast    hold   scan_in   8     +0.044   +0.039   +0.029
 fast    hold   scan_out  8     +0.044   +0.044   +0.043
 ======  =====  ========  ====  =======  =======  =======
 
-Every group reads pessimistic, by 0.009 to 0.134 ns, within the aim of
-0.15 ns. The most at setup is 0.083 ns on the sums at the slow corner. The
-tables' steps of 25 ps add up to 16 ps of their own.
+Every group reads pessimistic, by 0.009 to 0.153 ns. The most, hold on the
+sample pins at the slow corner, lies 3 ps over the aim of 0.15 ns, and the
+most at setup is 0.083 ns on the sums at the slow corner. The tables' steps
+of 25 ps add up to 16 ps of their own.
 
 Spare cells
 ===========
@@ -673,77 +672,6 @@ scan chain, and the chain figures of section Scan chains leave it out. The
 gates, the ties and the tie nets are marked dont-touch, so that repair
 leaves them as placed. The flops carry no such mark, since the clock tree
 builder stops on one.
-
-Release 1.3 ECO
-===============
-
-Release 1.3 adds STATUS[4] (saturation) and IRQ_ENABLE[4] to the register
-port (interface specification, section Registers), as a metal-only ECO on
-release 1.2's routed top. The cells, fillers, diodes, ports and the
-TopMetal layers are those of release 1.2, and the partition is unchanged.
-The function change is in the register port alone. Ports, offsets, latency
-and throughput are as before.
-
-The patch uses the 14 spare cells below, each in the place where the top
-flow put it.
-
-======================  ==================  ==================  ========================================
-Spare                   Cell                Place (um)          Function
-======================  ==================  ==================  ========================================
-spare_r1_c0_buf8        sg13g2_buf_8        282.72, 1432.62     set term from the AGC, inverted
-spare_r0_c3_inv         sg13g2_inv_1        1879.20, 1262.52    write data bit 4, inverted
-spare_r0_c3_o21ai       sg13g2_o21ai_1      1888.80, 1270.08    STATUS[4] kept, inverted
-spare_r0_c3_nand2       sg13g2_nand2_1      1881.12, 1270.08    STATUS[4] next state
-spare_r0_c3_flop        sg13g2_sdfrbpq_1    1873.44, 1254.96    STATUS[4] register
-spare_r0_c3_and2        sg13g2_and2_1       1883.04, 1262.52    STATUS[4] read term
-spare_r0_c3_or2         sg13g2_or2_1        1884.96, 1270.08    STATUS read word bit 4
-spare_r0_c3_mux2        sg13g2_mux2_1       1873.44, 1262.52    local read word bit 4
-spare_r1_c3_and2        sg13g2_and2_1       1873.92, 1477.98    IRQ_ENABLE write with strobe 0
-spare_r1_c3_mux2        sg13g2_mux2_1       1880.64, 1485.54    IRQ_ENABLE[4] next state
-spare_r1_c3_flop        sg13g2_sdfrbpq_1    1873.44, 1493.10    IRQ_ENABLE[4] register
-spare_r1_c3_or2         sg13g2_or2_1        1874.88, 1470.42    IRQ_ENABLE word bit 4
-spare_r1_c3_a21oi       sg13g2_a21oi_1      1877.76, 1470.42    STATUS[4] and IRQ_ENABLE[4], inverted
-spare_r1_c3_xor2        sg13g2_xor2_1       1873.44, 1481.76    cfg_irq next state, one input tied high
-======================  ==================  ==================  ========================================
-
-The spares left at the top number 154. Clusters r0_c3 and r1_c3 keep five
-and six of their twelve types, r1_c0 all but its buf_8, and the other
-eleven clusters are whole.
-
-============  ================================================
-Cluster       Spares left
-============  ================================================
-r0_c3         a21oi, buf2, buf8, nor2, xor2
-r1_c3         buf2, buf8, inv, nand2, nor2, o21ai
-r1_c0         every type but buf8
-the others    one of each of the twelve types
-============  ================================================
-
-The two new flops sit on leaves of their own clocks,
-clknet_4_2__leaf_clk_bb_free1 on the ungated branch of clk_bb and
-clknet_5_17__leaf_clk_cfg_root, and each joins the scan chain that passes
-it, between two flops of the same clock tree. Chains 0 and 1 gain one flop
-each (section Scan chains).
-
-The ECO changed five masks, and every other layer is release 1.2's. The
-table gives the wiring changed on each, from the DEF of the ECO against
-release 1.2's (``make saturation-masks``).
-
-==========  ==================================  =====================
-Mask        Wiring changed                      Shapes in the GDS
-==========  ==================================  =====================
-Metal1      via landing pads only               12
-Via1        61 vias added, 50 removed           41
-Metal2      308 segments added, 135 removed     239
-Via2        270 vias added, 68 removed          336
-Metal3      216 segments added, 43 removed      164
-==========  ==================================  =====================
-
-The 44 nets whose pins changed and four nets that lay over spare outputs
-were routed again. No other net moved. Sign-off's frozen check holds the
-ECO'd top to release 1.2's database: base layers, placement, clock tree,
-ports, pins and outline, and TopMetal1, TopMetal2, TopVia1 and TopVia2,
-with only the two spare flops excepted from the clock tree.
 
 Layout density
 ==============
@@ -811,39 +739,39 @@ maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  29.13%          1         29.125%
-AFil.g1    Activ      die                  max 55.00%  29.13%          0
-AFil.g2    Activ      800 x 800            min 25.00%  29.13%          0
-AFil.g3    Activ      800 x 800            max 65.00%  29.13%          0
+AFil.g     Activ      die                  min 35.00%  29.14%          1         29.142%
+AFil.g1    Activ      die                  max 55.00%  29.14%          0
+AFil.g2    Activ      800 x 800            min 25.00%  29.14%          0
+AFil.g3    Activ      800 x 800            max 65.00%  29.14%          0
 GFil.g     GatPoly    die                  min 15.00%  18.42%          0
-M1.j       Metal1     die                  min 35.00%  23.64%          1         23.635%
-M1.k       Metal1     die                  max 60.00%  23.64%          0
-M2.j       Metal2     die                  min 35.00%  15.54%          1         15.535%
-M2.k       Metal2     die                  max 60.00%  15.54%          0
-M3.j       Metal3     die                  min 35.00%  17.87%          1         17.871%
-M3.k       Metal3     die                  max 60.00%  17.87%          0
-M4.j       Metal4     die                  min 35.00%  12.82%          1         12.816%
+M1.j       Metal1     die                  min 35.00%  23.66%          1         23.657%
+M1.k       Metal1     die                  max 60.00%  23.66%          0
+M2.j       Metal2     die                  min 35.00%  15.55%          1         15.552%
+M2.k       Metal2     die                  max 60.00%  15.55%          0
+M3.j       Metal3     die                  min 35.00%  17.91%          1         17.912%
+M3.k       Metal3     die                  max 60.00%  17.91%          0
+M4.j       Metal4     die                  min 35.00%  12.82%          1         12.820%
 M4.k       Metal4     die                  max 60.00%  12.82%          0
-M5.j       Metal5     die                  min 35.00%  6.52%           1         6.521%
+M5.j       Metal5     die                  min 35.00%  6.52%           1         6.517%
 M5.k       Metal5     die                  max 60.00%  6.52%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  23.64%          18        18.954%
-M1Fil.k    Metal1     800 x 800            max 75.00%  23.64%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  15.54%          27        7.401%
-M2Fil.k    Metal2     800 x 800            max 75.00%  15.54%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  17.87%          25        8.379%
-M3Fil.k    Metal3     800 x 800            max 75.00%  17.87%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.443%
+M1Fil.h    Metal1     800 x 800            min 25.00%  23.66%          18        18.886%
+M1Fil.k    Metal1     800 x 800            max 75.00%  23.66%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.55%          27        7.531%
+M2Fil.k    Metal2     800 x 800            max 75.00%  15.55%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  17.91%          25        8.552%
+M3Fil.k    Metal3     800 x 800            max 75.00%  17.91%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.444%
 M4Fil.k    Metal4     800 x 800            max 75.00%  12.82%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.52%           27        1.439%
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.52%           27        1.461%
 M5Fil.k    Metal5     800 x 800            max 75.00%  6.52%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.56%           1         5.560%
 TM1.d      TopMetal1  die                  max 70.00%  5.56%           0
 TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
 TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.64%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.54%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.87%          0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.66%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.55%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.91%          0
 Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.82%          0
 Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.52%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
@@ -853,17 +781,11 @@ Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 .. End of the tables that scripts/density_table.py generates
 
 No rule of either level is broken over a maximum, and no wide plate lacks
-its slits. The densest layers against their maxima are Activ at 31.32% of
-55% and Metal1 at 25.72% of 60% in the partition. GatPoly meets its minimum
-without fill. The ECO of release 1.3 raised the top's Metal2 density from
-15.529% to 15.535% and its Metal3 density from 17.861% to 17.871%, and no
-window changed its verdict. In release 1.2 the top's
-first density run started while the partition's sign-off run was being
-rewritten, so it found no passing partition run to treat as a black box
-and checked the partitions' memories inside. It reported 4,136 M2.b and 16
-NW.b markers, all at one height within the area of the partitions'
-two-port history memories. The runs above, made with the partition's run
-passed, have none.
+its slits. The densest layers against their maxima are Activ at 31.33% of
+55% and Metal1 at 25.71% of 60% in the partition. GatPoly meets its minimum
+without fill. The density run of the top needs a passing sign-off run of
+the partition, which it treats as a black box. Without one it checks the
+partitions' memories inside and reports M2.b and NW.b markers within them.
 
 Hand-off views
 ==============
@@ -928,10 +850,10 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. They ran on their own on the ECO'd top of
-  release 1.3 and passed with no marker in 4 h 3 min (runs record "Release
-  1.3 metal-only ECO"), as they did on release 1.1's top. The partition's
-  DRC runs them.
+  over 10,000 cells does. Their run on the top of release 1.4 had given no
+  verdict when this datasheet was written (runs record "Release 1.4
+  rebuild"). They passed with no marker on the tops of releases 1.1 and
+  1.3. The partition's DRC runs them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The
@@ -940,7 +862,7 @@ checked, and the chip's own checks cover those at its boundary.
   Each partition input but clk_bb therefore has an antenna diode inside the
   partition, at most 50 um from its pin, which any wire into the pin joins
   near the pin. Each of the top's own inputs but clk_bb and clk_cfg, 188 in
-  all, carries such a diode at its pin too, the farthest 37.5 um from its
+  all, carries such a diode at its pin too, the farthest 39.5 um from its
   pin. The diode's area is part of the pin's ANTENNADIFFAREA, so the chip's
   antenna check needs no netlist for the block's pins.
 - DRC across the block's edge with the chip's cells, wires and straps was not
@@ -959,11 +881,8 @@ checked, and the chip's own checks cover those at its boundary.
   mode. No test patterns were generated and no fault coverage measured.
 - The equivalence checks of both levels held scan_en at 0 and left out the
   scan outputs, scan_out[3:0] at the top and both of the partition's. The
-  scan-shift run covers the chains instead. At the top, 28 of 6,288 compare
+  scan-shift run covers the chains instead. At the top, 29 of 6,288 compare
   points of the RTL check rest on 20,000 random cycles, not on a proof.
-- The ECO of release 1.3 releases four nets outside its logic, three of the
-  profile unit and a capture memory's tie net, whose Metal2 covered spare
-  outputs. They keep their pins and are routed again on Metal2 and Metal3.
 - The block holds no metal fill, and the chip's fill must bring every layer
   to the minima of section Layout density.
 - On a die that holds one density window along each side, as the

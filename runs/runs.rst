@@ -58,6 +58,8 @@ release_1_3 (trial 3)              19b0f2a   faial_rake    ECO stopped  n/a     
 release_1_3 (trial 4)              28bbe82   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
 release_1_3 (release run)          7bd0aa0   faial_rake    ECO 6_final  +0.478    0.000      +0.092    0         0          299,857
 release_1_3 (extra DRC)            28bbe82   faial_rake    ECO 6_final  n/a       n/a        n/a       n/a       0          n/a
+release_1_4 (release run)          fc4e4ab   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
+release_1_4 (release run)          fc4e4ab   faial_rake    eco 6_final  +0.296    0.000      +0.114    0         0          303,937
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -103,6 +105,15 @@ flops, power from 212.144 to 212.155 mW, wire length from 1.50371 to 1.50882
 m, and synthesised cells from 11,722 to 11,676, since files.synth is now the
 synthesis of the patched RTL. The ECO rows give the routed ECO stage,
 variant saturation, whose DRC count is the held route's violations.
+
+The record was renewed at both levels by ``make record`` in the release run
+of release 1.4 (runs record "Release 1.4 rebuild"). The partition's rows
+came out as before. The top's moved with its new layout from the mended
+RTL: setup slack from +0.478 to +0.296 ns, now on the DFE feedback loop,
+hold slack from +0.092 to +0.114 ns, cell area from 299,857 to 303,937 um2,
+power from 212.155 to 212.531 mW, wire length from 1.50882 to 1.52551 m,
+timed endpoints from 9,147 to 9,142, excepted ones from 1,574 to 1,564, and
+synthesised cells from 11,676 to 11,793.
 
 The runs records "STATUS saturation flag, spare patch" and "Spare
 reconnection routed on the release 1.2 top" read release 1.2's database and
