@@ -30,7 +30,7 @@ eco-sources:
 # ------------------------------------------------------------------------------
 
 # The netlist that sign-off's equivalence check holds the ECO'd top to. It
-# is never placed, since the layout of record is the ECO on release 1.2.
+# is never placed, since release 1.3's layout is the ECO on release 1.2.
 SATURATION_DESIGN := $(TOP_ROOT)/designs/faial_rake_saturation.json
 SATURATION_RTL     = $(addprefix $(TOP_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(SATURATION_DESIGN)))
 SATURATION_SYNTH  := $(TOP_WORK)/results/ihp-sg13g2/faial_rake/saturation_synth
@@ -50,7 +50,7 @@ saturation-synth: $(TOP_STAMPS)/saturation_synth.done
 # ------------------------------------------------------------------------------
 
 # The routed top of release 1.2 takes the spare cell patch as flow variant
-# saturation, the top's database of record from release 1.3 on. A first
+# saturation, the top's database of record of release 1.3. A first
 # session routes the changed nets alone with every other net held as special
 # wiring, and a second one writes their wiring onto the release database,
 # whose other wires stay as they are. Metal2 and Metal3 serve, so that the
