@@ -75,10 +75,14 @@ the new value, which differs from the old value's prediction in 40, 40 and
 checks, and with the mend it passes. The run grew from 3,371 to 4,427
 cycles.
 
+Sign-off's bench check on a scratch copy with the line before the mend
+failed that run alone.
+
 .. code-block:: text
 
-   unmended   test=requests  119 checks failed: CODE12 40 of 40, CODE6 40 of 40, SCALE 39 of 40
-   mended     test=requests  passed
+   FAIL  bench        16 of 17 items passed, 23 s
+           fail run/test=requests: BENCH FAIL
+   119 checks failed in test requests
 
 Release run
 ===========
