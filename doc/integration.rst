@@ -850,10 +850,9 @@ The block was signed off alone. The points below were not run or not
 checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
-  over 10,000 cells does. Their run on the top of release 1.4 had given no
-  verdict when this datasheet was written (runs record "Release 1.4
-  rebuild"). They passed with no marker on the tops of releases 1.1 and
-  1.3. The partition's DRC runs them.
+  over 10,000 cells does. They ran on their own on the database of record
+  and passed with no marker in 3 h 13 min (runs record "Release 1.4
+  rebuild"). The partition's DRC runs them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a
   driver that only a higher metal joins (``make antenna-strict``). The

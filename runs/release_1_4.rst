@@ -106,7 +106,8 @@ Step                                       Commit    Time (s)   Outcome
 ``signoff run --release``, both levels     4c0b807   338, 789   SIGNOFF PASS at both levels
 ``make density``                           fc4e4ab   2,824      no window over a maximum, 12 minima at
                                                                 each level
-``make drc-extra`` on the top              fc4e4ab   running    no verdict yet
+``make drc-extra`` on the top              fc4e4ab   11,566     drc passed, 3 of 3 items, no marker in
+                                                                any deck
 =========================================  ========  =========  ==========================================
 
 The commits after fc4e4ab add the bench case, the model check and
@@ -114,8 +115,13 @@ documents, and change no input of a flow stage, so ``make signoff`` at
 4c0b807 rebuilt nothing. Its top sign-off ran the new bench case on the
 RTL and on both netlists.
 
+The extra DRC's latch-up part (LU.c and LU.c1) took 3 h 7 min of its
+3 h 13 min, as on release 1.3's top.
+
 .. code-block:: text
 
+   signoff run build/signoff_variants/drc_extra/faial_rake.toml --only drc -j 4 --out build/signoff/top_drc_extra
+   PASS  drc          3 of 3 items passed, 11560 s
    SIGNOFF PASS rake_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS faial_rake: 32 passed; not applicable: frozen, rebuilt
    setup/func/slow_1p08V_125C  0.29583 ns, u_dfe/decision[1]$_DFF_P_/Q to u_dfe/candidate_slot1[37]$_DFF_P_/D

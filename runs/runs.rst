@@ -60,6 +60,7 @@ release_1_3 (release run)          7bd0aa0   faial_rake    ECO 6_final  +0.478  
 release_1_3 (extra DRC)            28bbe82   faial_rake    ECO 6_final  n/a       n/a        n/a       n/a       0          n/a
 release_1_4 (release run)          fc4e4ab   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
 release_1_4 (release run)          fc4e4ab   faial_rake    eco 6_final  +0.296    0.000      +0.114    0         0          303,937
+release_1_4 (extra DRC)            fc4e4ab   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
