@@ -316,8 +316,8 @@ meanwhile appears in cycle p + Lmax + 19.
 With the AGC disabled and no packet, adc_gain shows a written AGC_GAIN value
 from the cycle in which the write is answered. When a CONTROL write disables
 the AGC, adc_gain shows the manual gain from the cycle after the write is
-answered, and when a clk_cfg reset does, from the cycle after the fifth edge
-at which rst_cfg_n is sampled low.
+answered, and when a clk_cfg reset does, from the cycle after the one that
+begins at the fifth rising edge at which rst_cfg_n is sampled low.
 
 Register port
 =============
