@@ -353,9 +353,11 @@ All partition pins are on the north edge: sample_in over the west half, the
 sums and the load bus over the east half, and the clock pin at the middle.
 The three history macros are stacked flush with the south and west core
 edges. Bank 0 (MX) and bank 1 (R0) face each other across a shared channel of
-about 70 um that holds their interface registers, and bank 2 (MX) sits above
-bank 1 and faces the logic. The fingers fill the north part, nearest the
-pins, and the channel east of the macros carries the wires to banks 0 and 1.
+about 70 um that holds their interface registers, and bank 2 (MX) sits 2 um
+above bank 1 and faces the logic. The kit's bank draws NWell, Metal2 and
+Metal4 up to its upper edge, so the two banks may not touch. The fingers
+fill the north part, nearest the pins, and the channel east of the macros
+carries the wires to banks 0 and 1.
 
 Top
 ---

@@ -148,8 +148,9 @@ cluster-global-check: $(CLUSTER_STAMPS)/global_place.done
 cluster-check-floorplan: $(CLUSTER_STAMPS)/detail_place.done
 	$(CLUSTER_CHECK_RUN) RUN_LOG_NAME_STEM=check_floorplan
 
-# The check must fail on a copy with bank 2 turned, a pin on the south edge
-# and its spare cells deleted but one, which is out of its grid cell
+# The check must fail on a copy with bank 2 turned and edge to edge on bank
+# 1, a pin on the south edge and its spare cells deleted but one, which is
+# out of its grid cell
 .PHONY: cluster-check-floorplan-test
 cluster-check-floorplan-test: $(CLUSTER_STAMPS)/detail_place.done
 	rm -rf $(CLUSTER_WORK)/broken
@@ -159,6 +160,7 @@ cluster-check-floorplan-test: $(CLUSTER_STAMPS)/detail_place.done
 	  echo "check_floorplan passed the broken copy"; exit 1; \
 	fi
 	@grep -q '^FAIL orientation' $(CLUSTER_LOGS)/check_floorplan_broken.log
+	@grep -q '^FAIL stack .*bank 2 0.00 um above bank 1' $(CLUSTER_LOGS)/check_floorplan_broken.log
 	@grep -q '^FAIL pins .*sum_slot0\[0\] on south' $(CLUSTER_LOGS)/check_floorplan_broken.log
 	@grep -q '^FAIL spare_cells .* in 1 of 16 clusters' $(CLUSTER_LOGS)/check_floorplan_broken.log
 	@grep -q '^FAIL spare_spread .*1 outside .*spare_r0_c0_nand2' $(CLUSTER_LOGS)/check_floorplan_broken.log

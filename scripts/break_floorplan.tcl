@@ -4,9 +4,9 @@
 # ==============================================================================
 
 # The copy in CHECK_RESULTS turns bank 2 to R0, so that it faces away from
-# the fingers, moves sum_slot0[0] to the south edge and deletes the spare
-# cells but one, which moves into the next grid cell east. The floorplan
-# check must fail on all four.
+# the fingers, and sets it edge to edge on bank 1. It moves sum_slot0[0] to
+# the south edge and deletes the spare cells but one, which moves into the
+# next grid cell east. The floorplan check must fail on all five.
 read_db $::env(CHECK_SOURCE)/3_place.odb
 
 set block [ord::get_db_block]
@@ -18,9 +18,10 @@ foreach inst [$block getInsts] {
     lappend banks [list [$inst getName] $inst]
   }
 }
-set bank2 [lindex [lsort -dictionary -index 0 $banks] 2 1]
+lassign [lmap bank [lsort -dictionary -index 0 $banks] {lindex $bank 1}] bank0 bank1 bank2
 $bank2 setPlacementStatus PLACED
 $bank2 setOrient R0
+$bank2 setLocation [[$bank2 getBBox] xMin] [[$bank1 getBBox] yMax]
 $bank2 setPlacementStatus FIRM
 
 set bpin [lindex [[$block findBTerm {sum_slot0[0]}] getBPins] 0]

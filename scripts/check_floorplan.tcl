@@ -175,12 +175,13 @@ if {$::env(DESIGN_NAME) eq "rake_cluster"} {
   set channel [um [expr {[$bank1 yMin] - [$bank0 yMax]}]]
   set site    [[lindex [$block getRows] 0] getSite]
   set west    [expr {[$core xMin] + [$site getWidth]}]
+  set gap     [um [expr {[$bank2 yMin] - [$bank1 yMax]}]]
   set stacked [expr {[$bank0 xMin] < $west && [$bank1 xMin] < $west && [$bank2 xMin] < $west
-                     && [$bank0 yMin] == [$core yMin] && [$bank2 yMin] == [$bank1 yMax]
+                     && [$bank0 yMin] == [$core yMin] && abs($gap - $::env(FLOORPLAN_BANK_GAP)) < 0.001
                      && abs($channel - $::env(FLOORPLAN_BANK_CHANNEL)) <= 1.0}]
-  verdict stack $stacked [format "bank 0 %.2f um east and %.2f um north of the core corner, channel %.2f um (target %g), bank 2 %.2f um above bank 1" \
+  verdict stack $stacked [format "bank 0 %.2f um east and %.2f um north of the core corner, channel %.2f um (target %g), bank 2 %.2f um above bank 1 (target %g)" \
     [um [expr {[$bank0 xMin] - [$core xMin]}]] [um [expr {[$bank0 yMin] - [$core yMin]}]] \
-    $channel $::env(FLOORPLAN_BANK_CHANNEL) [um [expr {[$bank2 yMin] - [$bank1 yMax]}]]]
+    $channel $::env(FLOORPLAN_BANK_CHANNEL) $gap $::env(FLOORPLAN_BANK_GAP)]
 }
 
 # ------------------------------------------------------------------------------

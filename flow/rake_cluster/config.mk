@@ -64,6 +64,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export FLOORPLAN_UTILIZATION  = 52
 export FLOORPLAN_EAST_CHANNEL = 190
 export FLOORPLAN_BANK_CHANNEL = 70
+
+# The kit's bank draws NWell, Metal2 and Metal4 up to its upper edge, so two
+# banks placed edge to edge break NW.b and M2.b. Banks 1 and 2 keep this gap,
+# more than the 1.80 um that NW.b1 asks between NWells of different nets.
+export FLOORPLAN_BANK_GAP     = 2.00
 export CORE_MARGIN            = 10
 export MACRO_PLACE_HALO       = 10 10
 

@@ -64,10 +64,10 @@ set total_area  [expr {$cell_area + $macro_area}]
 set core_width  [expr {ceil(($bank_width + $::env(FLOORPLAN_EAST_CHANNEL)) / $site_width) * $site_width}]
 set core_height [expr {ceil($total_area / $utilization / $core_width / $row_height) * $row_height}]
 
-# Banks 0 and 1 face each other across the channel, bank 2 sits on bank 1,
-# and the logic needs rows above the stack.
+# Banks 0 and 1 face each other across the channel, bank 2 sits just above
+# bank 1, and the logic needs rows above the stack.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set stack_height [expr {3 * $bank_height + $::env(FLOORPLAN_BANK_CHANNEL) + $halo_y}]
+set stack_height [expr {3 * $bank_height + $::env(FLOORPLAN_BANK_CHANNEL) + $::env(FLOORPLAN_BANK_GAP) + $halo_y}]
 if {$core_height < $stack_height + 10 * $row_height} {
   utl::error FLW 902 "A core of [format %.2f $core_height] um leaves no rows above the bank stack of [format %.2f $stack_height] um."
 }

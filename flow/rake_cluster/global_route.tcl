@@ -64,6 +64,16 @@ foreach net [$block getNets] {
       lassign [[$iterm getInst] getLocation] x y
     }
     set side [pin_side $x $y]
+
+    # A bank pin lies just inside its bank's edge, where pin_side finds no
+    # channel, so the bank's own face decides
+    set instance [[$iterm getInst] getName]
+    if {$instance in [list $bank0 $bank1]} {
+      set side channel
+    } elseif {$instance eq $bank2} {
+      set side north
+    }
+
     if {[$iterm isOutputSignal]} {
       set driver_side $side
     } elseif {$side eq "channel"} {

@@ -21,12 +21,12 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 
 # Every bank has its pins on its lower edge in R0. Bank 0 (MX) on the core's
 # south edge and bank 1 (R0) face each other across the shared channel, which
-# holds their interface registers. Bank 2 (MX) sits on bank 1 and faces the
-# fingers.
+# holds their interface registers. Bank 2 (MX) sits just above bank 1 and
+# faces the fingers.
 set bank_rows [list \
   [list MX $core_bottom] \
   [list R0 [expr {$core_bottom + $bank_height + $::env(FLOORPLAN_BANK_CHANNEL)}]] \
-  [list MX [expr {$core_bottom + 2 * $bank_height + $::env(FLOORPLAN_BANK_CHANNEL)}]]]
+  [list MX [expr {$core_bottom + 2 * $bank_height + $::env(FLOORPLAN_BANK_CHANNEL) + $::env(FLOORPLAN_BANK_GAP)}]]]
 
 # place_macro shifts a bank by less than a track pitch, to put as many of its
 # pins on tracks as their own pitch allows.
