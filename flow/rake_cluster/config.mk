@@ -145,9 +145,11 @@ export MEMORY_DIODE_SPAN = 150
 export ANTENNA_RATIO_MARGIN = 30
 
 # Routed parasitics exceed the global route's estimate on the long channel
-# nets, so repair leaves margin in slew and hold. A margin of 0.05 ns left
-# the bank inputs 0.097 ns short of hold after routing.
+# nets, so repair leaves margin in slew, load and hold. A margin of 0.05 ns
+# left the bank inputs 0.097 ns short of hold after routing, and with no
+# load margin a bank output drove 64.9 fF against its 64 fF limit.
 export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ------------------------------------------------------------------------------
 # Detailed route and finishing
