@@ -66,7 +66,7 @@ early: cluster-early top-early
 
 floorplan-check: cluster-check-floorplan cluster-check-floorplan-test top-check-floorplan top-check-floorplan-test
 
-own-check-tests: reset-four-state reset-four-state-test tm2-spacing-test antenna-strict-test
+own-check-tests: reset-four-state reset-four-state-test tm2-spacing-test antenna-strict-test macro-edge-drc-test
 
 test ci: model-check mutants cluster-global-check early floorplan-check own-check-tests
 
@@ -115,6 +115,50 @@ reset-four-state-netlist-test:
 	@grep -q '^FAIL   u_cluster0.sum_slot0 ' $(RESET_WORK)/broken_netlist.log
 	@grep -q '^reset_four_state FAIL netlist, reset_cycles 4 16' $(RESET_WORK)/broken_netlist.log
 	@echo "reset_four_state failed the broken partition netlist as it should"
+
+# ------------------------------------------------------------------------------
+# Macro edges
+# ------------------------------------------------------------------------------
+
+# Sign-off's decks take the kit's memories as black boxes, so nothing there
+# checks a memory's own drawn layers against what lies next to it. These
+# targets run the kit's main and maximal decks on a band about every memory
+# edge, cut from each level's final GDS.
+MACRO_EDGE_WORK := build/macro_edges
+MACRO_EDGE_JOBS := 8
+MACRO_EDGE_GDS  = rake_cluster=$(CLUSTER_RESULTS)/6_final.gds faial_rake=$(TOP_RECORD_RESULTS)/6_final.gds
+BANK_GAP        := $(shell sed -n 's/^export FLOORPLAN_BANK_GAP *= *//p' flow/rake_cluster/config.mk)
+
+.PHONY: macro-edge-drc macro-edge-drc-test
+
+macro-edge-drc:
+	@failed=""; for entry in $(MACRO_EDGE_GDS); do \
+	  level=$${entry%%=*}; \
+	  $(LAYOUT_PYTHON) scripts/macro_edge_drc.py $${entry#*=} --level $$level --out $(MACRO_EDGE_WORK)/$$level \
+	    --jobs $(MACRO_EDGE_JOBS) | tee $(MACRO_EDGE_WORK)_$$level.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "macro-edge-drc: failed:$$failed"; exit 1; fi
+
+# Two banks edge to edge must break NW.b and M2.b, as the partition's first
+# floorplan did, and two banks at the floorplan's gap must pass
+macro-edge-drc-test:
+	mkdir -p $(MACRO_EDGE_WORK)/test
+	$(LAYOUT_PYTHON) scripts/bank_pair.py $(MACRO_EDGE_WORK)/test/abutted.gds --gap 0
+	$(LAYOUT_PYTHON) scripts/bank_pair.py $(MACRO_EDGE_WORK)/test/spaced.gds --gap $(BANK_GAP)
+	@$(LAYOUT_PYTHON) scripts/macro_edge_drc.py $(MACRO_EDGE_WORK)/test/abutted.gds --level abutted \
+	  --out $(MACRO_EDGE_WORK)/test/abutted --jobs 2 > $(MACRO_EDGE_WORK)/test/abutted.log 2>&1 & abutted=$$!; \
+	$(LAYOUT_PYTHON) scripts/macro_edge_drc.py $(MACRO_EDGE_WORK)/test/spaced.gds --level spaced \
+	  --out $(MACRO_EDGE_WORK)/test/spaced --jobs 2 > $(MACRO_EDGE_WORK)/test/spaced.log 2>&1; spaced=$$?; \
+	wait $$abutted; abutted=$$?; \
+	cat $(MACRO_EDGE_WORK)/test/abutted.log $(MACRO_EDGE_WORK)/test/spaced.log; \
+	if [ $$abutted -ne 1 ]; then echo "macro_edge_drc exited with $$abutted on abutted banks"; exit 1; fi; \
+	if [ $$spaced -ne 0 ]; then echo "macro_edge_drc exited with $$spaced on banks $(BANK_GAP) um apart"; exit 1; fi
+	@grep -q '^FAIL macro_edge_drc abutted main NW.b: 4 markers, at (0.390, 136.970); (285.940, 136.970)' \
+	  $(MACRO_EDGE_WORK)/test/abutted.log
+	@grep -q '^FAIL macro_edge_drc abutted main M2.b: ' $(MACRO_EDGE_WORK)/test/abutted.log
+	@grep -q '^macro_edge_drc PASS: spaced both decks' $(MACRO_EDGE_WORK)/test/spaced.log
+	@echo "macro_edge_drc failed the abutted banks and passed the spaced ones as it should"
 
 # ------------------------------------------------------------------------------
 # TopMetal2 spacing and supply current density
@@ -593,7 +637,7 @@ current-density-levels:
 SIGNOFF_STEPS = cluster-check-floorplan top-check-floorplan signoff-rake_cluster signoff-faial_rake \
   power-sources-check ir-sum scan-shift reset-four-state \
   reset-four-state-netlist top-flat-timing top-clock-figures boundary-timing clock-trunk-arrivals tm2-spacing \
-  current-density-levels antenna-strict
+  current-density-levels antenna-strict macro-edge-drc
 
 # Each step's wall time goes to build/signoff_steps.log
 signoff:
