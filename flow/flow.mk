@@ -183,8 +183,14 @@ $(CLUSTER_REPORTS)/3_place.png: $(CLUSTER_STAMPS)/detail_place.done $(FLOW_ROOT)
 	klayout -zz -r $(FLOW_ROOT)/flow/common/layout_image.py -rd layout=$(CLUSTER_RESULTS)/3_place.odb.def \
 	  -rd lefs=$(CLUSTER_LEFS) -rd image=$@
 
-.PHONY: cluster-image cluster-all cluster-clean
+# Close-up of the routed partition's west end of the gap between banks 1
+# and 2, which the floorplan puts at 355.28 to 357.28 um
+$(CLUSTER_REPORTS)/6_final_bank_gap.png: $(CLUSTER_STAMPS)/final.done $(FLOW_ROOT)/scripts/bank_gap_image.py
+	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/bank_gap_image.py $(CLUSTER_RESULTS)/6_final.gds $@ --box 0 348 40 364
+
+.PHONY: cluster-image cluster-gap-image cluster-all cluster-clean
 cluster-image: $(CLUSTER_REPORTS)/3_place.png
+cluster-gap-image: $(CLUSTER_REPORTS)/6_final_bank_gap.png
 cluster-all: cluster-place cluster-check-floorplan cluster-early cluster-image
 
 cluster-clean:

@@ -46,7 +46,6 @@ if len(tops) != 1:
 top = tops[0]
 dbu = layout.dbu
 
-boundary_layer = layout.find_layer(*PR_BOUNDARY)
 # The kit's macros name their own subcells alike, so a macro is a matching
 # cell that no matching cell calls
 matching = {cell.cell_index() for cell in layout.each_cell() if fnmatch.fnmatchcase(cell.name, arguments.macro)}
@@ -59,6 +58,7 @@ if not macro_cells:
 def outline(cell):
     # The kit's macros draw shapes past their abstract's outline, so the
     # outline is the prBoundary shape where the macro has one
+    boundary_layer = cell.layout().find_layer(*PR_BOUNDARY)
     if boundary_layer is not None:
         shapes = db.Region(cell.begin_shapes_rec(boundary_layer))
         if not shapes.is_empty():
@@ -70,8 +70,9 @@ macros = []
 iterator = top.begin_instances_rec()
 iterator.targets = list(macro_cells)
 for element in iterator.each():
-    cell = macro_cells[element.inst_cell().cell_index()]
-    macros.append((cell.name, outline(cell).transformed(element.trans() * element.inst_trans())))
+    index = element.inst_cell().cell_index()
+    transform = element.trans() * element.inst_trans()
+    macros.append((index, outline(macro_cells[index]).transformed(transform), transform))
 if not macros:
     fail(f"{top.name} places no instance of {arguments.macro}")
 
@@ -86,56 +87,76 @@ band   = int(round(arguments.band / dbu))
 margin = int(round(arguments.margin / dbu))
 reach  = band + margin
 
-# Macros whose cuts touch are checked together, and each group on its own
-groups = []
-for name, box in sorted(macros, key=lambda macro: (macro[1].left, macro[1].bottom)):
-    outer = box.enlarged(reach, reach)
-    touching = [group for group in groups if any(outer.overlaps(other.enlarged(reach, reach)) for _, other in group)]
-    merged = [(name, box)]
-    for group in touching:
-        groups.remove(group)
-        merged += group
-    groups.append(merged)
-
 # The decks get absolute paths, since they wrote no report to a relative one
 output = os.path.abspath(arguments.out)
 os.makedirs(output, exist_ok=True)
-judged = db.Region()
-cuts = []
-for number, group in enumerate(groups):
-    group_judged = db.Region()
-    cut = db.Region()
-    for name, box in group:
-        group_judged += db.Region(box.enlarged(band, band)) - db.Region(box.enlarged(-band, -band))
-        cut += db.Region(box.enlarged(reach, reach)) - db.Region(box.enlarged(-reach, -reach))
-    group_judged.merge()
-    judged += group_judged
+
+
+def cut_out(source, source_top, placed, folder):
+    judged = db.Region()
+    cut    = db.Region()
+    for _, box, _ in placed:
+        judged += db.Region(box.enlarged(band, band)) - db.Region(box.enlarged(-band, -band))
+        cut    += db.Region(box.enlarged(reach, reach)) - db.Region(box.enlarged(-reach, -reach))
+    judged.merge()
     cut.merge()
 
     cut_layout = db.Layout()
     cut_layout.dbu = dbu
     cut_top = cut_layout.create_cell("macro_edges")
-    for layer_index in layout.layer_indexes():
-        info   = layout.get_info(layer_index)
+    for layer_index in source.layer_indexes():
+        info   = source.get_info(layer_index)
         shapes = db.Region()
         for piece in cut.each():
-            shapes += db.Region(top.begin_shapes_rec_touching(layer_index, piece.bbox())) & db.Region(piece)
+            shapes += db.Region(source_top.begin_shapes_rec_touching(layer_index, piece.bbox())) & db.Region(piece)
         shapes.merge()
         if not shapes.is_empty():
             cut_top.shapes(cut_layout.layer(info.layer, info.datatype)).insert(shapes)
 
-    folder = os.path.join(output, f"group_{number}")
     os.makedirs(folder, exist_ok=True)
     cut_gds = os.path.join(folder, "macro_edges.gds")
     cut_layout.write(cut_gds)
-    cuts.append((folder, cut_gds, group_judged))
-    print(f"macro_edge_drc {arguments.level}: group {number}, " + ", ".join(sorted({name for name, _ in group}))
-          + f", {len(group)} macros")
-judged.merge()
+    return cut_gds, judged
 
-area = judged.area() * dbu * dbu
+
+# Macros whose cuts touch are checked together, and each group on its own
+groups = []
+for macro in sorted(macros, key=lambda macro: (macro[1].left, macro[1].bottom)):
+    outer = macro[1].enlarged(reach, reach)
+    touching = [group for group in groups if any(outer.overlaps(other[1].enlarged(reach, reach)) for other in group)]
+    merged = [macro]
+    for group in touching:
+        groups.remove(group)
+        merged += group
+    groups.append(merged)
+
+cuts = []
+for number, group in enumerate(groups):
+    folder = os.path.join(output, f"group_{number}")
+    cut_gds, judged = cut_out(layout, top, group, folder)
+    cuts.append((folder, cut_gds, judged, group))
+    names = sorted({macro_cells[index].name for index, _, _ in group})
+    print(f"macro_edge_drc {arguments.level}: group {number}, {', '.join(names)}, {len(group)} macros")
+
+# Each memory alone, cut and checked the same way, gives the markers that
+# its own layout makes. Sign-off takes the kit's layout as right, so a
+# placed memory's marker that matches one of these is listed as the kit's
+# and not counted.
+alone = {}
+for index in sorted({index for index, _, _ in macros}):
+    single = db.Layout()
+    single.dbu = dbu
+    single_top = single.create_cell("macro_alone")
+    copy = single.create_cell(macro_cells[index].name)
+    copy.copy_tree(macro_cells[index])
+    single_top.insert(db.CellInstArray(copy.cell_index(), db.Trans()))
+    folder = os.path.join(output, f"alone_{macro_cells[index].name}")
+    cut_gds, judged = cut_out(single, single_top, [(index, outline(copy), db.ICplxTrans())], folder)
+    alone[index] = (folder, cut_gds, judged)
+
+area = sum(judged.area() for _, _, judged, _ in cuts) * dbu * dbu
 print(f"macro_edge_drc {arguments.level}: {len(macros)} macros in {len(groups)} groups, band {arguments.band:.1f} um "
-      f"about each edge ({area:.0f} um2), cut {arguments.margin:.1f} um beyond it")
+      f"about each edge ({area:.0f} um2), cut {arguments.margin:.1f} um beyond it, {len(alone)} memories alone")
 
 # ------------------------------------------------------------------------------
 # Kit decks
@@ -184,9 +205,10 @@ def run_deck(folder, cut_gds, deck, script, settings, finished):
     return report, ""
 
 
-runs = [(folder, cut_gds) + deck for folder, cut_gds, _ in cuts for deck in DECKS]
+cut_files = [(folder, cut_gds) for folder, cut_gds, _, _ in cuts] + [(folder, cut_gds) for folder, cut_gds, _ in alone.values()]
+runs = [cut_file + deck for cut_file in cut_files for deck in DECKS]
 with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-    results = list(pool.map(lambda run: run_deck(*run), runs))
+    results = dict(zip([(run[0], run[2]) for run in runs], pool.map(lambda run: run_deck(*run), runs)))
 
 # ------------------------------------------------------------------------------
 # Markers in the band
@@ -194,11 +216,10 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
 
 number_pattern   = r"-?\d+(?:\.\d+)?"
 geometry_pattern = r"(polygon|box|edge-pair|edge|path|point)\s*:"
-outside = 0
-markers = {deck: {} for deck, *_ in DECKS}
-bands = {folder: group_judged for folder, _, group_judged in cuts}
-for run, (result, problem) in zip(runs, results):
-    folder, deck = run[0], run[2]
+
+
+def band_markers(folder, deck, judged):
+    result, problem = results[(folder, deck)]
     if result is None:
         fail(f"deck {deck} of {folder} {problem}")
     try:
@@ -209,6 +230,7 @@ for run, (result, problem) in zip(runs, results):
     if items is None:
         fail(f"{result} has no items section")
 
+    inside, outside = [], 0
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip().strip("'")
         shapes = [value.text.strip() for value in item.iter("value")
@@ -221,15 +243,38 @@ for run, (result, problem) in zip(runs, results):
                 fail(f"{result} holds a marker of {rule} that cannot be read: {shape!r}")
             xs, ys = points[0::2], points[1::2]
             box = db.Box(int(round(min(xs) / dbu)), int(round(min(ys) / dbu)),
-                         int(round(max(xs) / dbu)), int(round(max(ys) / dbu))).enlarged(1, 1)
-            if (bands[folder] & db.Region(box)).is_empty():
+                         int(round(max(xs) / dbu)), int(round(max(ys) / dbu)))
+            if (judged & db.Region(box.enlarged(1, 1))).is_empty():
                 outside += 1
-                continue
-            markers[deck].setdefault(rule, []).append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+            else:
+                inside.append((rule, box))
+    return inside, outside
 
-# Outside the band lie the cut's own edges and the memories' insides, which
-# are the kit's
+
+own = {deck: {} for deck, *_ in DECKS}
+for index, (folder, _, judged) in alone.items():
+    for deck, *_ in DECKS:
+        own[deck][index] = band_markers(folder, deck, judged)[0]
+
+markers = {deck: {} for deck, *_ in DECKS}
+kit_markers = {deck: {} for deck, *_ in DECKS}
+outside = 0
+for folder, _, judged, group in cuts:
+    for deck, *_ in DECKS:
+        inside, count = band_markers(folder, deck, judged)
+        outside += count
+        expected = {(rule, own_box.transformed(transform))
+                    for index, _, transform in group for rule, own_box in own[deck][index]}
+        for rule, box in inside:
+            listing = kit_markers if (rule, box) in expected else markers
+            listing[deck].setdefault(rule, []).append(box.center().to_dtype(dbu))
+
+# Outside the band lie the cut's own edges and the memories' insides
 print(f"macro_edge_drc {arguments.level}: {outside} markers outside the band, not judged")
+for deck, rules in kit_markers.items():
+    for rule, places in sorted(rules.items()):
+        print(f"NOTE macro_edge_drc {arguments.level} {deck} {rule}: {len(places)} markers that the memory "
+              f"makes alone, the kit's layout, not counted")
 
 failures = 0
 for deck, rules in markers.items():
@@ -237,8 +282,8 @@ for deck, rules in markers.items():
         print(f"PASS macro_edge_drc {arguments.level} {deck}: no marker in the band")
     for rule, places in sorted(rules.items()):
         failures += len(places)
-        places.sort(key=lambda place: (place[1], place[0]))
-        where = "; ".join(f"({x:.3f}, {y:.3f})" for x, y in places[:3])
+        places.sort(key=lambda place: (place.y, place.x))
+        where = "; ".join(f"({place.x:.3f}, {place.y:.3f})" for place in places[:3])
         print(f"FAIL macro_edge_drc {arguments.level} {deck} {rule}: {len(places)} markers, at {where}")
 
 if failures:
