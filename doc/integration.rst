@@ -23,8 +23,8 @@ names.
 Short name             Run
 =====================  ========================================================
 database of record     routed top after its second timing ECO round, built by
-                       the release run of release 1.4 (runs record "Release
-                       1.4 rebuild"),
+                       the release run of release 1.5 (runs record "Release
+                       1.5 rebuild"),
                        build/faial_rake/results/ihp-sg13g2/faial_rake/eco
 top sign-off           ``signoff run signoff/faial_rake.toml`` of ``make
                        signoff`` on the database of record, folder
@@ -229,7 +229,7 @@ its partition's regional gate, whose output is the partition's clk_bb pin.
 The capture, tables and detect gates hang on leaves 1, 2 and 3, and the top's
 ungated registers form one group a leaf, each behind a sg13g2_buf_8. The
 trees below the leaves are padded with sg13g2_buf_4 stages to the
-partitions' mean register arrival, which was 2.865 ns at the slow corner
+partitions' mean register arrival, which was 2.904 ns at the slow corner
 (trunk report).
 
 clk_cfg has its own tree below its mux, padded in the same way to the mean
@@ -247,18 +247,18 @@ mode's arrivals of clk_bb follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.212           0.134           0.121           0.080
-trunk root buffer               0.367           0.226           0.201           0.132
-H-tree centre buffers           0.527 to 0.530  0.331 to 0.332  0.296 to 0.297  0.199 to 0.200
-middle repeaters                0.699 to 0.752  0.443 to 0.486  0.397 to 0.436  0.271 to 0.301
-leaf buffers                    0.871 to 0.957  0.557 to 0.627  0.500 to 0.564  0.344 to 0.393
-partition clock pins            1.333 to 1.513  0.865 to 1.010  0.777 to 0.909  0.535 to 0.637
-partition registers, mean       2.670 to 2.850  1.723 to 1.868  1.555 to 1.687  1.079 to 1.181
-capture region registers, mean  2.716           1.728           1.560           1.068
-detect region registers, mean   2.795           1.814           1.638           1.134
-tables region registers, mean   2.683           1.768           1.596           1.120
-ungated groups, mean            2.567 to 2.818  1.629 to 1.792  1.470 to 1.618  1.009 to 1.131
-clk_cfg registers, mean         2.942           1.822           1.644           1.100
+clk_bb scan mux output          0.215           0.135           0.122           0.081
+trunk root buffer               0.371           0.229           0.204           0.134
+H-tree centre buffers           0.534 to 0.536  0.334 to 0.335  0.299 to 0.300  0.201
+middle repeaters                0.734 to 0.739  0.467 to 0.474  0.419 to 0.425  0.286 to 0.291
+leaf buffers                    0.925 to 0.958  0.598 to 0.626  0.538 to 0.563  0.372 to 0.392
+partition clock pins            1.404 to 1.567  0.922 to 1.055  0.825 to 0.945  0.573 to 0.666
+partition registers, mean       2.759 to 2.923  1.795 to 1.928  1.621 to 1.741  1.130 to 1.224
+capture region registers, mean  2.767           1.764           1.593           1.091
+detect region registers, mean   2.802           1.814           1.638           1.133
+tables region registers, mean   2.756           1.810           1.634           1.143
+ungated groups, mean            2.756 to 2.940  1.765 to 1.862  1.593 to 1.681  1.099 to 1.171
+clk_cfg registers, mean         2.882           1.788           1.613           1.085
 ==============================  ==============  ==============  ==============  ==============
 
 In the shift mode scan_clk enters both muxes and takes the same trunk. Its
@@ -267,18 +267,18 @@ arrivals follow.
 ==============================  ==============  ==============  ==============  ==============
 Point                           Slow late       Typ late        Typ early       Fast early
 ==============================  ==============  ==============  ==============  ==============
-clk_bb scan mux output          0.608           0.361           0.326           0.204
-trunk root buffer               0.762           0.453           0.407           0.256
-H-tree centre buffers           0.923 to 0.926  0.558           0.501 to 0.502  0.324
-middle repeaters                1.095 to 1.148  0.670 to 0.713  0.603 to 0.642  0.395 to 0.425
-leaf buffers                    1.267 to 1.353  0.784 to 0.854  0.706 to 0.769  0.468 to 0.517
-partition clock pins            1.729 to 1.909  1.092 to 1.237  0.982 to 1.114  0.659 to 0.761
-partition registers, mean       3.066 to 3.246  1.950 to 2.095  1.760 to 1.892  1.203 to 1.305
-capture region registers, mean  3.112           1.955           1.765           1.193
-detect region registers, mean   3.191           2.041           1.843           1.259
-tables region registers, mean   3.079           1.994           1.801           1.244
-ungated groups, mean            2.963 to 3.214  1.856 to 2.019  1.675 to 1.823  1.133 to 1.256
-clk_cfg registers, mean         3.172           1.952           1.762           1.179
+clk_bb scan mux output          0.616           0.365           0.331           0.207
+trunk root buffer               0.772           0.459           0.412           0.259
+H-tree centre buffers           0.935 to 0.937  0.564 to 0.565  0.507 to 0.508  0.326 to 0.327
+middle repeaters                1.134 to 1.140  0.697 to 0.704  0.627 to 0.633  0.412 to 0.416
+leaf buffers                    1.326 to 1.359  0.828 to 0.856  0.746 to 0.771  0.498 to 0.517
+partition clock pins            1.805 to 1.968  1.152 to 1.285  1.033 to 1.153  0.698 to 0.792
+partition registers, mean       3.160 to 3.324  2.025 to 2.158  1.829 to 1.949  1.256 to 1.349
+capture region registers, mean  3.168           1.994           1.801           1.217
+detect region registers, mean   3.203           2.044           1.846           1.258
+tables region registers, mean   3.157           2.039           1.842           1.269
+ungated groups, mean            3.157 to 3.341  1.995 to 2.092  1.801 to 1.889  1.224 to 1.297
+clk_cfg registers, mean         3.189           1.964           1.772           1.187
 ==============================  ==============  ==============  ==============  ==============
 
 Insertion delay for the neighbours
@@ -295,17 +295,17 @@ fast (1.32 V, -40 C).
 =========  =====  ==============================  =========  =========  =========
 Clock      Mode   Neighbours                      Slow (ns)  Typ (ns)   Fast (ns)
 =========  =====  ==============================  =========  =========  =========
-clk_bb     func   ADC retimer, MAC, FEC decoder   2.595      1.683      1.168
-clk_cfg    func   AXI master                      2.797      1.733      1.159
-scan_clk   shift  tester                          2.977      1.895      1.293
+clk_bb     func   ADC retimer, MAC, FEC decoder   2.650      1.716      1.189
+clk_cfg    func   AXI master                      2.740      1.701      1.144
+scan_clk   shift  tester                          3.032      1.928      1.314
 =========  =====  ==============================  =========  =========  =========
 
 A neighbour clocked later than the mean spends the difference from the setup
 budget of the block's inputs and from the hold margin at its own inputs. One
 clocked earlier spends it from the setup budget of the block's outputs and
 from the hold margin at the block's inputs, whose minimum budget is 0 ns. The
-block's own port registers lie within 0.163 ns of the clk_bb mean, 0.014 ns of
-the clk_cfg mean and 0.167 ns of the scan_clk mean at the slow corner, which
+block's own port registers lie within 0.097 ns of the clk_bb mean, 0.017 ns of
+the clk_cfg mean and 0.097 ns of the scan_clk mean at the slow corner, which
 sign-off has already counted (top sign-off, clock check).
 
 In the functional mode the scan ports stay timed against clk_bb with 2.5 ns
@@ -451,18 +451,18 @@ Workload power
 
 Sign-off measured the power of the workload run ``test=workload`` in the
 functional mode at the typical corner. The top's figure counts each
-partition as a macro of 48.92 mW, the total of the partition's own run. The
+partition as a macro of 48.96 mW, the total of the partition's own run. The
 table gives each level's power by part (top and partition sign-off).
 
 =====================  ==============  ================
 Part                   faial_rake      rake_cluster
                        (mW)            (mW)
 =====================  ==============  ================
-clock network          6.03            10.66
-sequential             4.59            10.14
-combinational          5.90            6.54
-macros                 196.01          21.58
-total                  212.53          48.92
+clock network          5.94            10.51
+sequential             4.58            10.12
+combinational          5.85            6.75
+macros                 196.16          21.58
+total                  212.53          48.96
 =====================  ==============  ================
 
 The top's macros are the four partitions and its five memories, which take
@@ -506,10 +506,10 @@ feed points held at the ideal supply (top and partition sign-off).
 =============  ====  ================  ====================================
 Level          Net   Drop              Worst at
 =============  ====  ================  ====================================
-rake_cluster   VDD   0.177%, 2.13 mV   delaybuf_15_clk_bb
-rake_cluster   VSS   0.160%, 1.92 mV   clkbuf_4_5_0_clk_bb_regs
+rake_cluster   VDD   0.140%, 1.68 mV   clkbuf_6_7_0_clk_bb_regs
+rake_cluster   VSS   0.216%, 2.59 mV   clkbuf_6_17_0_clk_bb_regs
 faial_rake     VDD   0.560%, 6.72 mV   u_cluster1, its supply pins
-faial_rake     VSS   0.558%, 6.69 mV   u_cluster2, its supply pins
+faial_rake     VSS   0.558%, 6.70 mV   u_cluster2, its supply pins
 =============  ====  ================  ====================================
 
 The top's solver joins the supply pins of each partition copy at one node
@@ -524,8 +524,8 @@ drop. The table gives the sum of each rail against 3% of 1.2 V, 36 mV
 =====  =======================  =============  ===============
 Rail   Top at the feed points   Partition      Sum
 =====  =======================  =============  ===============
-VDD    6.57 mV, u_cluster1      2.13 mV        8.70 mV, 0.72%
-VSS    6.53 mV, u_cluster2      1.92 mV        8.45 mV, 0.70%
+VDD    6.58 mV, u_cluster1      1.68 mV        8.26 mV, 0.69%
+VSS    6.53 mV, u_cluster2      2.59 mV        9.12 mV, 0.76%
 =====  =======================  =============  ===============
 
 The worst feed points lie in the two middle copies, farthest from the strap
@@ -587,41 +587,41 @@ alike.
 ======  =====  ========  ====  =======  =======  =======
 Corner  Check  Group     Pins  Most     Typical  Least
 ======  =====  ========  ====  =======  =======  =======
-slow    setup  sample    384   +0.056   +0.039   +0.035
-slow    setup  load      112   +0.041   +0.038   +0.036
-slow    setup  sum       144   +0.083   +0.045   +0.036
-slow    setup  scan_in   8     +0.048   +0.043   +0.040
-slow    setup  scan_out  8     +0.010   +0.010   +0.009
-slow    hold   sample    384   +0.153   +0.091   +0.056
-slow    hold   load      112   +0.137   +0.104   +0.059
-slow    hold   sum       144   +0.065   +0.059   +0.029
-slow    hold   scan_in   8     +0.104   +0.092   +0.065
-slow    hold   scan_out  8     +0.116   +0.114   +0.113
-typ     setup  sample    384   +0.039   +0.026   +0.022
-typ     setup  load      112   +0.027   +0.025   +0.022
-typ     setup  sum       144   +0.055   +0.033   +0.025
-typ     setup  scan_in   8     +0.035   +0.029   +0.025
-typ     setup  scan_out  8     +0.011   +0.011   +0.010
-typ     hold   sample    384   +0.091   +0.058   +0.037
-typ     hold   load      112   +0.084   +0.066   +0.041
-typ     hold   sum       144   +0.038   +0.035   +0.019
-typ     hold   scan_in   8     +0.062   +0.058   +0.042
-typ     hold   scan_out  8     +0.069   +0.068   +0.068
-fast    setup  sample    384   +0.030   +0.017   +0.014
-fast    setup  load      112   +0.019   +0.017   +0.016
-fast    setup  sum       144   +0.036   +0.024   +0.023
-fast    setup  scan_in   8     +0.025   +0.019   +0.018
-fast    setup  scan_out  8     +0.010   +0.010   +0.009
-fast    hold   sample    384   +0.059   +0.040   +0.026
-fast    hold   load      112   +0.052   +0.044   +0.030
-fast    hold   sum       144   +0.024   +0.022   +0.013
-fast    hold   scan_in   8     +0.044   +0.039   +0.029
-fast    hold   scan_out  8     +0.044   +0.044   +0.043
+slow    setup  sample    384   +0.055   +0.035   +0.032
+slow    setup  load      112   +0.037   +0.034   +0.032
+slow    setup  sum       144   +0.091   +0.049   +0.040
+slow    setup  scan_in   8     +0.040   +0.038   +0.037
+slow    setup  scan_out  8     +0.015   +0.014   +0.014
+slow    hold   sample    384   +0.131   +0.096   +0.062
+slow    hold   load      112   +0.142   +0.111   +0.065
+slow    hold   sum       144   +0.083   +0.057   +0.025
+slow    hold   scan_in   8     +0.101   +0.092   +0.079
+slow    hold   scan_out  8     +0.103   +0.098   +0.093
+typ     setup  sample    384   +0.037   +0.024   +0.021
+typ     setup  load      112   +0.026   +0.022   +0.021
+typ     setup  sum       144   +0.060   +0.035   +0.027
+typ     setup  scan_in   8     +0.029   +0.027   +0.024
+typ     setup  scan_out  8     +0.013   +0.013   +0.012
+typ     hold   sample    384   +0.081   +0.062   +0.043
+typ     hold   load      112   +0.088   +0.071   +0.045
+typ     hold   sum       144   +0.051   +0.035   +0.018
+typ     hold   scan_in   8     +0.064   +0.058   +0.050
+typ     hold   scan_out  8     +0.062   +0.060   +0.057
+fast    setup  sample    384   +0.026   +0.016   +0.016
+fast    setup  load      112   +0.018   +0.016   +0.016
+fast    setup  sum       144   +0.037   +0.024   +0.020
+fast    setup  scan_in   8     +0.021   +0.019   +0.018
+fast    setup  scan_out  8     +0.010   +0.010   +0.010
+fast    hold   sample    384   +0.053   +0.041   +0.028
+fast    hold   load      112   +0.053   +0.045   +0.032
+fast    hold   sum       144   +0.033   +0.023   +0.013
+fast    hold   scan_in   8     +0.041   +0.038   +0.032
+fast    hold   scan_out  8     +0.041   +0.039   +0.038
 ======  =====  ========  ====  =======  =======  =======
 
-Every group reads pessimistic, by 0.009 to 0.153 ns. The most, hold on the
-sample pins at the slow corner, lies 3 ps over the aim of 0.15 ns, and the
-most at setup is 0.083 ns on the sums at the slow corner. The tables' steps
+Every group reads pessimistic, by 0.010 to 0.142 ns, within the aim of
+0.15 ns. The most, hold on the load pins at the slow corner, is 0.142 ns,
+and the most at setup is 0.091 ns on the sums at the slow corner. The tables' steps
 of 25 ps add up to 16 ps of their own.
 
 Spare cells
@@ -861,9 +861,15 @@ checked, and the chip's own checks cover those at its boundary.
   Each partition input but clk_bb therefore has an antenna diode inside the
   partition, at most 50 um from its pin, which any wire into the pin joins
   near the pin. Each of the top's own inputs but clk_bb and clk_cfg, 188 in
-  all, carries such a diode at its pin too, the farthest 39.5 um from its
+  all, carries such a diode at its pin too, the farthest 41.9 um from its
   pin. The diode's area is part of the pin's ANTENNADIFFAREA, so the chip's
   antenna check needs no netlist for the block's pins.
+- Sign-off's DRC takes the kit's memories as black boxes. The kit's main
+  and maximal decks ran on a band of 3 um about every memory edge of both
+  levels (``make macro-edge-drc``) and found no marker there but 40 that
+  the top's capture and table memories draw alone, Metal1 pin shapes off
+  the 5 nm grid in the kit's layout. The partitions' edges at the top were
+  not cut and checked in this way.
 - DRC across the block's edge with the chip's cells, wires and straps was not
   run. The TopMetal2 spacing check ran on the block's GDS alone.
 - The IR runs hold the ends of each TopMetal2 strap at the ideal supply.
@@ -888,7 +894,7 @@ checked, and the chip's own checks cover those at its boundary.
   partition's does, the kit's deck checks the windows at three corners and
   leaves out the one at the south-west corner.
 - Sign-off ran DRC and LVS on the top's flow GDS, which holds the shapes of
-  the partition's 45 standard cells twice, once from the kit's cell library
+  the partition's 44 standard cells twice, once from the kit's cell library
   and once from the partition's GDS. The hand-off GDS holds them once, with
   the same drawn geometry, and was not run through DRC and LVS itself.
 - The flow merges the memories' cells in the same way. In the top's GDS, 74

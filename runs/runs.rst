@@ -61,6 +61,10 @@ release_1_3 (extra DRC)            28bbe82   faial_rake    ECO 6_final  n/a     
 release_1_4 (release run)          fc4e4ab   rake_cluster  6_final      +1.074    0.000      +0.089    0         0          270,035
 release_1_4 (release run)          fc4e4ab   faial_rake    eco 6_final  +0.296    0.000      +0.114    0         0          303,937
 release_1_4 (extra DRC)            fc4e4ab   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
+release_1_5 (trial 1)              5c3063c   rake_cluster  5_1 failed   n/a       n/a        not run   76        not run    n/a
+release_1_5 (trial 2)              bb99758   rake_cluster  6_final      +0.807    0.000      +0.056    0         0          270,130
+release_1_5 (release run)          b8a3f5a   rake_cluster  6_final      +0.568    0.000      +0.066    0         0          269,939
+release_1_5 (release run)          b8a3f5a   faial_rake    eco 6_final  +0.410    0.000      +0.073    0         0          303,034
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
@@ -123,3 +127,14 @@ renew no row.
 The runs records "Partition views: setup at the pin's own edge" and "Repair
 buffers of the release 1.1 top" hold no flow run either. They read release
 run 4's databases and renew no row.
+
+The record was renewed at both levels by ``make record`` in the release run
+of release 1.5 (runs record "Release 1.5 rebuild"), since both levels are
+new layouts from the spaced banks. The partition's setup slack moved from
++1.074 to +0.568 ns, its hold slack from +0.089 to +0.066 ns, its cell area
+from 270,035 to 269,939 um2, its power from 48.920 to 48.958 mW and its wire
+length from 0.84072 to 0.86676 m. The top's setup slack moved from +0.296
+to +0.410 ns, its hold slack from +0.114 to +0.073 ns, its cell area from
+303,937 to 303,034 um2, its power from 212.531 to 212.525 mW, its wire
+length from 1.52551 to 1.52474 m, its timed endpoints from 9,142 to 9,145
+and its excepted ones from 1,564 to 1,570.
