@@ -684,7 +684,7 @@ Fill cannot lower a density, so the block itself must keep every layer below
 each maximum.
 
 .. Start of the tables that scripts/density_table.py generates, run as
-   python3 scripts/density_table.py build/signoff/density_rake_cluster build/signoff/density_faial_rake --update doc/integration.rst
+   python3 scripts/density_table.py build/signoff/density_rake_cluster build/signoff/density_faial_rake
 
 The table gives the density rules of rake_cluster over its die of 1,046,199
 um2 (run build/signoff/density_rake_cluster). 12 of 37 rules are broken, none
@@ -693,41 +693,41 @@ over a maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  31.33%          1         31.333%
-AFil.g1    Activ      die                  max 55.00%  31.33%          0
-AFil.g2    Activ      800 x 800            min 25.00%  31.33%          0
-AFil.g3    Activ      800 x 800            max 65.00%  31.33%          0
-GFil.g     GatPoly    die                  min 15.00%  18.76%          0
-M1.j       Metal1     die                  min 35.00%  25.71%          1         25.705%
-M1.k       Metal1     die                  max 60.00%  25.71%          0
-M2.j       Metal2     die                  min 35.00%  18.12%          1         18.115%
-M2.k       Metal2     die                  max 60.00%  18.12%          0
-M3.j       Metal3     die                  min 35.00%  18.88%          1         18.880%
-M3.k       Metal3     die                  max 60.00%  18.88%          0
-M4.j       Metal4     die                  min 35.00%  14.82%          1         14.822%
-M4.k       Metal4     die                  max 60.00%  14.82%          0
-M5.j       Metal5     die                  min 35.00%  6.47%           1         6.471%
-M5.k       Metal5     die                  max 60.00%  6.47%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  25.71%          0
-M1Fil.k    Metal1     800 x 800            max 75.00%  25.71%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  18.12%          3         15.899%
-M2Fil.k    Metal2     800 x 800            max 75.00%  18.12%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  18.88%          3         15.416%
-M3Fil.k    Metal3     800 x 800            max 75.00%  18.88%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  14.82%          3         9.355%
-M4Fil.k    Metal4     800 x 800            max 75.00%  14.82%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.47%           3         3.926%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.47%           0
+AFil.g     Activ      die                  min 35.00%  31.27%          1         31.271%
+AFil.g1    Activ      die                  max 55.00%  31.27%          0
+AFil.g2    Activ      800 x 800            min 25.00%  31.27%          0
+AFil.g3    Activ      800 x 800            max 65.00%  31.27%          0
+GFil.g     GatPoly    die                  min 15.00%  18.70%          0
+M1.j       Metal1     die                  min 35.00%  25.67%          1         25.671%
+M1.k       Metal1     die                  max 60.00%  25.67%          0
+M2.j       Metal2     die                  min 35.00%  18.09%          1         18.091%
+M2.k       Metal2     die                  max 60.00%  18.09%          0
+M3.j       Metal3     die                  min 35.00%  18.99%          1         18.985%
+M3.k       Metal3     die                  max 60.00%  18.99%          0
+M4.j       Metal4     die                  min 35.00%  14.90%          1         14.903%
+M4.k       Metal4     die                  max 60.00%  14.90%          0
+M5.j       Metal5     die                  min 35.00%  6.95%           1         6.949%
+M5.k       Metal5     die                  max 60.00%  6.95%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  25.67%          0
+M1Fil.k    Metal1     800 x 800            max 75.00%  25.67%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  18.09%          3         15.902%
+M2Fil.k    Metal2     800 x 800            max 75.00%  18.09%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  18.99%          3         15.450%
+M3Fil.k    Metal3     800 x 800            max 75.00%  18.99%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  14.90%          3         9.486%
+M4Fil.k    Metal4     800 x 800            max 75.00%  14.90%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.95%           3         4.343%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.95%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.67%           1         5.669%
 TM1.d      TopMetal1  die                  max 70.00%  5.67%           0
 TM2.c      TopMetal2  die                  min 25.00%  0.00%           1         0.000%
 TM2.d      TopMetal2  die                  max 70.00%  0.00%           0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.71%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.12%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.88%          0
-Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.82%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.47%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   25.67%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   18.09%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.99%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   14.90%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.95%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.67%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   0.00%           0
 =========  =========  ===================  ==========  ==============  ========  =======
@@ -739,41 +739,41 @@ maximum.
 =========  =========  ===================  ==========  ==============  ========  =======
 Rule       Layer      Window (um)          Limit       Global density  Breaking  Worst
 =========  =========  ===================  ==========  ==============  ========  =======
-AFil.g     Activ      die                  min 35.00%  29.14%          1         29.142%
-AFil.g1    Activ      die                  max 55.00%  29.14%          0
-AFil.g2    Activ      800 x 800            min 25.00%  29.14%          0
-AFil.g3    Activ      800 x 800            max 65.00%  29.14%          0
-GFil.g     GatPoly    die                  min 15.00%  18.42%          0
-M1.j       Metal1     die                  min 35.00%  23.66%          1         23.657%
-M1.k       Metal1     die                  max 60.00%  23.66%          0
-M2.j       Metal2     die                  min 35.00%  15.55%          1         15.552%
-M2.k       Metal2     die                  max 60.00%  15.55%          0
-M3.j       Metal3     die                  min 35.00%  17.91%          1         17.912%
-M3.k       Metal3     die                  max 60.00%  17.91%          0
-M4.j       Metal4     die                  min 35.00%  12.82%          1         12.820%
-M4.k       Metal4     die                  max 60.00%  12.82%          0
-M5.j       Metal5     die                  min 35.00%  6.52%           1         6.517%
-M5.k       Metal5     die                  max 60.00%  6.52%           0
-M1Fil.h    Metal1     800 x 800            min 25.00%  23.66%          18        18.886%
-M1Fil.k    Metal1     800 x 800            max 75.00%  23.66%          0
-M2Fil.h    Metal2     800 x 800            min 25.00%  15.55%          27        7.531%
-M2Fil.k    Metal2     800 x 800            max 75.00%  15.55%          0
-M3Fil.h    Metal3     800 x 800            min 25.00%  17.91%          25        8.552%
-M3Fil.k    Metal3     800 x 800            max 75.00%  17.91%          0
-M4Fil.h    Metal4     800 x 800            min 25.00%  12.82%          27        1.444%
-M4Fil.k    Metal4     800 x 800            max 75.00%  12.82%          0
-M5Fil.h    Metal5     800 x 800            min 25.00%  6.52%           27        1.461%
-M5Fil.k    Metal5     800 x 800            max 75.00%  6.52%           0
+AFil.g     Activ      die                  min 35.00%  29.09%          1         29.094%
+AFil.g1    Activ      die                  max 55.00%  29.09%          0
+AFil.g2    Activ      800 x 800            min 25.00%  29.09%          0
+AFil.g3    Activ      800 x 800            max 65.00%  29.09%          0
+GFil.g     GatPoly    die                  min 15.00%  18.38%          0
+M1.j       Metal1     die                  min 35.00%  23.63%          1         23.627%
+M1.k       Metal1     die                  max 60.00%  23.63%          0
+M2.j       Metal2     die                  min 35.00%  15.54%          1         15.543%
+M2.k       Metal2     die                  max 60.00%  15.54%          0
+M3.j       Metal3     die                  min 35.00%  18.00%          1         17.999%
+M3.k       Metal3     die                  max 60.00%  18.00%          0
+M4.j       Metal4     die                  min 35.00%  12.87%          1         12.867%
+M4.k       Metal4     die                  max 60.00%  12.87%          0
+M5.j       Metal5     die                  min 35.00%  6.84%           1         6.836%
+M5.k       Metal5     die                  max 60.00%  6.84%           0
+M1Fil.h    Metal1     800 x 800            min 25.00%  23.63%          18        18.889%
+M1Fil.k    Metal1     800 x 800            max 75.00%  23.63%          0
+M2Fil.h    Metal2     800 x 800            min 25.00%  15.54%          27        7.624%
+M2Fil.k    Metal2     800 x 800            max 75.00%  15.54%          0
+M3Fil.h    Metal3     800 x 800            min 25.00%  18.00%          25        8.697%
+M3Fil.k    Metal3     800 x 800            max 75.00%  18.00%          0
+M4Fil.h    Metal4     800 x 800            min 25.00%  12.87%          27        1.458%
+M4Fil.k    Metal4     800 x 800            max 75.00%  12.87%          0
+M5Fil.h    Metal5     800 x 800            min 25.00%  6.84%           27        1.369%
+M5Fil.k    Metal5     800 x 800            max 75.00%  6.84%           0
 TM1.c      TopMetal1  die                  min 25.00%  5.56%           1         5.560%
 TM1.d      TopMetal1  die                  max 70.00%  5.56%           0
 TM2.c      TopMetal2  die                  min 25.00%  32.50%          0
 TM2.d      TopMetal2  die                  max 70.00%  32.50%          0
 LBE.i      LBE        die                  max 20.00%  0.00%           0
-Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.66%          0
-Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.55%          0
-Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   17.91%          0
-Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.82%          0
-Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.52%           0
+Slt.i_M1   Metal1     plates over 35 x 35  min 6.00%   23.63%          0
+Slt.i_M2   Metal2     plates over 35 x 35  min 6.00%   15.54%          0
+Slt.i_M3   Metal3     plates over 35 x 35  min 6.00%   18.00%          0
+Slt.i_M4   Metal4     plates over 35 x 35  min 6.00%   12.87%          0
+Slt.i_M5   Metal5     plates over 35 x 35  min 6.00%   6.84%           0
 Slt.i_TM1  TopMetal1  plates over 35 x 35  min 6.00%   5.56%           0
 Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 =========  =========  ===================  ==========  ==============  ========  =======
@@ -781,11 +781,10 @@ Slt.i_TM2  TopMetal2  plates over 35 x 35  min 6.00%   32.50%          0
 .. End of the tables that scripts/density_table.py generates
 
 No rule of either level is broken over a maximum, and no wide plate lacks
-its slits. The densest layers against their maxima are Activ at 31.33% of
-55% and Metal1 at 25.71% of 60% in the partition. GatPoly meets its minimum
+its slits. The densest layers against their maxima are Activ at 31.27% of
+55% and Metal1 at 25.67% of 60% in the partition. GatPoly meets its minimum
 without fill. The density run of the top needs a passing sign-off run of
-the partition, which it treats as a black box. Without one it checks the
-partitions' memories inside and reports M2.b and NW.b markers within them.
+the partition, which it treats as a black box.
 
 Hand-off views
 ==============

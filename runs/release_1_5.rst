@@ -144,6 +144,8 @@ Step                                       Commit    Time (s)   Outcome
                                                                 PASS, no stage rebuilt
 ``make handoff``, ``make handoff-check``   42591d1   230        both passed, and handoff-check-test
 ``signoff run --release``, both levels     42591d1   215, 877   SIGNOFF PASS at both levels
+``make density``                           b8a3f5a   2,350      no window over a maximum, 12 minima at
+                                                                each level
 =========================================  ========  =========  ==========================================
 
 .. code-block:: text
@@ -233,8 +235,8 @@ Failed, not run and open
 - The release run built both levels at b8a3f5a and ran ``make signoff`` at
   42591d1 in the same checkout. The commits between change the memory
   edge check and the picture's script, and no flow input.
-- ``make drc-extra`` and ``make density`` had not finished on the copy of
-  the release run's databases when this record was written.
+- ``make drc-extra`` had not finished on the copy of the release run's
+  databases when this record was written.
 - Earlier open points stay: mutant survivors whose outcome no port shows,
   the top IR solver's lumped partition current, the boundary check in the
   functional mode only, the hand-off Liberty at an ideal edge for hold, and
