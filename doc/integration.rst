@@ -850,7 +850,7 @@ checked, and the chip's own checks cover those at its boundary.
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
   over 10,000 cells does. They ran on their own on the database of record
-  and passed with no marker in 3 h 13 min (runs record "Release 1.4
+  and passed with no marker in 2 h 40 min (runs record "Release 1.5
   rebuild"). The partition's DRC runs them.
 - The antenna figures of both levels come from the router's check, the
   kit's deck and a stricter reading of the deck, which gives no credit to a

@@ -146,6 +146,8 @@ Step                                       Commit    Time (s)   Outcome
 ``signoff run --release``, both levels     42591d1   215, 877   SIGNOFF PASS at both levels
 ``make density``                           b8a3f5a   2,350      no window over a maximum, 12 minima at
                                                                 each level
+``make drc-extra`` on the top              b8a3f5a   9,571      drc passed, 3 of 3 items, no marker in
+                                                                any deck
 =========================================  ========  =========  ==========================================
 
 .. code-block:: text
@@ -158,6 +160,9 @@ Step                                       Commit    Time (s)   Outcome
    PASS antenna_strict faial_rake: 0 gates over 220 of 0 over 200, 658 s
    macro-edge-drc 1224 s
    make signoff: every step passed
+
+   signoff run build/signoff_variants/drc_extra/faial_rake.toml --only drc -j 4 --out build/signoff/top_drc_extra
+   PASS  drc          3 of 3 items passed, 9571 s
 
 Release 1.5 against release 1.4
 ===============================
@@ -235,8 +240,6 @@ Failed, not run and open
 - The release run built both levels at b8a3f5a and ran ``make signoff`` at
   42591d1 in the same checkout. The commits between change the memory
   edge check and the picture's script, and no flow input.
-- ``make drc-extra`` had not finished on the copy of the release run's
-  databases when this record was written.
 - Earlier open points stay: mutant survivors whose outcome no port shows,
   the top IR solver's lumped partition current, the boundary check in the
   functional mode only, the hand-off Liberty at an ideal edge for hold, and

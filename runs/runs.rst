@@ -65,6 +65,7 @@ release_1_5 (trial 1)              5c3063c   rake_cluster  5_1 failed   n/a     
 release_1_5 (trial 2)              bb99758   rake_cluster  6_final      +0.807    0.000      +0.056    0         0          270,130
 release_1_5 (release run)          b8a3f5a   rake_cluster  6_final      +0.568    0.000      +0.066    0         0          269,939
 release_1_5 (release run)          b8a3f5a   faial_rake    eco 6_final  +0.410    0.000      +0.073    0         0          303,034
+release_1_5 (extra DRC)            b8a3f5a   faial_rake    eco 6_final  n/a       n/a        n/a       n/a       0          n/a
 =================================  ========  ============  ===========  ========  =========  ========  ========  =========  ===========
 
 The top's record in runs/signoff.csv was renewed by ``make record
